@@ -1,0 +1,44 @@
+# ============================================================================
+# wcb_slice.toml  Sign-off configuration of the slice partition
+# ============================================================================
+include = "signoff/wcb_slice.limits.toml"
+design  = "designs/wcb_slice.json"
+
+[files]
+synth = "build/wcb_slice/results/1_synth.v"
+odb   = "build/wcb_slice/results/6_final.odb"
+gds   = "build/wcb_slice/results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The power view is the kit's Liberty less its internal-power tables, so that
+# the specification's 1.4 mW per macro is the only SRAM power counted.
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = "build/kit/fakeregfile_128x64_nopower.lib"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/wcb_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wcb_slice.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/wcb_slice.bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Test insertion
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
