@@ -1,0 +1,118 @@
+.. ============================================================================
+.. design_review.rst  Review findings of the Silene-WCB plan
+.. ============================================================================
+
+==========================
+Silene-WCB Design Review
+==========================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by working concrete cases
+through it, recomputing its budgets and showing each fault with a failing
+case. A second review covered the changes that followed. The findings and
+their fixes are listed below. Rules O1 to O7 are those of the specification,
+section 4. A run marked planned has not been made yet.
+
+2 Findings
+==========
+
+The following table lists every finding. R1 to R13 come from the first
+review and S1 to S4 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Stores X1 (scope A), Y (scope B) and X2 (scope A) write byte 0 of one region. X2 merges into X1's older entry, which drains first, so the L2 keeps Y. A release of B then waits on X1's entry, which nothing makes eligible.
+     - high
+     - A region has one open entry, its youngest. A store of another scope closes it and allocates (O1, O2). A named entry makes the older entries of its region eligible.
+     - release_order, Murphi message model
+   * - R2
+     - With drain_ready low after three beats, the fourth beat's read clears the probe's mask. The probe leaves while beats remain queued and reads old data. A release is acknowledged the same way.
+     - high
+     - An entry retires at the drain handshake of its fourth beat (O7). Each queued beat carries its entry number.
+     - backpressure
+   * - R3
+     - The table is full and store_ready, set a cycle earlier, accepts a second store. It finds no entry, and a probe of the first store's region passes ahead of it.
+     - high
+     - store_ready is 1 only while two entries will be free after the current allocation.
+     - full_table
+   * - R4
+     - An entry retires in the cycle in which a probe of its region matches. The mask keeps it after its clear, so the probe holds forever or drains the entry's next occupant early. A release snapshot taken then never completes.
+     - high
+     - Masks and snapshots take entries that hit and are not retiring (O4, O6).
+     - retire_race, Murphi pipeline model
+   * - R5
+     - A probe holds on a closed region for six cycles. A probe to an idle address one cycle later waits behind it and takes eight cycles.
+     - medium
+     - Probes stay in order. The latency figure counts probes with no held probe ahead, the requirement's case without contention.
+     - workload, probe_order
+   * - R6
+     - rst_core_n falls while an AHB counter read waits for the core, and HREADYOUT stays low for the whole reset. A toggle handshake reset on one side starts a false transfer.
+     - high
+     - Four-phase handshakes with held data, each register in one domain, the core reset synchronized into the fabric domain, and an ERROR response at once during a core reset.
+     - reset_core, reset_fabric, ahb
+   * - R7
+     - A store offered as rst_core_n falls is accepted and then erased. A store accepted during BIST never reaches the SRAM, and March data later drains as store data.
+     - medium
+     - Valid and ready of every core port are gated at the top by the core hold and test_mode. BIST runs with the ports closed and ends with the table empty.
+     - reset_core, mbist
+   * - R8
+     - Sign-off adds the specified 1.4 mW to the kit view's clock-pin power of 5.7 mW, so each macro counts 7.1 mW and the design about 0.7 W.
+     - high
+     - The power view is a run-time copy of the macro's Liberty without internal-power tables.
+     - sign-off power of the slice, 12.6 mW of macros (planned)
+   * - R9
+     - About 720 wires cross a 54 um band under one macro row, which has about 755 M4 tracks free of power vias, 95% before any other net. The 680 west pins need 65 um of edge.
+     - high
+     - Two macro rows, a 90 by 137 um slice with a 70 um band, pins within the band and about 300 bits on M2.
+     - global route of the slice, congestion map (planned)
+   * - R10
+     - At 2.84 W/mm2, scaling from the kit's measurements gives 2.31% at the top and 0.36% in the slice, 2.67% against 2.4% at virus power.
+     - high
+     - The budget is split 0.5% in the slice and 1.9% at the top. M8 and M9 are widened under every bump with more cuts, and M7 straps follow the slices' M6 pitch.
+     - early power-grid analysis of the top (planned), sign-off IR of both levels
+   * - R11
+     - A read in cycle r leaves the egress queue in r+2 and its credit returns in r+3, so a queue sized to the read latency passes two beats in three cycles.
+     - medium
+     - The queue covers the whole credit loop, four slots, and its flops are in the estimate.
+     - workload, backpressure
+   * - R12
+     - One buffer per top port is about 11,400 cells against the top's 12,000. The 1,296 SRAM inputs of a slice need about 3,900 hold buffers.
+     - medium
+     - Placed counts include port and hold buffers, ENTRIES is set from the placed count, and the top's estimate is corrected from its first placement. Macro clocks are taken early.
+     - placed cell counts of both levels (planned)
+   * - R13
+     - A 6 um macro pin channel gives 283 vertical tracks for 210 pins, 99% of the router's adjusted capacity.
+     - medium
+     - Channels of 9 to 10 um per macro, or 18 to 20 um between a mirrored pair.
+     - global route of the slice, congestion map (planned)
+   * - S1
+     - Store A=1, probe A, store A=2. The second store merges into the open entry and the probe returns 2. A missing probe stalled by probe_out_ready is also overtaken by a later store's drain.
+     - high
+     - A probe's match closes the open entry it hits, and entries allocated after it in its region do not drain until its probe_out handshake (O4, O5).
+     - probe_order, Murphi models
+   * - S2
+     - mbist_mode gated only the port outputs. The logic behind them accepted a held release_valid in every cycle, and the table clear removed an entry that a release waited for.
+     - high
+     - All functional core state is held in synchronous reset while mbist_mode is 1, and valid and ready are gated in both directions from the same registers.
+     - mbist
+   * - S3
+     - The asynchronously asserted reset changed valid and ready at any time, including the neighbours' sampling edge.
+     - medium
+     - Both edges of the core reset are synchronized. Gates and synchronous resets are driven from that signal, and a gate closes no later than its logic resets.
+     - reset_core, four-state reset simulation
+   * - S4
+     - A fabric reset alone cleared the held write data while the request was still seen by the core, which then wrote a false value into CTRL.
+     - medium
+     - Held address, data and write flops have no reset and change only while the request and the synchronized acknowledge are both low.
+     - reset_fabric
+

@@ -1,0 +1,546 @@
+.. ============================================================================
+.. spec.rst  Silene-WCB specification, floorplan and clocking
+.. ============================================================================
+
+========================
+Silene-WCB Specification
+========================
+
+1 Design
+========
+
+Silene-WCB is the L2 release engine and write coalescing buffer of an
+integrated GPU. It sits between the GPU crossbar on the west and the eight
+L2 banks on the east. Each of its eight slices gathers 64-byte stores into
+256-byte regions, holds them in nine SRAM macros and writes them to its bank
+as four 64-byte beats. A read probe that hits a pending region is held until
+the region has left for the bank. A release drains every region of one scope
+and is acknowledged in order. The design is built in ASAP7. Every figure in
+this document is planned or derived. Measured figures are recorded with
+their runs in runs/.
+
+The slice, wcb_slice, is a hardened partition placed eight times, as
+u_slice_0 to u_slice_7, with no parameter override. Slice s serves L2 bank s.
+The top, wcb_top, holds the slices, the release sequencer, the counters, the
+register block, the BIST controller, the reset synchronizers and the port
+gates. The parameter ENTRIES sets the number of table entries. It is 32 as
+planned and may be set between 20 and 32 from the first placed cell count.
+The macros are sized for 32 entries, so fewer entries reduce capacity but not
+bandwidth. A slice holds the units of the following table.
+
+===================  =============================================================================
+Unit                 Function
+===================  =============================================================================
+Store ingress        registers each accepted store at the west edge
+Region match table   ENTRIES entries in flops, searched by the store and the probe in every cycle
+Merge path           write-stage registers, byte-enable expansion, nine macros, BIST multiplexers
+Drain engine         selects entries, reads four beats each, egress queue and drain port
+Probe pass-through   probe ingress, match mask, probe queue of four and probe_out register
+Release queue        four release snapshots, done pulses in order
+March engine         March C- test of the nine macros
+===================  =============================================================================
+
+The region tag is address bits 39:8 and the line is bits 7:6. Store address
+bits 5:0 are not read. Each entry holds a valid bit, the tag, the scope, a
+state (open, closed or draining), four line_written flags and four line_full
+flags. Age is kept in an age matrix, so the oldest member of any set of
+entries is found in one cycle.
+
+Each entry owns four SRAM rows, at row address {entry[4:0], line[1:0]}. Data
+macro k (u_bank_0 to u_bank_7) holds bytes 8k to 8k+7 of each line, and the
+mask macro (u_bank_8) holds one byte-valid bit per byte. The first store to a
+line of an entry writes the whole mask row with its byte enables, which
+clears bits left by an earlier occupant. Later stores set bits under their
+enables. A drained beat's byte enables are the mask row ANDed with the line's
+line_written flag, so a line never written drains with drain_be zero.
+
+2 Clocks and Modes
+==================
+
+The clocks are listed in the following table. Uncertainty is 28 ps for setup
+and 8 ps for hold on every clock in every mode. Skew is held to 80 ps within a
+slice and 100 ps across the hierarchy.
+
+==========  ========  =========  ==========  ======================================================
+Clock       Period    Frequency  Levels      Use
+==========  ========  =========  ==========  ======================================================
+clk_core    0.937 ns  1.067 GHz  slice, top  func and bist, one eighth of the 8,533 MT/s LPDDR5X rate
+clk_fabric  2.5 ns    400 MHz    top         register block, asynchronous to clk_core
+shift       10 ns     100 MHz    slice, top  scan shift, on the clk_core and clk_fabric ports
+==========  ========  =========  ==========  ======================================================
+
+Setup is closed at SS, 0.63 V, 100 C with OCV. Hold is closed at SS and at
+FF, 0.77 V, 0 C. The typical corner is TT, 0.70 V, 25 C.
+
+Each mode is set by case analysis on three static inputs, as the following
+table shows. Scan capture uses the functional clocks with scan_en at 0 and is
+timed in func.
+
+======  =========  =======  ==========  =========================================
+Mode    test_mode  scan_en  mbist_mode  Timed paths
+======  =========  =======  ==========  =========================================
+func    0          0        0           every functional path, the main mode
+shift   1          1        0           scan chains, reset synchronizers bypassed
+bist    0          0        1           March engines, macros, BIST controller
+======  =========  =======  ==========  =========================================
+
+Every synchronizer is the two-flop wrapper wcb_sync2, which has no reset.
+rst_core_n and rst_fabric_n each pass wcb_reset_sync, which takes both edges
+through two flops and is bypassed in test_mode. mbist_mode is synchronized to
+clk_core, and the core reset and mbist_mode are synchronized into the fabric
+domain for STATUS and the ERROR response. A core-domain register is reached
+by a four-phase handshake, with the request and the acknowledge each crossing
+two flops. The address, data and write flops toward the core and the read
+data flops toward the fabric have no reset and hold while their handshake
+signal is high. They are bounded by set_max_delay of one period of the
+receiving clock, with the hold check removed. A request withdrawn by a core
+reset may still raise a short acknowledge, so the fabric side then waits four
+fabric cycles, and for the acknowledge to be low, before its next request.
+
+3 Slice Pipeline
+================
+
+Cycle 0 is the cycle in which a transfer is accepted, that is, valid and
+ready are both high at the clk_core edge that ends it. The following table
+gives the store and probe stages.
+
+=====  ================================================================  ============================================================
+Cycle  Store                                                             Probe
+=====  ================================================================  ============================================================
+0      accepted into the ingress register at the west edge               accepted into the ingress register at the west edge
+1      matched, merged or allocated, table updated at the cycle's end    matched against the table and the store in its cycle 1
+2      write-stage registers drive the macros, which write at its end    passes, or holds until every entry of its mask has retired
+3                                                                        probe_out_valid from the egress register at the east edge
+=====  ================================================================  ============================================================
+
+The drain engine selects an entry and sets it draining in cycle d. It starts
+the first read in cycle d+1 against an egress credit, and the macros read
+beats 0 to 3 in cycles d+2 to d+5. The data of a read in cycle r enters the
+egress queue at the end of cycle r+1 and is offered on drain_valid in cycle
+r+2 at the earliest. A store that merged into the entry in cycle d writes at
+the end of cycle d+1, before the first read, and a draining entry takes no
+further writes, so a read never meets a write to the same row. The engine
+holds the next selected entry while it reads the current one, so beats leave
+back to back.
+
+4 Ordering Rules
+================
+
+The rules of this section hold within one slice. Slices are ordered against
+each other only through releases. A retiring entry is one whose fourth beat
+completed its drain handshake in the previous cycle.
+
+**O1 Merge and allocate.** In its cycle 1 a store finds the tail T of its
+region, the youngest valid entry with its tag that is not retiring. If T is
+open and has the store's scope, the store merges into T. Otherwise it
+allocates a free entry, which is open and has the store's scope.
+
+**O2 Scope change.** When a store allocates while T is open, T is closed. A
+region therefore has at most one open entry, its youngest. A store to a
+region that is draining allocates a new entry.
+
+**O3 Predecessor order.** The predecessor of a new entry is T, if T exists.
+An entry starts draining only after its predecessor has retired, so the
+entries of one region drain in allocation order. The four beats of an entry
+leave consecutively, line 0 first.
+
+**O4 Probe close.** In its cycle 1 a probe's mask is the set of valid entries
+of its region that are not retiring, including the entry that the store in
+its cycle 1 allocates or merges into. A store and a probe accepted in one
+cycle are therefore ordered store first. The open entry that the probe hits
+is closed. The probe passes when every entry of its mask has retired, and
+probes pass in acceptance order.
+
+**O5 Probe bar.** An entry allocated in a probe's region after that probe's
+cycle 1 does not start draining until the probe's probe_out handshake.
+
+**O6 Release snapshot.** When a release reaches a slice, the slice records
+every valid entry of the released scope that is not retiring, including the
+entry of the store in its cycle 1 if that store has the scope. The open
+entries of the snapshot are closed, so later stores allocate. The release is
+done when every entry of its snapshot has retired, and done pulses follow
+release order.
+
+**O7 Retirement.** An entry retires at the drain handshake of its fourth
+beat. The retirement is registered, so the entry is freed, and masks and
+snapshots drop it, at the end of the following cycle. Probes and releases
+therefore complete only after the data they cover has left the slice.
+
+O4 and O5 give the probe rule, and O6 with the release latency gives the
+release rule. Both are stated at the ports in the interface description,
+sections 5.2 and 5.5.
+
+5 Eligibility and Priority
+==========================
+
+An entry is eligible for drain when it is valid, not draining, and one of the
+following holds:
+
+* all four line_full flags are set;
+* it is closed;
+* the table holds at least ENTRIES-4 valid entries;
+* an outstanding release's snapshot or a held probe's mask names it, or
+  names a younger entry of its region.
+
+An eligible entry is selectable when its predecessor has retired and no probe
+bars it (O5). Among selectable entries the drain engine takes those named by
+the oldest outstanding release first, then those named by held probes, then
+any other. An older entry of a named region belongs to the class of the
+named entry. Within a class the oldest entry is taken first.
+
+6 Flow Control
+==============
+
+store_ready is a flop. It is 1 in cycle t+1 only while at least two entries
+are free at the end of cycle t, after that cycle's allocation and with the
+entry freed in that cycle counted. An accepted store therefore always finds
+an entry in its cycle 1, and store ingress never stalls after acceptance.
+
+probe_in_ready is a flop. It is 1 in cycle t+1 only while the probes in the
+probe queue and the ingress register at the end of cycle t, plus one, number
+at most four. A probe is never refused after acceptance.
+
+drain_valid comes from the egress queue. A read is issued only while the
+queued beats and the reads in flight number fewer than four, which sustains
+one beat per cycle (section 11.3), and drain_ready may stall the drain at any
+beat. drain_ready and probe_out_ready are the only slice inputs not
+registered before use, and they feed queue pointers and event flops alone.
+
+7 Top
+=====
+
+The release sequencer accepts a release while fewer than four are
+outstanding, from the release's handshake to its acknowledgment's. The scope
+is broadcast through a register in the south strip, a stage near the middle
+of the column and a register at the slice end, so every slice sees
+release_valid L_REL = 3 cycles after the handshake. The slice registers it
+once more before it takes the snapshot. When all eight slices have reported
+done, the sequencer offers release_ack_valid with that release's ID until
+release_ack_ready, in acceptance order.
+
+Each slice has three 32-bit counters in the core domain, OCC, MERGE and DRAIN.
+Its event pulses reach them through registers at the slice end, the
+mid-column stage for slices 4 to 7 and the strip, a few cycles late. The
+AHB-Lite register block runs on clk_fabric, and its map is given in the
+interface description, section 6.
+
+Every valid and ready output of a core port is ANDed with open, and so is
+every valid and ready input on its way to the slices and the sequencer, so
+the logic sees exactly the handshakes that the port sees. For slice s, open
+is 0 while slice s's hold register or test_mode is 1. The same register
+drives the slice's rst_core_n and mbist_mode, which the slice registers once
+more, so a gate closes before the logic behind it resets. The
+release port has its own hold register in the strip, loaded at the same edge.
+
+8 Reset and BIST
+================
+
+8.1 Core Reset
+--------------
+
+The synchronized core reset is ORed with the synchronized mbist_mode to form
+the core hold, which loads the hold registers. The core ports close at a
+clk_core edge two to three cycles after rst_core_n falls. Handshakes before
+that edge complete normally, and their data is then lost with all buffered
+state. Until the reset ends no core port handshakes, and every core valid and
+ready output is 0. Gates and outputs change only in step with clk_core. A
+core reset clears the table, every queue, the sequencer, the counters, CTRL
+and the BIST results, while the fabric domain keeps running and answers
+ERROR for core-domain registers. The interface description, section 8, gives
+the edges seen at the ports.
+
+8.2 Fabric Reset
+----------------
+
+A fabric reset alone clears the AHB slave and the fabric side of the
+handshake, and the core domain keeps running. The address, data and write flops that the core reads
+have no reset and change only while the request and the synchronized
+acknowledge are both low. A write already requested when the fabric reset
+comes therefore completes in the core with its own data, or does not happen.
+
+8.3 Memory BIST
+---------------
+
+While mbist_mode is 1 the core hold is set, so the slices, the sequencer and
+the counters are held in synchronous reset and the core ports are closed.
+CTRL and the register side of the crossing are reset only by a core reset,
+so registers can be read during BIST. About ten cycles after the ports
+close, the BIST controller pulses mbist_start once to every slice, and each
+March engine runs March C- on its nine macros in parallel with every write
+mask bit set:
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+An element takes one cycle per row and one gap cycle, 774 cycles in all. A
+mismatch sets the sticky mbist_fail bit of its macro. The top sets
+mbist_done when all eight slices are done and keeps the results until the
+next BIST start or a core reset. When mbist_mode falls the table is empty.
+
+9 Floorplan and Clocking
+========================
+
+9.1 Slice
+---------
+
+The first slice outline follows from the areas in the following table. It
+is set again from the measured cell area at RTL freeze, at 53% utilization
+of macros and cells together.
+
+=================  ===================  ==================================
+Item               Planned              Basis
+=================  ===================  ==================================
+Macro area         2,530 um2            9 x 8.36 x 33.6 um
+Cell area          4,000 to 4,500 um2   26,000 cells
+Utilization        53%                  the requirements, section 5
+Outline area       12,330 um2           (2,530 + 4,000) / 0.53
+Outline            90 x 137 um          two macro rows of 33.6 um
+Logic band         70 um                137 - 2 x 33.6 um
+=================  ===================  ==================================
+
+The macros stand in two rows flush with the north and south edges, five in
+the north row with the mask macro and four in the south row. Every macro pin
+is on the macro's west edge on M4, so each macro has a pin-access channel of
+9 to 10 um on its west side, or 18 to 20 um between a mirrored pair. The
+south row leaves a gap of about 18 um at the middle of the south edge.
+
+The logic band between the rows carries the flow from west to east, from
+the ingress registers and the region table in the west half to the drain
+control, egress queue and output registers at the east edge. The write-stage
+registers and mask expansion stand at the mouths of the macro channels, and
+the probe lane runs along the middle of the band. The pins are placed as the
+following table shows.
+
+=============================================================  =====  =====  ======================
+Pins                                                           Count  Edge   Span
+=============================================================  =====  =====  ======================
+store_*, probe_in_*                                            680    west   65 um within the band
+drain_*, probe_out_*                                           680    east   65 um within the band
+clk_core, rst_core_n, release_*, event_*, mbist_*, scan_*      73     south  gap of the south row
+=============================================================  =====  =====  ======================
+
+The slice clock enters on the south edge and its tree is built inside the
+slice. The macro clocks are taken early from the tree to relieve SRAM hold
+(section 11.4).
+
+9.2 Top
+-------
+
+The top is one column of eight slices over a south strip. Its size follows
+from the following table.
+
+===========  ========  ======================================================
+Item         Planned   Note
+===========  ========  ======================================================
+Width        102 um    slice width 90 um plus two port-buffer columns of 6 um
+Slices       1,096 um  8 x 137 um, slice 0 at the south, all in R0
+Channels     88 um     eight of 11 um, at most 12 um each
+South strip  25 um     top logic, release, AHB, test and clock ports
+Height       1,210 um  rounded up from 1,209 um
+===========  ========  ======================================================
+
+The port-buffer columns hold one buffer for each top port beside the slice
+it serves, with store and probe ports on the west edge and drain and
+probe-out ports on the east edge, in slice order. The other ports are on the
+south edge. The top routes signals to M7, over the lower slices, and drops
+to the slice pins in the channels with repeaters there. The hold and
+slice-end registers of each slice stand in the channel below it, and the
+mid-column stage in the channel between slices 3 and 4, so no column net
+spans more than about 600 um in one cycle. The core clock runs up a trunk in
+the column with taps in the channels, balanced to every slice clock pin. The
+fabric clock tree stays in the strip.
+
+9.3 Routing Tracks
+------------------
+
+The slice routes signals on M2 to M5, and M2 and M4 are its horizontal
+layers. About 720 wires of the store, drain, probe and address buses cross
+the band's busiest cut. The following table gives the track budget of that
+cut and of a macro pin channel.
+
+===================================  ============  =====================================
+Item                                 Value         Basis
+===================================  ============  =====================================
+M4 tracks in the 70 um band          1,460         48 nm pitch
+Free of power via stacks             about 970     two thirds, as in a single-row band
+M4 use with every crossing on M4     about 75%     720 / 970
+Bits planned on M2 where M4 is full  about 300
+Pins per macro                       210           all on the west edge
+Vertical tracks, 9.5 um channel      about 450     M3 and M5, less one strap pair
+Channel use                          about 47%     62% of the router's adjusted capacity
+===================================  ============  =====================================
+
+10 Power Grid and IR Drop
+=========================
+
+The slice grid has M1 and M2 rails, M5 straps and M6 straps. The straps are
+denser over the macro rows, where no signal needs M2 to M4, and in the band
+only where the virus run's map shows need. The top grid has M7 straps at the
+slices' M6 pitch, and M8 and M9 meshes fed by C4 bumps on a 50 um pitch that
+alternate VDD and VSS. M8 and M9 are wide under every bump pad, with more
+cuts, and each bump feeds the M9 straps under its pad.
+
+The drops of the two levels add, so the IR limit is split between them.
+Static drop is linear in current, so the limit at 1.25 times the virus power
+equals 2.4% at the virus power, which is what sign-off computes. The
+following table gives the budget and the power behind it.
+
+==============================  ==========  ====================================
+Item                            Value       Note
+==============================  ==========  ====================================
+Limit per rail, 1.25 x virus    3.0%        the requirements, section 6
+Same limit at virus power       2.4%        3.0 / 1.25
+Slice share                     0.5%        from the slice's M6 pins
+Top share                       1.9%        from the bumps to the slice pins
+SRAM power per macro            1.4 mW      a read and a write every cycle
+Virus power per slice           35 mW       12.6 mW in macros, 2.84 W/mm2
+Virus power of the design       290 mW      2.35 W/mm2 over 0.123 mm2
+==============================  ==========  ====================================
+
+The power view of the macro is a run-time copy of the kit's Liberty with its
+internal-power tables removed. Sign-off adds 1.4 mW to each instance, so that
+figure stands alone. The kit's tables alone would give about 5.7 mW per macro
+at this clock. The virus activity is that of the workload run (section 12.3).
+
+11 Derived Sizes and Margins
+============================
+
+11.1 Timing Budget
+------------------
+
+The period is divided as the following table shows. The SRAM has only a
+typical view, so it is derated by 10%.
+
+==========================  ========  ===========================================
+Item                        Value     Basis
+==========================  ========  ===========================================
+Period                      937 ps    1.067 GHz
+Setup uncertainty           28 ps
+Usable per cycle            909 ps
+OCV on cells and nets       5%        early and late
+SRAM clock to output        240 ps    218 ps + 10%
+SRAM setup                  55 ps     50 ps + 10%
+SRAM hold                   50 ps     at every corner
+Read path after the macro   669 ps    909 - 240, to the egress queue
+Write path to the macro     854 ps    909 - 55, from the write-stage register
+==========================  ========  ===========================================
+
+11.2 Partition Port Budgets
+---------------------------
+
+Every slice input except the two ready inputs is registered inside the slice,
+and no combinational path crosses a slice. The slice budgets add about 100
+ps for the top's port buffer, wire and gate to the top's budgets, as the
+following table shows. A budget is the delay outside the level, counted from
+the mean clock arrival.
+
+================================  ==========  ==========  ============  ===========
+Slice ports                       Top budget  Top share   Slice budget  Slice share
+================================  ==========  ==========  ============  ===========
+store_*, probe_in_* inputs        450 ps      100 ps      550 ps        359 ps
+store_ready, probe_in_ready       450 ps      100 ps      550 ps        359 ps
+drain_*, probe_out_* outputs      380 ps      100 ps      480 ps        429 ps
+drain_ready, probe_out_ready      380 ps      100 ps      480 ps        429 ps
+south-edge ports                  500 ps      100 ps      600 ps        309 ps
+scan_in, scan_out in shift        3.0 ns                  3.0 ns
+================================  ==========  ==========  ============  ===========
+
+The slice share is 909 ps less the slice budget. The south-edge ports
+(rst_core_n, release_*, event_*, mbist_*) meet top registers in the channel
+below the slice and take the release budget plus the same 100 ps.
+
+11.3 Egress Queue Depth
+-----------------------
+
+A slot of the egress queue is claimed when a beat's read is issued in cycle
+r-1. The macro reads in cycle r, the data enters the queue at the end of
+r+1, and the beat is offered and accepted in r+2 at the earliest, which
+releases the slot for a read issued in r+3. A slot is therefore held for four
+cycles, so the queue has four slots and sustains one beat per cycle. Each
+slot holds about 620 flops (data 512, byte enables 64, address 40, scope 4)
+and the entry number, about 2,500 flops in all. A queue sized to the read
+latency alone would cap the drain at two thirds of a beat per cycle.
+
+11.4 Cell Estimates
+-------------------
+
+The planned cell counts are given in the following table. Placed counts
+include port and hold buffers.
+
+================================  =========  ================================================
+Item                              Planned    Note
+================================  =========  ================================================
+Cells per slice                   26,000     sets ENTRIES after the first placement
+SRAM hold buffers per slice       3,900      1,296 macro inputs, about 27 ps each at FF
+Cells at the top                  12,000     corrected from the first placement
+Top port bits                     11,462     one buffer each
+================================  =========  ================================================
+
+SRAM hold is planned with early macro clocks and the kit's HB delay cells
+allowed for hold repair. The sign-off limits bound the synthesized cells at
+1.5 times their settings of 52,000 per slice and 24,000 at the top.
+
+12 Verification Plan
+====================
+
+12.1 Reference Model
+--------------------
+
+The Python reference model, model/wcb_model.py, is a cycle model of the
+slice and the top. It predicts the handshakes, the L2 image of every region,
+the probe_out order, the acknowledgment order and the counters, and its own
+tests run under pytest.
+
+12.2 Protocol Models
+--------------------
+
+The ordering rules are model-checked with Murphi in murphi/, run by make
+model with rumur, at the smallest size at which requests collide. The
+message model, wcb_messages.m, holds one region, two scopes, three entries
+and one byte, with up to five stores, two probes and two releases. It checks
+that a region has one open entry, its youngest, that entries keep one age
+order, that beats arrive in sequence, that every probe_out sees exactly the
+stores accepted before its probe, that no release is acknowledged before the
+stores it covers have drained, that the final byte is the last store's, and
+that no state deadlocks. It leaves out region completion, other regions, the
+drain priority and the cycle timing, which the pipeline model covers.
+
+12.3 Testbench Runs
+-------------------
+
+One self-checking testbench, module wcb_tb in tb/, drives wcb_top and serves
+both levels. The slice configuration names u_slice_0 as its instance. Each
+run is selected by +test=NAME, has a watchdog, and ends with BENCH PASS. The
+runs are listed in the following table.
+
+=============  ==============================================================================
+Run            Stimulus and check
+=============  ==============================================================================
+workload       power virus with full-enable stores of toggling data, probes, a drain beat
+               per cycle and releases back to back, prints the three figures below
+reset_core     core reset alone in mid-traffic and at each phase of an AHB handshake
+reset_fabric   fabric reset alone in mid-traffic and during a CTRL write
+backpressure   long and random lows on every ready input, probes and releases on draining regions
+release_order  two scopes in one region, a release of each scope, acknowledgment order
+mbist          BIST entry with regions pending and transfers offered, every macro passes
+mbist_fault    one stuck bit in one macro of one slice, exactly that fail bit set
+full_table     table filled with drain_ready low and store_valid held, then a probe
+retire_race    probes and releases swept from three cycles before to three after a last beat
+probe_order    store, probe, store to one region, and a missing probe stalled by probe_out_ready
+ahb            register map, reset values, ERROR cases, CTRL and counters
+random         random traffic on every port with random back-pressure
+=============  ==============================================================================
+
+The workload figures are taken in the steady-state window. store_rate_pct
+and drain_rate_pct are the lowest slice's accepted stores and drain beats
+per cycle in percent, each at least 98. probe_latency_cycles is the longest
+latency from a probe_in handshake to probe_out_valid of any probe that met
+no pending region, no back-pressure and no held probe ahead of it, at most 4.
+
+12.4 Own Scripts
+----------------
+
+Short scripts of the project cover what sign-off does not measure: a scan
+shift simulation through every chain, a four-state simulation in Icarus in
+which no control output is unknown after reset, flat timing of both levels
+in OpenSTA, and the floorplan targets (utilization, keep-outs, pin sides,
+macro orientation, chains, routing layers, channel widths and SLVT share).
