@@ -7,9 +7,10 @@
 -- ----------------------------------------------------------------------------
 -- One region, two scopes, three entries and one byte, held in the last line.
 -- A run accepts at most STORES stores and any number of probes and releases.
--- Left out: region completion (an open entry drains when it is named or at
--- the fill threshold), other regions, the drain priority (any selectable
--- entry may go next) and the cycle timing, which the pipeline model has.
+-- The fill threshold is a full table. Region completion is left out (an open
+-- entry drains when it is named or at the fill threshold), as are other
+-- regions, the drain priority (any selectable entry may go next) and the
+-- cycle timing, which the pipeline model has.
 
 const
   ENTRIES   : 3;
@@ -21,7 +22,7 @@ const
   BYTE_BEAT : 3;
   FILL      : 3;
 
-  -- Fault for the self-test of run.sh; every real run uses 0.
+  -- Fault planted by the self-test in run.sh. Every real run uses 0.
   PLANT     : 0;
 
 -- ----------------------------------------------------------------------------
@@ -65,7 +66,7 @@ type
 
   Outstanding: record
     scope    : Scope;
-    covered    : Value;
+    covered  : Value;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -74,42 +75,42 @@ type
 
 var
   -- slice
-  table         : array [Entry] of EntryRecord;
-  older         : array [Entry] of EntrySet;
-  probe_queue   : array [0..PROBES - 1] of ProbeRecord;
-  probe_count   : 0..PROBES;
-  probe_out     : boolean;
-  probe_out_exp : Value;
-  release_queue : array [0..RELEASES - 1] of ReleaseRecord;
-  release_count : 0..RELEASES;
-  reading       : boolean;
-  read_entry    : Entry;
+  table                 : array [Entry] of EntryRecord;
+  older                 : array [Entry] of EntrySet;
+  probe_queue           : array [0..PROBES - 1] of ProbeRecord;
+  probe_count           : 0..PROBES;
+  probe_out             : boolean;
+  probe_out_expect      : Value;
+  release_queue         : array [0..RELEASES - 1] of ReleaseRecord;
+  release_count         : 0..RELEASES;
+  reading               : boolean;
+  read_entry            : Entry;
 
   -- channels
-  egress        : array [0..EGRESS - 1] of BeatMessage;
-  egress_count  : 0..EGRESS;
-  retire_chan   : array [0..ENTRIES - 1] of Entry;
-  retire_count  : 0..ENTRIES;
-  release_chan  : array [0..RELEASES - 1] of Scope;
-  release_chan_count : 0..RELEASES;
-  done_count    : 0..RELEASES;
+  egress                : array [0..EGRESS - 1] of BeatMessage;
+  egress_count          : 0..EGRESS;
+  retire_messages       : array [0..ENTRIES - 1] of Entry;
+  retire_count          : 0..ENTRIES;
+  release_messages      : array [0..RELEASES - 1] of Scope;
+  release_message_count : 0..RELEASES;
+  done_messages         : 0..RELEASES;
 
   -- L2
-  image         : Value;
-  l2_busy       : boolean;
-  l2_entry      : Entry;
-  l2_next       : Beat;
+  image                 : Value;
+  l2_busy               : boolean;
+  l2_entry              : Entry;
+  l2_next               : Beat;
 
   -- top
-  top_queue     : array [0..RELEASES - 1] of Outstanding;
-  top_count     : 0..RELEASES;
+  top_queue             : array [0..RELEASES - 1] of Outstanding;
+  top_count             : 0..RELEASES;
 
   -- crossbar and store history
-  quiet         : boolean;
-  stores        : Value;
-  store_scope   : array [StoreId] of Scope;
-  holder        : array [StoreId] of Entry;
-  landed        : array [StoreId] of boolean;
+  quiet                 : boolean;
+  stores                : Value;
+  store_scope           : array [StoreId] of Scope;
+  holder                : array [StoreId] of Entry;
+  landed                : array [StoreId] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Table helpers
@@ -249,7 +250,7 @@ begin
   undefine probe_queue;
   probe_count := 0;
   probe_out := false;
-  undefine probe_out_exp;
+  undefine probe_out_expect;
   undefine release_queue;
   release_count := 0;
   reading := false;
@@ -257,11 +258,11 @@ begin
 
   undefine egress;
   egress_count := 0;
-  undefine retire_chan;
+  undefine retire_messages;
   retire_count := 0;
-  undefine release_chan;
-  release_chan_count := 0;
-  done_count := 0;
+  undefine release_messages;
+  release_message_count := 0;
+  done_messages := 0;
 
   image := 0;
   l2_busy := false;
@@ -281,7 +282,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Crossbar: stores and probes
+-- Crossbar stores and probes
 -- ----------------------------------------------------------------------------
 
 ruleset s: Scope do
@@ -378,7 +379,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Slice: drain engine
+-- Slice drain engine
 -- ----------------------------------------------------------------------------
 
 ruleset e: Entry do
@@ -432,21 +433,21 @@ rule "slice retires entry"
 ==>
 var e: Entry;
 begin
-  e := retire_chan[0];
+  e := retire_messages[0];
   for i: 0..ENTRIES - 2 do
     if i + 1 < retire_count then
-      retire_chan[i] := retire_chan[i + 1];
+      retire_messages[i] := retire_messages[i + 1];
     end;
   end;
   retire_count := retire_count - 1;
-  undefine retire_chan[retire_count];
+  undefine retire_messages[retire_count];
 
   assert table[e].phase = DRAINING & table[e].reads = BEATS "retire of an entry that is not drained";
   free_entry(e);
 end;
 
 -- ----------------------------------------------------------------------------
--- Slice: probe pass-through and releases
+-- Slice probe pass-through and releases
 -- ----------------------------------------------------------------------------
 
 rule "probe passes"
@@ -455,7 +456,7 @@ rule "probe passes"
 ==>
 begin
   probe_out := true;
-  probe_out_exp := probe_queue[0].expect;
+  probe_out_expect := probe_queue[0].expect;
   for p: 0..PROBES - 2 do
     if p + 1 < probe_count then
       probe_queue[p] := probe_queue[p + 1];
@@ -466,21 +467,21 @@ begin
 end;
 
 rule "slice takes release"
-  release_chan_count > 0
+  release_message_count > 0
 ==>
 var s: Scope;
 begin
-  s := release_chan[0];
+  s := release_messages[0];
   for i: 0..RELEASES - 2 do
-    if i + 1 < release_chan_count then
-      release_chan[i] := release_chan[i + 1];
+    if i + 1 < release_message_count then
+      release_messages[i] := release_messages[i + 1];
     end;
   end;
-  release_chan_count := release_chan_count - 1;
-  undefine release_chan[release_chan_count];
+  release_message_count := release_message_count - 1;
+  undefine release_messages[release_message_count];
 
   assert release_count < RELEASES "release with a full release queue";
-  cover "release names an entry of the other scope's region" exists e: Entry do valid(e) & table[e].scope != s endexists;
+  cover "release while an entry of the other scope is valid" exists e: Entry do valid(e) & table[e].scope != s endexists;
   for e: Entry do
     release_queue[release_count].snapshot[e] := valid(e) & table[e].scope = s;
   end;
@@ -500,12 +501,12 @@ begin
   release_count := release_count - 1;
   undefine release_queue[release_count];
 
-  assert done_count < RELEASES "done channel overflow";
-  done_count := done_count + 1;
+  assert done_messages < RELEASES "done channel overflow";
+  done_messages := done_messages + 1;
 end;
 
 -- ----------------------------------------------------------------------------
--- L2: drain beats and probe_out
+-- L2 drain beats and probe_out
 -- ----------------------------------------------------------------------------
 
 rule "L2 takes beat"
@@ -544,7 +545,7 @@ begin
         end;
       end;
     end;
-    retire_chan[retire_count] := m.entry;
+    retire_messages[retire_count] := m.entry;
     retire_count := retire_count + 1;
   else
     l2_busy := true;
@@ -557,16 +558,16 @@ rule "L2 takes probe"
   probe_out
 ==>
 begin
-  assert image = probe_out_exp "probe_out sees an L2 image other than its stores";
-  cover "probe passes after its stores drained" probe_out_exp > 0;
+  assert image = probe_out_expect "probe_out sees an L2 image other than its stores";
+  cover "probe passes after its stores drained" probe_out_expect > 0;
   for k: StoreId do
-    if k <= probe_out_exp then
+    if k <= probe_out_expect then
       assert landed[k] "probe_out before a covered store drained";
     end;
   end;
 
   probe_out := false;
-  undefine probe_out_exp;
+  undefine probe_out_expect;
   for e: Entry do
     if valid(e) & table[e].bars > 0 then
       table[e].bars := table[e].bars - 1;
@@ -575,7 +576,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Top: release sequencer
+-- Top release sequencer
 -- ----------------------------------------------------------------------------
 
 ruleset s: Scope do
@@ -586,13 +587,13 @@ ruleset s: Scope do
     top_queue[top_count].scope := s;
     top_queue[top_count].covered := stores;
     top_count := top_count + 1;
-    release_chan[release_chan_count] := s;
-    release_chan_count := release_chan_count + 1;
+    release_messages[release_message_count] := s;
+    release_message_count := release_message_count + 1;
   end;
 end;
 
 rule "top acknowledges release"
-  done_count > 0
+  done_messages > 0
 ==>
 begin
   assert top_count > 0 "done without an outstanding release";
@@ -610,7 +611,7 @@ begin
   end;
   top_count := top_count - 1;
   undefine top_queue[top_count];
-  done_count := done_count - 1;
+  done_messages := done_messages - 1;
 end;
 
 -- ----------------------------------------------------------------------------

@@ -7,10 +7,13 @@
 -- ----------------------------------------------------------------------------
 -- Cut to run in minutes: three entries, regions of two lines of two bytes
 -- (two beats), probe, release and egress queues of two, and at most STORES
--- stores per run. Stores go to one region. Probes go to it or to a region with
--- no entries, so the drain priority, which only orders regions, is left out.
--- Memory BIST and reset are out of scope. Rows of a freed entry hold STALE
--- with every mask bit set, the worst case that an earlier occupant can leave.
+-- stores per run. run.sh also checks two entries with four stores, the
+-- smallest size at which the two-free rule of store_ready meets a full table.
+-- Left out are other regions, and with them the drain priority, which only
+-- orders regions. Partial stores come only from scope A to line 0. The fill
+-- threshold is a full table. Memory BIST and reset are out of scope. Rows of
+-- a freed entry hold STALE with every mask bit set, the worst case that an
+-- earlier occupant can leave.
 
 const
   ENTRIES    : 3;
@@ -23,7 +26,7 @@ const
   FILL       : 3;
   STALE      : STORES + 1;
 
-  -- Fault for the self-test of run.sh; every real run uses 0.
+  -- Fault planted by the self-test in run.sh. Every real run uses 0.
   PLANT      : 0;
 
 -- ----------------------------------------------------------------------------
@@ -251,7 +254,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Start: first cycle after reset
+-- Start after reset
 -- ----------------------------------------------------------------------------
 
 startstate
@@ -329,7 +332,8 @@ rule "cycle"
   & (!probe_out.valid -> probe_out_ready)
 ==>
 var
-  live        : EntrySet;
+  present     : EntrySet;
+  seen        : EntrySet;
   retiring    : boolean;
   gone        : Entry;
   has_tail    : boolean;
@@ -361,10 +365,8 @@ begin
     gone := retire.entry;
   end;
   for e: Entry do
-    live[e] := table[e].valid & !(retiring & e = gone);
-    if PLANT = 3 then
-      live[e] := table[e].valid;
-    end;
+    present[e] := table[e].valid & !(retiring & e = gone);
+    seen[e] := (PLANT = 3) ? table[e].valid : present[e];
   end;
 
   -- handshakes and queue heads
@@ -382,11 +384,10 @@ begin
     done := !(exists e: Entry do release_queue[0].snapshot[e] endexists);
   end;
 
-  -- store cycle 1: match against the tail of the region
+  -- store match against the tail
   has_tail := false;
   for e: Entry do
-    if table[e].valid & !(retiring & e = gone)
-       & !(exists f: Entry do table[f].valid & !(retiring & f = gone) & older[e][f] endexists) then
+    if present[e] & !(exists f: Entry do present[f] & older[e][f] endexists) then
       has_tail := true;
       tail := e;
     end;
@@ -410,7 +411,7 @@ begin
     first := !table[tail].written[ingress.line];
   end;
 
-  -- probes before their probe_out handshake bar a new entry
+  -- probes barring a new entry
   bars_new := probe_count;
   if PLANT = 7 then
     if pass then
@@ -423,17 +424,17 @@ begin
     bars_new := 0;
   end;
 
-  -- probe cycle 1: match, the store of the same cycle first
+  -- probe match after the store
   for e: Entry do
-    hit[e] := probe_ingress.valid & live[e];
+    hit[e] := probe_ingress.valid & seen[e];
   end;
   if probe_ingress.valid & ingress.valid then
     hit[target] := true;
   end;
 
-  -- release cycle 1: snapshot, the store of the same cycle included
+  -- release snapshot with the store
   for e: Entry do
-    snap[e] := release_stage.valid & live[e];
+    snap[e] := release_stage.valid & seen[e];
     if snap[e] then
       snap[e] := table[e].scope = release_stage.scope;
     end;
@@ -444,7 +445,7 @@ begin
     end;
   end;
 
-  -- drain select, oldest candidate
+  -- oldest candidate selected
   selected := false;
   if select_count < 2 then
     for e: Entry do
@@ -458,7 +459,7 @@ begin
     end;
   end;
 
-  -- read issue against egress credits
+  -- read issue against credits
   read := select_count > 0 & egress_count + (read_stage.valid ? 1 : 0) < EGRESS;
   if read then
     read := selection[0].wait = 0;
@@ -475,7 +476,7 @@ begin
   -- colliding cases reached
   cover "store merges" merge;
   cover "store merges into a line not yet written" merge & first;
-  cover "store closes the open entry of another scope" allocate & has_tail & merge = false & table[tail].phase = OPEN;
+  cover "store closes the open entry of another scope" allocate & has_tail & table[tail].phase = OPEN;
   cover "store merges into the entry selected this cycle" merge & selected & chosen = tail;
   cover "store and probe in one cycle 1" ingress.valid & probe_ingress.valid;
   cover "store and release in one cycle 1" ingress.valid & release_stage.valid;
@@ -484,7 +485,10 @@ begin
   cover "probe held behind its mask" probe_count > 0 & exists e: Entry do probe_queue[0].mask[e] endexists;
   cover "second probe waits behind a held probe" probe_count = PROBES & exists e: Entry do probe_queue[0].mask[e] endexists;
   cover "entry barred while probe_out stalls" probe_out.valid & !probe_out_ready & exists e: Entry do table[e].valid & table[e].bars > 0 endexists;
-  cover "release done with entries drained" done & stores > 0;
+  cover "release done after its stores drained"
+    done & exists k: StoreId do
+      k <= release_queue[0].covered & store_scope[k] = release_queue[0].scope endexists;
+  cover "probe passes after its stores drained" out_taken & probe_out.expect > 0;
   cover "table full" fill() = ENTRIES;
   cover "drain stalled with a full egress queue" egress_count = EGRESS & !drain_ready;
   cover "unwritten line drains with no enables" beat_taken & forall b: Byte do !beat.be[b] endforall;
@@ -494,7 +498,8 @@ begin
     ENTRIES < 3 | (allocate & has_tail & table[tail].phase = DRAINING);
   cover "store allocates in a retire cycle" ENTRIES < 3 | (allocate & retiring);
 
-  -- idle inputs with ready ports and nothing in flight: a fixed point
+  -- With idle inputs and ready ports, a cycle with nothing in flight leaves
+  -- the state as it is, so a probe or release still queued then waits forever.
   progress := retiring | ingress.valid | write_stage.valid | selected
               | select_count > 0 | read_stage.valid | egress_count > 0
               | pass | done | probe_ingress.valid | release_stage.valid | probe_out.valid;
@@ -552,7 +557,7 @@ begin
     end;
   end;
 
-  -- egress push of the row read last cycle
+  -- egress push of the last read
   if read_stage.valid then
     assert egress_count < EGRESS "egress queue overflow";
     egress[egress_count].entry := read_stage.entry;
@@ -572,7 +577,7 @@ begin
     egress_count := egress_count + 1;
   end;
 
-  -- release done, checked at the pop
+  -- release done at the pop
   if done then
     for k: StoreId do
       if k <= release_queue[0].covered then
@@ -590,7 +595,7 @@ begin
     undefine release_queue[release_count];
   end;
 
-  -- probe passes into the probe_out register
+  -- probe pass
   if pass then
     probe_out.valid := true;
     probe_out.expect := probe_queue[0].expect;
@@ -606,7 +611,7 @@ begin
     probe_out.valid := false;
   end;
 
-  -- retire: freed at the end of this cycle
+  -- retired entry freed
   if retiring then
     assert table[gone].phase = DRAINING "retire of an entry that is not draining";
     for f: Entry do
@@ -639,7 +644,7 @@ begin
     end;
   end;
 
-  -- store cycle 2: macro write
+  -- store cycle 2 macro write
   if write_stage.valid then
     for b: Byte do
       if write_stage.enables = FULL_LINE | b = 0 then
@@ -657,7 +662,7 @@ begin
     end;
   end;
 
-  -- store cycle 1: table update
+  -- store cycle 1 table update
   if allocate then
     table[fresh].valid := true;
     table[fresh].scope := ingress.scope;
@@ -692,11 +697,11 @@ begin
     end;
   end;
 
-  -- probe cycle 1: close the open entry it hits, then queue
+  -- probe closes its open hit
   if probe_ingress.valid then
     assert probe_count < PROBES "probe queue overflow";
     for e: Entry do
-      if hit[e] & PLANT != 5 then
+      if hit[e] & table[e].valid & PLANT != 5 then
         if table[e].phase = OPEN then
           table[e].phase := CLOSED;
         end;
@@ -707,7 +712,7 @@ begin
     probe_count := probe_count + 1;
   end;
 
-  -- release cycle 1: queue the snapshot
+  -- release snapshot queued
   if release_stage.valid then
     assert release_count < RELEASES "release queue overflow";
     release_queue[release_count].scope := release_stage.scope;
@@ -716,7 +721,7 @@ begin
     release_count := release_count + 1;
   end;
 
-  -- drain select closes the entry
+  -- select closes the entry
   if selected then
     table[chosen].phase := DRAINING;
   end;
@@ -753,7 +758,7 @@ begin
     read_stage.valid := false;
   end;
 
-  -- completion at the read of the last beat
+  -- completion at the last read
   if PLANT = 2 & read then
     if read_line = LINES - 1 then
       for p: 0..PROBES - 1 do
@@ -778,7 +783,7 @@ begin
     retire.valid := false;
   end;
 
-  -- store_ready and probe_in_ready
+  -- port ready flops
   if PLANT = 1 then
     store_ready := ENTRIES - fill() >= 1;
   else
@@ -786,7 +791,7 @@ begin
   end;
   probe_in_ready := probe_count + (probe ? 1 : 0) + 1 <= PROBES;
 
-  -- store cycle 2 stage
+  -- write stage
   if ingress.valid then
     write_stage.valid := true;
     write_stage.entry := target;
@@ -799,7 +804,7 @@ begin
     write_stage.valid := false;
   end;
 
-  -- cycle 0: ingress registers
+  -- ingress registers
   if store != NO_STORE then
     stores := stores + 1;
     ingress.valid := true;
