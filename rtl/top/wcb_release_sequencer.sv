@@ -1,0 +1,153 @@
+// ============================================================================
+// wcb_release_sequencer.sv  Release broadcast and in-order acknowledgment
+// ============================================================================
+
+module wcb_release_sequencer #(
+  parameter int SLICES = 8
+) (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              open,
+
+  // Release port
+  input  logic              release_valid,
+  output logic              release_ready,
+  input  logic [3:0]        release_scope,
+  input  logic [7:0]        release_id,
+  output logic              release_ack_valid,
+  input  logic              release_ack_ready,
+  output logic [7:0]        release_ack_id,
+
+  // Column
+  output logic              broadcast_valid,
+  output logic [3:0]        broadcast_scope,
+  input  logic [SLICES-1:0] slice_done
+);
+
+  localparam int DEPTH = 4;
+
+  logic              ready_q;
+  logic [2:0]        outstanding;
+  logic [2:0]        outstanding_next;
+  logic [7:0]        id_queue [DEPTH];
+  logic [1:0]        write_pointer;
+  logic [1:0]        complete_pointer;
+  logic              ack_valid_q;
+  logic [7:0]        ack_id_q;
+  logic [2:0]        done_count [SLICES];
+  logic [SLICES-1:0] slice_pending;
+  logic              accept;
+  logic              acknowledged;
+  logic              complete;
+
+  // --------------------------------------------------------------------------
+  // Port gates
+  // --------------------------------------------------------------------------
+
+  assign release_ready     = ready_q & open;
+  assign release_ack_valid = ack_valid_q & open;
+  assign release_ack_id    = ack_id_q;
+
+  assign accept       = release_valid & ready_q & open;
+  assign acknowledged = ack_valid_q & release_ack_ready & open;
+
+  // --------------------------------------------------------------------------
+  // Outstanding count
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    outstanding_next = outstanding;
+    if (accept & ~acknowledged) begin
+      outstanding_next = outstanding + 3'd1;
+    end
+    if (acknowledged & ~accept) begin
+      outstanding_next = outstanding - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= 3'd0;
+      ready_q     <= 1'b1;
+    end else begin
+      outstanding <= outstanding_next;
+      ready_q     <= outstanding_next != 3'(DEPTH);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Broadcast, strip end
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      broadcast_valid <= 1'b0;
+      broadcast_scope <= 4'd0;
+    end else begin
+      broadcast_valid <= accept;
+      if (accept) begin
+        broadcast_scope <= release_scope;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Identifier queue
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 2'd0;
+      for (int i = 0; i < DEPTH; i++) begin
+        id_queue[i] <= 8'd0;
+      end
+    end else if (accept) begin
+      write_pointer           <= write_pointer + 2'd1;
+      id_queue[write_pointer] <= release_id;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Completion per slice
+  // --------------------------------------------------------------------------
+
+  // Each slice reports its releases in order, so a count per slice of done
+  // pulses not yet matched to a completed release is enough.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    assign slice_pending[s] = done_count[s] != 3'd0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        done_count[s] <= 3'd0;
+      end else if (slice_done[s] & ~complete) begin
+        done_count[s] <= done_count[s] + 3'd1;
+      end else if (complete & ~slice_done[s]) begin
+        done_count[s] <= done_count[s] - 3'd1;
+      end
+    end
+  end
+
+  // A release completes only into an empty acknowledgment register, so
+  // release_ack_ready reaches few flops. Acknowledgments can then issue every
+  // other cycle, far above the rate at which releases drain.
+  assign complete = (&slice_pending) & ~ack_valid_q;
+
+  // --------------------------------------------------------------------------
+  // Acknowledgment
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      complete_pointer <= 2'd0;
+      ack_valid_q      <= 1'b0;
+      ack_id_q         <= 8'd0;
+    end else if (complete) begin
+      complete_pointer <= complete_pointer + 2'd1;
+      ack_valid_q      <= 1'b1;
+      ack_id_q         <= id_queue[complete_pointer];
+    end else if (acknowledged) begin
+      ack_valid_q      <= 1'b0;
+    end
+  end
+
+endmodule
