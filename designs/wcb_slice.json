@@ -28,7 +28,18 @@
     "instance": "dut.u_slice_0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=backpressure",
+      "+test=release_order",
+      "+test=mbist",
+      "+test=mbist_fault",
+      "+test=full_table",
+      "+test=retire_race",
+      "+test=probe_order",
+      "+test=ahb",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
