@@ -1,7 +1,7 @@
 # ============================================================================
 # wcb_top.toml  Sign-off configuration of the top
 # ============================================================================
-include  = "signoff/wcb_top.limits.toml"
+include  = ["signoff/wcb_top.limits.toml", "signoff/wcb_top.bumps.toml"]
 design   = "designs/wcb_top.json"
 patience = 4
 

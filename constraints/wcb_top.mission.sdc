@@ -1,0 +1,122 @@
+# ============================================================================
+# wcb_top.mission.sdc  Top clocks, environment and budgets at speed
+# ============================================================================
+
+set_units -time ps -capacitance fF
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_core   -period 937  [get_ports clk_core]
+create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core   [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+
+# ----------------------------------------------------------------------------
+# clk_core: west edge, store and probe ingress
+# ----------------------------------------------------------------------------
+
+set west_inputs  [get_ports {store_valid* store_addr* store_data* store_be* store_scope*
+                             probe_in_valid* probe_in_addr* probe_in_tag*}]
+set west_outputs [get_ports {store_ready* probe_in_ready*}]
+
+set_input_delay  {*}$core -max 450 $west_inputs
+set_input_delay  {*}$core -min 0   $west_inputs
+set_output_delay {*}$core -max 450 $west_outputs
+set_output_delay {*}$core -min 0   $west_outputs
+
+# ----------------------------------------------------------------------------
+# clk_core: east edge, drain and probe egress
+# ----------------------------------------------------------------------------
+
+set east_inputs  [get_ports {drain_ready* probe_out_ready*}]
+set east_outputs [get_ports {drain_valid* drain_addr* drain_data* drain_be* drain_scope*
+                             probe_out_valid* probe_out_addr* probe_out_tag*}]
+
+set_input_delay  {*}$core -max 380 $east_inputs
+set_input_delay  {*}$core -min 0   $east_inputs
+set_output_delay {*}$core -max 380 $east_outputs
+set_output_delay {*}$core -min 0   $east_outputs
+
+# ----------------------------------------------------------------------------
+# clk_core: south edge, release
+# ----------------------------------------------------------------------------
+
+set release_inputs  [get_ports {release_valid release_scope* release_id* release_ack_ready}]
+set release_outputs [get_ports {release_ready release_ack_valid release_ack_id*}]
+
+set_input_delay  {*}$core -max 500 $release_inputs
+set_input_delay  {*}$core -min 0   $release_inputs
+set_output_delay {*}$core -max 500 $release_outputs
+set_output_delay {*}$core -min 0   $release_outputs
+
+# ----------------------------------------------------------------------------
+# clk_core: south edge, reset, test and BIST
+# ----------------------------------------------------------------------------
+
+set test_inputs  [get_ports {rst_core_n test_mode scan_en scan_in* mbist_mode}]
+set test_outputs [get_ports {scan_out* mbist_done mbist_fail*}]
+
+set_input_delay  {*}$core -max 450 $test_inputs
+set_input_delay  {*}$core -min 0   $test_inputs
+set_output_delay {*}$core -max 380 $test_outputs
+set_output_delay {*}$core -min 0   $test_outputs
+
+# The scan outputs come from chain ends in the slices, up to 1 mm north, and
+# matter only in shift, which times them at 10 ns. At speed the chain ends
+# are functional flops and these ports are not read.
+set_false_path -to [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# clk_fabric: south edge, AHB-Lite and fabric reset
+# ----------------------------------------------------------------------------
+
+set ahb_inputs  [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+
+set_input_delay  {*}$fabric -max 1100 $ahb_inputs
+set_input_delay  {*}$fabric -min 0    $ahb_inputs
+set_output_delay {*}$fabric -max 1100 $ahb_outputs
+set_output_delay {*}$fabric -min 0    $ahb_outputs
+
+set_input_delay  {*}$fabric -max 450 [get_ports rst_fabric_n]
+set_input_delay  {*}$fabric -min 0   [get_ports rst_fabric_n]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# The register request and acknowledge pass two-flop synchronizers, and the
+# address, write data and read data that they carry are held from before
+# the request until after the acknowledge. One core period bounds the skew
+# among these bits, and hold between unrelated edges is not checked.
+set_max_delay 937 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# The acknowledge, the read data and the core reset go back the same way.
+set_max_delay 937 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# Both resets are asserted and released asynchronously and meet only
+# two-flop synchronizers, the core reset in both domains. They get the same
+# bound from the pin and no hold check.
+set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

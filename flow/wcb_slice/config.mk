@@ -1,0 +1,104 @@
+# ============================================================================
+# config.mk  ORFS settings of the slice partition
+# ============================================================================
+
+PROJECT_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SLICE_FLOW := $(PROJECT_ROOT)/flow/wcb_slice
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = wcb_slice
+export DESIGN_NICKNAME = wcb_slice
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/wcb_slice.func.sdc
+export NUM_CORES       = 4
+
+# The flow times scan and BIST paths in the same run as the functional ones,
+# so the SDC leaves scan_en and mbist_mode free when this is set.
+export SLICE_ALL_MODES = 1
+
+# ORFS forgets SDC_FILE after synthesis; the clock tree hook reads it again.
+export SLICE_SDC_FILE  = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Libraries and macro views
+# ----------------------------------------------------------------------------
+
+# LVT gives the flops and clock buffers.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The macro Liberty is a copy without internal power, written under
+# MACRO_VIEWS by flow/liberty_strip_power.py.
+MACRO_VIEWS           ?= $(PROJECT_ROOT)/build/kit
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/fakeregfile_128x64_nopower.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin. SDF* stays usable so that the swapped scan flops
+# can be sized; the platform's own list is replaced, as it is set after this file.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# DIE_AREA and CORE_AREA come from flow/wcb_slice_floorplan.py.
+-include $(WORK_HOME)/floorplan/outline.mk
+export SLICE_FLOORPLAN_TCL = $(WORK_HOME)/floorplan/placement.tcl
+
+export POST_FLOORPLAN_TCL  = $(SLICE_FLOW)/post_floorplan.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
+
+# Cells may fill at most this share (%) of a macro channel in global placement.
+export CHANNEL_DENSITY    ?= 30
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(SLICE_FLOW)/post_global_place.tcl
+export SCAN_CHAIN_MAX         = 400
+
+# Clock wires are estimated on M5 rather than at the platform's average.
+export LAYER_PARASITICS_FILE  = $(SLICE_FLOW)/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLICE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(SLICE_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4

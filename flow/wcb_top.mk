@@ -1,0 +1,49 @@
+# ============================================================================
+# wcb_top.mk  Top flow stages from synthesis to placement
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+TOP_WORK     ?= $(PROJECT_ROOT)/build/wcb_top
+TOP_CONFIG   := $(PROJECT_ROOT)/flow/wcb_top/config.mk
+TOP_RESULT   := $(TOP_WORK)/results/asap7/wcb_top/base
+TOP_PLAN     := $(TOP_WORK)/floorplan
+SLICE_VIEWS  ?= $(PROJECT_ROOT)/build/views
+
+# The SDC sources its common part from the project root.
+TOP_ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+             FLOORPLAN_DIR=$(TOP_PLAN) SLICE_VIEWS=$(SLICE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-place top-ir top-clean
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+top-synth:
+	$(TOP_ORFS) synth
+	cp -p $(TOP_RESULT)/1_synth.odb $(TOP_WORK)/synth.odb
+	cp -p $(TOP_RESULT)/1_2_yosys.v $(TOP_WORK)/synth.v
+
+top-floorplan: top-synth
+	openroad -python -exit -threads 4 -no_splash $(PROJECT_ROOT)/flow/wcb_top_floorplan.py \
+	  --database $(TOP_WORK)/synth.odb --output $(TOP_PLAN)
+	python3 $(PROJECT_ROOT)/flow/wcb_top_bumps.py --outline $(TOP_PLAN)/outline.mk \
+	  --tcl $(TOP_PLAN)/bumps.tcl --toml $(PROJECT_ROOT)/signoff/wcb_top.bumps.toml
+	$(TOP_ORFS) floorplan
+	cp -p $(TOP_RESULT)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	cp -p $(TOP_RESULT)/3_place.odb $(TOP_WORK)/placed.odb
+
+# The IR maps come from the GUI's heat map, drawn off screen.
+top-ir: top-floorplan
+	TOP_IR_DATABASE=$(TOP_WORK)/floorplan.odb TOP_BUMPS_TCL=$(TOP_PLAN)/bumps.tcl \
+	TOP_IR_DIR=$(TOP_WORK)/ir SLICE_SLOW_LIB=$(SLICE_VIEWS)/wcb_slice_slow.lib QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -threads 4 $(PROJECT_ROOT)/flow/wcb_top/early_ir.tcl > $(TOP_WORK)/ir.log 2>&1
+	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(TOP_WORK)/ir.log
+
+top-clean:
+	rm -rf $(TOP_WORK)

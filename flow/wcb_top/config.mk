@@ -1,0 +1,101 @@
+# ============================================================================
+# config.mk  ORFS settings of the top
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW     := $(PROJECT_ROOT)/flow/wcb_top
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = wcb_top
+export DESIGN_NICKNAME = wcb_top
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/wcb_top.func.sdc
+export NUM_CORES       = 4
+
+# The flow times scan enable and BIST paths in the same run as the
+# functional ones, so the SDC leaves scan_en and mbist_mode free when set.
+export TOP_ALL_MODES   = 1
+
+# ----------------------------------------------------------------------------
+# Libraries and slice views
+# ----------------------------------------------------------------------------
+
+# LVT gives the flops and clock buffers.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+
+# The slice is a hard macro here, known by its abstract and timing views.
+SLICE_VIEWS           ?= $(PROJECT_ROOT)/build/views
+export SLICE_LEF       = $(SLICE_VIEWS)/wcb_slice.lef
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/wcb_slice_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/wcb_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/wcb_slice_fast.lib
+
+# DFFHQx4 has no scan twin; the platform's own list is replaced, as it is
+# set after this file.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+
+# Flat synthesis merges the eight identical per-slice hold registers with
+# the column stage's into one flop. These modules stay whole, so each slice
+# keeps its own registers and flow/wcb_top/channels.tcl finds them by name.
+# The slang frontend names every instance's module after its path.
+export SYNTH_KEEP_MODULES = $(foreach slice,0 1 2 3 4 5 6 7,wcb_slice_port$$wcb_top.u_port_$(slice)) \
+                            wcb_column_stage$$wcb_top.u_column
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline, slice places and pins come from flow/wcb_top_floorplan.py, and
+# the bump map from flow/wcb_top_bumps.py.
+FLOORPLAN_DIR              ?= $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_DIR)/outline.mk
+export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/slices.tcl
+export FOOTPRINT_TCL        = $(FLOORPLAN_DIR)/pins.tcl
+export TOP_BUMPS_TCL        = $(FLOORPLAN_DIR)/bumps.tcl
+
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/channels.tcl
+export MACRO_PLACE_HALO     = 0.54 0.54
+export MACRO_ROWS_HALO_X    = 0.54
+export MACRO_ROWS_HALO_Y    = 0.54
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Wire estimates for the column nets
+export LAYER_PARASITICS_FILE  = $(TOP_FLOW)/parasitics.tcl
+
+# Repair after global placement drops repeaters along the column nets, over
+# the slices. The legalizer may take them up to a slice's half height or
+# width to the nearest channel or port-buffer column.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 100}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
