@@ -7,7 +7,7 @@ SIGNOFF_OUT  := $(PROJECT_ROOT)/build/signoff-runs
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model model-test function-slice function-top early-slice early-top floorplan-check signoff views
+.PHONY: all ci model-test function-slice function-top early-slice early-top floorplan-check floorplan-selftest
 
 all: slice-place top-place
 
@@ -36,15 +36,25 @@ function-top:
 early-slice: slice-place
 	signoff run signoff/wcb_slice.toml --early $(SLICE_WORK)/placed.odb --out $(SIGNOFF_OUT)/slice-early
 
+top-synth: slice-views
+
 early-top: top-synth
 	signoff run signoff/wcb_top.toml --early $(TOP_WORK)/synth.v --out $(SIGNOFF_OUT)/top-early
 
+FLOORPLAN_CHECK = openroad -python -exit -no_splash scripts/floorplan_check.py --level wcb_slice \
+                    --floorplan $(SLICE_WORK)/floorplan.odb
+
 floorplan-check: slice-place
-	openroad -python -exit -no_splash scripts/floorplan_check.py --level wcb_slice \
-	  --database $(SLICE_WORK)/placed.odb --config flow/wcb_slice/config.mk
+	$(FLOORPLAN_CHECK) --database $(SLICE_WORK)/placed.odb --config flow/wcb_slice/config.mk
+
+# Each bad case must fail the check.
+floorplan-selftest: floorplan-check
+	! $(FLOORPLAN_CHECK) --database $(SLICE_WORK)/placed.odb --config tests/cases/floorplan_bad_config.mk
+	openroad -python -exit -no_splash tests/cases/floorplan_flip_macro.py $(SLICE_WORK)/placed.odb $(SLICE_WORK)/flipped.odb
+	! $(FLOORPLAN_CHECK) --database $(SLICE_WORK)/flipped.odb --config flow/wcb_slice/config.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test function-slice function-top early-slice early-top floorplan-check check-selftest
+ci: model-test function-slice function-top early-slice early-top floorplan-selftest check-selftest

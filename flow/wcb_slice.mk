@@ -16,7 +16,7 @@ SLICE_ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/
                REPORTS_DIR=$(SLICE_WORK)/reports OBJECTS_DIR=$(SLICE_WORK)/objects \
                MACRO_VIEWS=$(KIT_VIEWS)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-cts slice-clean
 
 # ----------------------------------------------------------------------------
 # Macro views
@@ -47,6 +47,16 @@ slice-floorplan: slice-synth
 slice-place: slice-floorplan
 	$(SLICE_ORFS) place
 	cp $(SLICE_RESULT)/3_place.odb $(SLICE_WORK)/placed.odb
+
+# Early views for the top, one corner a session, since with both corners
+# loaded the fast view takes the slow clock-to-output.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/views
+
+slice-views: slice-place
+	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	mkdir -p $(SLICE_VIEWS)
+	cp $(SLICE_RESULT)/wcb_slice.lef $(SLICE_RESULT)/wcb_slice_slow.lib $(SLICE_RESULT)/wcb_slice_fast.lib $(SLICE_VIEWS)/
 
 slice-cts: slice-place
 	$(SLICE_ORFS) cts

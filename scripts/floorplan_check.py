@@ -20,7 +20,6 @@ TARGETS = {
         "south_macros":     4,
         "macro_orient":     ("R0", "MX"),   # pins stay on the west edge
         "channel_um":       9.0,            # free width west of each macro
-        "halo_um":          0.5,
         "flush_um":         0.27,           # one row of slack against the core edge
         "max_layer":        "M5",
         "supply_layer":     "M6",
@@ -110,9 +109,6 @@ def check_macros(block, target):
             south += 1
         else:
             fail(f"macro {name} is flush with neither the north nor the south core edge")
-        halo = instance.getHalo()
-        if halo is None or micron(block, halo.xMin()) < target["halo_um"]:
-            fail(f"macro {name} has no keep-out of {target['halo_um']} um")
     if north != target["north_macros"] or south != target["south_macros"]:
         fail(f"macro rows {north} north and {south} south, target {target['north_macros']} and {target['south_macros']}")
     channel = target["channel_um"]
@@ -128,6 +124,27 @@ def check_macros(block, target):
             if overlaps_y and other_box.xMax() > west and other_box.xMin() < box.xMin():
                 fail(f"macro {other} stands in the pin channel of {name}")
     return boxes
+
+
+# ----------------------------------------------------------------------------
+# Channel keep-outs
+# ----------------------------------------------------------------------------
+
+# The keep-outs steer global placement only and are lifted after it, so they
+# are read from the floorplan database.
+def check_keepouts(block, target):
+    unit = block.getDbUnitsPerMicron()
+    channel = int(0.95 * target["channel_um"] * unit)
+    regions = [blockage.getBBox() for blockage in block.getBlockages()]
+    for instance in block.getInsts():
+        if not instance.getMaster().isBlock():
+            continue
+        box = instance.getBBox()
+        covered = [region for region in regions
+                   if region.xMax() == box.xMin() and region.xMin() <= box.xMin() - channel
+                   and region.yMin() <= box.yMin() and region.yMax() >= box.yMax()]
+        if not covered:
+            fail(f"macro {instance.getName()} has no channel keep-out of {target['channel_um']} um on its west side")
 
 
 # ----------------------------------------------------------------------------
@@ -191,6 +208,16 @@ def scan_pin(instance, name):
     return term.getNet() if term else None
 
 
+def through_buffers(net):
+    while net is not None:
+        loads = [term for term in net.getITerms() if term.isInputSignal()]
+        passing = [term for term in loads if term.getInst().getMaster().getName().startswith(("BUF", "INV", "HB"))]
+        if len(loads) != 1 or len(passing) != 1:
+            return net
+        net = scan_pin(passing[0].getInst(), "Y")
+    return net
+
+
 def check_chains(block, target):
     flops = [instance for instance in block.getInsts() if instance.getMaster().getName().startswith("SDFH")]
     by_input = {}
@@ -203,7 +230,7 @@ def check_chains(block, target):
     for term in block.getBTerms():
         if not re.match(r"scan_in\[\d+\]$", term.getName()):
             continue
-        net = term.getNet()
+        net = through_buffers(term.getNet())
         length = 0
         clocks = set()
         seen = set()
@@ -220,7 +247,7 @@ def check_chains(block, target):
             length += 1
             clock = scan_pin(flop, "CLK")
             clocks.add(clock.getName() if clock else None)
-            net = scan_pin(flop, "QN")
+            net = through_buffers(scan_pin(flop, "QN"))
         if length == 0:
             continue
         chains += 1
@@ -245,6 +272,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
 parser.add_argument("--database", required=True)
 parser.add_argument("--config", required=True)
+parser.add_argument("--floorplan", required=True)
 arguments = parser.parse_args()
 
 target = TARGETS[arguments.level]
@@ -253,6 +281,11 @@ odb.read_db(database, arguments.database)
 block = database.getChip().getBlock()
 
 check_settings(read_settings(arguments.config), target)
+
+plan = odb.dbDatabase.create()
+odb.read_db(plan, arguments.floorplan)
+check_keepouts(plan.getChip().getBlock(), target)
+
 check_utilization(block, target)
 boxes = check_macros(block, target)
 check_pins(block, target, boxes)

@@ -42,3 +42,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+# The top's budgets less about 100 ps of top wiring and port buffer between
+# its edge and the slice pin; the south ports meet registers at both ends.
+[[timing.port]]
+name      = ["store_*", "probe_in_*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["drain_*", "probe_out_*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name   = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
