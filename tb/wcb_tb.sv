@@ -15,6 +15,7 @@ module wcb_tb;
   real  core_period_ns   = 0.937;
   real  fabric_period_ns = 2.5;
   real  last_core_edge_ns = 0.0;
+  real  last_core_rise_ns = 0.0;
   real  last_fabric_edge_ns = 0.0;
   logic clk_core   = 1'b0;
   logic clk_fabric = 1'b0;
@@ -24,7 +25,9 @@ module wcb_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(high_ns) clk_core = 1'b1;
+      #(high_ns);
+      last_core_rise_ns = $realtime;
+      clk_core = 1'b1;
       #(core_period_ns - high_ns) clk_core = 1'b0;
     end
   end
@@ -148,6 +151,11 @@ module wcb_tb;
   longint watchdog_cycles = 20000;
   int     core_hold_edges = 0;
   int     core_open_edges = 0;
+  bit [7:0] hold_history  = '0;
+  longint hold_edge       = -1;
+  longint release_edge    = -1;
+  bit     bist_done_seen  = 1'b0;
+  longint bist_cycles     = 0;
   int     test_edges      = 0;
   int     room_edges      = 0;
   int     fabric_hold_edges = 0;
@@ -388,28 +396,72 @@ module wcb_tb;
     room_edges = 0;
   endfunction
 
+  // Ports reopen in steps after R1, the first edge with the pins released
+  function automatic void check_core_exit();
+    longint since;
+    since = cycle - release_edge;
+    if (release_edge < 0 || since > 5 || test_mode || (hold_history & ((8'd1 << (since + 1)) - 8'd1)) != '0)
+      return;
+    if (since == 3 && release_ready !== 1'b1)
+      fail($sformatf("cycle %0d: release_ready %b in the cycle after R3", cycle, release_ready));
+    if ((since == 3 || since == 4) && (store_ready !== '0 || probe_in_ready !== '0))
+      fail($sformatf("cycle %0d: store_ready %b probe_in_ready %b before R5", cycle, store_ready, probe_in_ready));
+    if (since == 5 && (store_ready !== '1 || probe_in_ready !== '1))
+      fail($sformatf("cycle %0d: store_ready %b probe_in_ready %b in the cycle after R5", cycle, store_ready,
+                     probe_in_ready));
+  endfunction
+
+  // The March alone takes MARCH_CYCLES after the ports close at E3
+  function automatic void check_bist_time();
+    if (mbist_mode && mbist_done === 1'b1 && !bist_done_seen && hold_edge >= 0) begin
+      bist_cycles = cycle - 1 - (hold_edge + 2);
+      if (bist_cycles < MARCH_CYCLES || bist_cycles > MARCH_CYCLES + 40)
+        fail($sformatf("cycle %0d: mbist_done rose %0d cycles after the ports closed", cycle, bist_cycles));
+    end
+    bist_done_seen = mbist_done === 1'b1;
+  endfunction
+
+  // Bit k of hold_history is the hold seen k edges ago. The ports close at
+  // the third edge of a hold, E3, and stay closed until the third edge
+  // without it, R3.
   always @(posedge clk_core) begin
     cycle = cycle + 1;
     last_core_edge_ns = $realtime;
     core_hold_edges = (!rst_core_n || mbist_mode) ? core_hold_edges + 1 : 0;
+    hold_history = {hold_history[6:0], core_hold_edges > 0};
+    if (hold_history[1:0] == 2'b01)
+      hold_edge = cycle;
+    if (hold_history[1:0] == 2'b10)
+      release_edge = cycle;
+    check_bist_time();
     core_open_edges = (core_hold_edges == 0 && !test_mode) ? core_open_edges + 1 : 0;
     test_edges = test_mode ? test_edges + 1 : 0;
     if (core_hold_edges > RESET_ENTRY_EDGES)
       core_judged = 1'b1;
     if (core_judged) begin
       check_core_unknown();
-      if (core_hold_edges > RESET_ENTRY_EDGES || test_edges > 1)
+      if (hold_history[RESET_ENTRY_EDGES] || test_edges > 1)
         check_core_closed();
       else
-        take_core_edge(core_hold_edges == 0 && test_edges == 0);
+        take_core_edge(hold_history[RESET_ENTRY_EDGES-1:0] == '0 && test_edges == 0);
+      check_core_exit();
     end
-    if (core_hold_edges == RESET_ENTRY_EDGES)
+    if (hold_history[RESET_ENTRY_EDGES-1] && !hold_history[RESET_ENTRY_EDGES])
       flush_core();
     if (cycle > watchdog_cycles) begin
       $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
       $finish;
     end
   end
+
+  // Outputs change only in step with clk_core. test_mode, a static input,
+  // closes the ports at once, so runs that move it turn the watch off.
+  bit edge_watch_on = 1'b1;
+
+  always @(store_ready or probe_in_ready or drain_valid or probe_out_valid or release_ready or release_ack_valid)
+    if (edge_watch_on && core_judged && $realtime != last_core_rise_ns)
+      fail($sformatf("%0.3f ns: a core valid or ready output changed %0.3f ns after the last core edge", $realtime,
+                     $realtime - last_core_rise_ns));
 
   // ==========================================================================
   // AHB master
@@ -696,6 +748,30 @@ module wcb_tb;
       #0.1;
   endtask
 
+  function automatic bit [4*SLICES+1:0] core_flow_outputs();
+    return {store_ready, probe_in_ready, drain_valid, probe_out_valid, release_ready, release_ack_valid};
+  endfunction
+
+  // A hold pin moves away from core edges, and no valid or ready output may
+  // follow it before the next edge.
+  task automatic set_hold_pin(input bit bist, input logic value);
+    bit [4*SLICES+1:0] previous;
+    real               since_edge;
+    since_edge = $realtime - last_core_rise_ns;
+    if (since_edge < 0.05 || since_edge > core_period_ns - 0.05)
+      fail($sformatf("%0.3f ns: %s moved %0.3f ns after a core edge", $realtime, bist ? "mbist_mode" : "rst_core_n",
+                     since_edge));
+    previous = core_flow_outputs();
+    if (bist)
+      mbist_mode = value;
+    else
+      rst_core_n = value;
+    #0.01;
+    if (core_flow_outputs() !== previous)
+      fail($sformatf("%0.3f ns: core outputs %h became %h right after %s moved to %b", $realtime, previous,
+                     core_flow_outputs(), bist ? "mbist_mode" : "rst_core_n", value));
+  endtask
+
   task automatic clear_of_fabric_edge();
     while ($realtime - last_fabric_edge_ns < 0.05 || $realtime - last_fabric_edge_ns > fabric_period_ns - 0.05)
       #0.1;
@@ -712,6 +788,12 @@ module wcb_tb;
       fail($sformatf("cycle %0d: %s: release not acknowledged within %0d cycles", cycle, what, bound));
   endtask
 
+  // Directed sequences must land on their planned cycles
+  function automatic void expect_cycle(string what, longint seen, longint planned);
+    if (seen != planned)
+      fail($sformatf("%s at cycle %0d, planned %0d", what, seen, planned));
+  endfunction
+
   // ==========================================================================
   // Reset, drain and end of run
   // ==========================================================================
@@ -725,7 +807,7 @@ module wcb_tb;
     rst_fabric_n = 1'b1;
     tick(2);
     #0.2;
-    rst_core_n = 1'b1;
+    set_hold_pin(1'b0, 1'b1);
     waited = 0;
     while (!(store_ready === '1 && probe_in_ready === '1 && release_ready === 1'b1) && waited < 64) begin
       tick();
@@ -949,6 +1031,7 @@ module wcb_tb;
     real offsets_ns[8] = '{0.0, 2.5, 5.0, 8.0, 11.0, 14.0, 17.0, 21.0};
     int  ticket;
     int  episode;
+    int  waited;
     bit  write;
     real fall_ns;
     watchdog_cycles = 9000;
@@ -966,7 +1049,7 @@ module wcb_tb;
         @(posedge clk_fabric);
       #(offsets_ns[episode / 2]);
       clear_of_core_edge();
-      rst_core_n = 1'b0;
+      set_hold_pin(1'b0, 1'b0);
       fall_ns = $realtime;
       ahb_wait(ticket, response, 16);
       if (response.status == AHB_ABORTED)
@@ -985,7 +1068,7 @@ module wcb_tb;
       @(posedge clk_fabric);
       #0.3;
       clear_of_core_edge();
-      rst_core_n = 1'b1;
+      set_hold_pin(1'b0, 1'b1);
       ticket = ahb_submit(1'b0, REG_CTRL, 32'd0);
       ahb_wait(ticket, response, 60);
       if (response.status == AHB_OKAY && response.rdata != 32'h1)
@@ -997,7 +1080,58 @@ module wcb_tb;
       tick(30 + $urandom_range(20));
     end
 
+    // Accesses that start just after the reset falls
+    for (episode = 0; episode < 4; episode++) begin
+      @(posedge clk_fabric);
+      #(0.3 + 0.6 * episode);
+      clear_of_core_edge();
+      set_hold_pin(1'b0, 1'b0);
+      ahb_access(episode[0], episode[0] ? REG_CTRL : merge_register(episode), 32'h1, response);
+      if (response.status == AHB_ABORTED)
+        fail($sformatf("late episode %0d: AHB access after the core reset fell did not complete", episode));
+      tick(20);
+      @(posedge clk_fabric);
+      #0.3;
+      clear_of_core_edge();
+      set_hold_pin(1'b0, 1'b1);
+      wait_core_out_of_reset();
+      expect_read(REG_CTRL, 32'h1, "CTRL after core reset");
+      tick(20 + $urandom_range(20));
+    end
+
+    // Holds of two and three edges, 0.3 ns off the edges
+    // Every outstanding release is lost, and release_ready must be 1 again
+    // in the cycle after R3.
+    for (episode = 0; episode < 8; episode++) begin
+      if (episode % 4 == 0) begin
+        ack_policy.low_until = 1 << 30;
+        for (int i = 0; i < RELEASES_MAX; i++)
+          push_release(4'(1 + i % 3));
+        waited = 0;
+        while (release_ready !== 1'b0 && waited < 200) begin
+          tick();
+          waited++;
+        end
+        if (release_ready !== 1'b0)
+          fail($sformatf("episode %0d: release_ready still 1 with acknowledgments held", episode));
+      end
+      @(posedge clk_core);
+      #0.3;
+      set_hold_pin(1'b0, 1'b0);
+      repeat (2 + episode % 2)
+        @(posedge clk_core);
+      #(0.3 + 0.1 * (episode / 2));
+      set_hold_pin(1'b0, 1'b1);
+      tick(8);
+      ack_policy.low_until = 0;
+      tick(40 + $urandom_range(20));
+    end
+
+    // OCC follows the table through every reset
     stop_traffic();
+    drain_everything();
+    for (int s = 0; s < SLICES; s++)
+      expect_read(occupancy_register(s), 32'd0, $sformatf("OCC[%0d] after the resets", s));
     finish_run();
   endtask
 
@@ -1120,6 +1254,8 @@ module wcb_tb;
   // ==========================================================================
   task automatic test_backpressure();
     region_t tag;
+    longint  acked;
+    int      waited;
     watchdog_cycles = 9000;
     reset_all();
     set_ready_all(100);
@@ -1152,6 +1288,50 @@ module wcb_tb;
     set_ready_all(100);
     tick(100);
 
+    // Oldest first among entries that nothing names
+    // Entry 2 is freed and taken again last, so it holds the youngest of
+    // five complete regions that wait behind a stalled drain.
+    waited = 0;
+    while (!boards_idle() && waited < 300) begin
+      tick();
+      waited++;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      tag = 32'h3320_0000 + region_t'(s << 8);
+      push_store(s, line_address(tag, 0), random_be(0), 4'd5);
+      push_store(s, line_address(tag + 1, 0), random_be(0), 4'd5);
+      push_store(s, line_address(tag + 2, 0), random_be(0), 4'd6);
+      for (int region = 3; region < 7; region++)
+        for (int line = 0; line < LINES - 1; line++)
+          push_store(s, line_address(tag + region_t'(region), line), '1, 4'd7);
+    end
+    wait_queues_empty(100, "age setup");
+    acked = release_ack_count;
+    push_release(4'd6);
+    wait_release_acks(acked + 1, 100, "release of entry 2");
+    for (int s = 0; s < SLICES; s++) begin
+      tag = 32'h3320_0000 + region_t'(s << 8);
+      drain_policy[s].low_until = 1 << 30;
+      for (int region = 3; region < 7; region++)
+        push_store(s, line_address(tag + region_t'(region), LINES - 1), '1, 4'd7);
+      for (int line = 0; line < LINES; line++)
+        push_store(s, line_address(tag + 7, line), '1, 4'd7);
+    end
+    wait_queues_empty(100, "complete regions behind a stall");
+    tick(10);
+    for (int s = 0; s < SLICES; s++)
+      drain_policy[s].low_until = 0;
+    tick(60);
+    for (int s = 0; s < SLICES; s++) begin
+      tag = 32'h3320_0000 + region_t'(s << 8);
+      for (int region = 3; region < 7; region++)
+        if (board[s].drained_cycle(tag + region_t'(region)) < 0 ||
+            board[s].drained_cycle(tag + region_t'(region)) >= board[s].drained_cycle(tag + region_t'(region + 1)))
+          fail($sformatf("slice %0d: complete region %0d left at cycle %0d, the younger region %0d at %0d", s, region,
+                         board[s].drained_cycle(tag + region_t'(region)), region + 1,
+                         board[s].drained_cycle(tag + region_t'(region + 1))));
+    end
+
     // Random traffic with long stalls on every ready input
     for (int s = 0; s < SLICES; s++) begin
       drain_policy[s]     = '{percent: 75, stall_permille: 6, stall_max: 250, period: 0, low_until: 0};
@@ -1181,7 +1361,7 @@ module wcb_tb;
     reset_all();
     set_ready_all(100);
 
-    // X1 (scope 1), Y (scope 2), X2 (scope 1) to one byte
+    // T3: X1 (scope 1), Y (scope 2), X2 (scope 1) to one byte
     start = cycle + 3;
     for (int s = 0; s < SLICES; s++) begin
       tag[s] = 32'h3400_0000 + region_t'(s);
@@ -1213,6 +1393,68 @@ module wcb_tb;
     acked = release_ack_count;
     push_release(4'd13);
     wait_release_acks(acked + 1, 24, "empty release");
+
+    // T10: a release drains an open, incomplete entry
+    // The release reaches the slices a cycle after S1, far below the fill
+    // threshold, so only its name makes S1's entry eligible.
+    start = cycle + 6;
+    acked = release_ack_count;
+    push_release(4'd14, start + 1 - RELEASE_LATENCY);
+    for (int s = 0; s < SLICES; s++)
+      push_store(s, line_address(32'h3430_0000 + region_t'(s), s % 4), random_be(0), 4'd14, start);
+    wait_release_acks(acked + 1, 50, "T10 release of an open entry");
+    expect_cycle("T10 release", last_release_cycle, start + 1 - RELEASE_LATENCY);
+    for (int s = 0; s < SLICES; s++)
+      expect_cycle($sformatf("T10 slice %0d store", s), board[s].last_store_cycle, start);
+    tick(10);
+
+    // T6: a store meets the select of its entry
+    // S1 and the release reach the slices together, and S2 to the same
+    // byte follows one to eight cycles later, a different delay per slice.
+    start = cycle + 6;
+    acked = release_ack_count;
+    push_release(4'd11, start);
+    for (int s = 0; s < SLICES; s++) begin
+      push_store(s, line_address(32'h3410_0000 + region_t'(s), 0), 64'd1 << s, 4'd11, start + RELEASE_LATENCY);
+      push_store(s, line_address(32'h3410_0000 + region_t'(s), 0), 64'd1 << s, 4'd11, start + RELEASE_LATENCY + 1 + s);
+    end
+    wait_release_acks(acked + 1, 60, "T6 release");
+    for (int s = 0; s < SLICES; s++)
+      expect_cycle($sformatf("T6 slice %0d second store", s), board[s].last_store_cycle,
+                   start + RELEASE_LATENCY + 1 + s);
+    tick(10);
+
+    // The release closes S1's entry, so the merge that meets the select
+    // comes from a region that its fourth line completes.
+    start = cycle + 4;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int line = 0; line < LINES; line++)
+        push_store(s, line_address(32'h3418_0000 + region_t'(s), line), '1, 4'd11, start + line);
+      push_store(s, line_address(32'h3418_0000 + region_t'(s), 0), 64'd1 << s, 4'd11, start + LINES + s);
+    end
+    wait_queues_empty(40, "T6 complete region");
+    for (int s = 0; s < SLICES; s++)
+      expect_cycle($sformatf("T6 slice %0d store after completion", s), board[s].last_store_cycle, start + LINES + s);
+    tick(20);
+
+    // T7: line flags of a merge
+    // S3's mask write must see the flag that S2 set a cycle earlier.
+    start = cycle + 4;
+    for (int s = 0; s < SLICES; s++) begin
+      push_store(s, line_address(32'h3420_0000 + region_t'(s), 1), '1, 4'd12, start);
+      push_store(s, line_address(32'h3420_0000 + region_t'(s), 0), '1, 4'd12, start + 1);
+      push_store(s, line_address(32'h3420_0000 + region_t'(s), 0), 64'd1, 4'd12, start + 2);
+    end
+    acked = release_ack_count;
+    push_release(4'd12, start + 6);
+    wait_release_acks(acked + 1, 60, "T7 release");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_cycle($sformatf("T7 slice %0d third store", s), board[s].last_store_cycle, start + 2);
+      if (board[s].l2_image(32'h3420_0000 + region_t'(s)) != board[s].expected_image(32'h3420_0000 + region_t'(s)))
+        fail($sformatf("T7 slice %0d: L2 after the release, %s", s,
+                       image_difference(board[s].l2_image(32'h3420_0000 + region_t'(s)),
+                                        board[s].expected_image(32'h3420_0000 + region_t'(s)))));
+    end
 
     // Many releases against uneven drains, acknowledgments in order
     traffic_scopes = 6;
@@ -1254,10 +1496,11 @@ module wcb_tb;
       tick();
       waited++;
     end
+    tick();
     if (mbist_done !== 1'b1)
       fail($sformatf("cycle %0d: %s: mbist_done not set after 6000 cycles", cycle, what));
     else
-      $display("%s: BIST took %0d cycles", what, waited);
+      $display("%s: BIST took %0d cycles, done %0d cycles after the ports closed", what, waited, bist_cycles);
   endtask
 
   task automatic check_mbist_result(input bit [71:0] expected, input string what);
@@ -1272,13 +1515,13 @@ module wcb_tb;
   task automatic enter_mbist();
     @(posedge clk_core);
     #(core_period_ns * 0.4);
-    mbist_mode = 1'b1;
+    set_hold_pin(1'b1, 1'b1);
   endtask
 
   task automatic leave_mbist();
     @(posedge clk_core);
     #(core_period_ns * 0.6);
-    mbist_mode = 1'b0;
+    set_hold_pin(1'b1, 1'b0);
   endtask
 
   task automatic test_mbist();
@@ -1356,19 +1599,49 @@ module wcb_tb;
     check_mbist_result(expected, {slice_name, " ", bank_name, " after exit"});
   endtask
 
+  // A fault that shows only while up(r0) reads, from 700 to 760 cycles
+  // after the ports close, in every macro. Only a March of full length in
+  // every slice sees it.
+  task automatic run_late_fault_bist();
+    longint closed_edge;
+    int     waited;
+    enter_mbist();
+    closed_edge = cycle + RESET_ENTRY_EDGES;
+    while (cycle < closed_edge + 700)
+      tick();
+    sram_fault_scope = "u_slice_";
+    sram_fault_bank  = "u_bank_";
+    sram_fault_bit   = 5;
+    sram_fault_value = 1'b1;
+    while (cycle < closed_edge + 760)
+      tick();
+    sram_fault_scope = "";
+    sram_fault_bank  = "";
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 200) begin
+      tick();
+      waited++;
+    end
+    tick();
+    check_mbist_result('1, "fault late in the March");
+    leave_mbist();
+    tick(12);
+  endtask
+
   task automatic test_mbist_fault();
     watchdog_cycles = 12000;
     reset_all();
     set_ready_all(100);
     run_faulty_bist("u_slice_3", "u_bank_5", 17, 1'b0, 9 * 3 + 5);
     run_faulty_bist("u_slice_7", "u_bank_8", 63, 1'b1, 9 * 7 + 8);
+    run_late_fault_bist();
 
     // Results stay until a core reset
     @(posedge clk_core);
     #(core_period_ns * 0.3);
-    rst_core_n = 1'b0;
+    set_hold_pin(1'b0, 1'b0);
     tick(20);
-    rst_core_n = 1'b1;
+    set_hold_pin(1'b0, 1'b1);
     tick(20);
     if (mbist_done !== 1'b0 || mbist_fail !== '0)
       fail($sformatf("BIST results not cleared by core reset (done %b fail %h)", mbist_done, mbist_fail));
@@ -1386,71 +1659,84 @@ module wcb_tb;
   // ==========================================================================
   // Test: full_table
   // ==========================================================================
+  function automatic region_t short_region(int s, int short_line, int region);
+    return 32'h36E0_0000 + region_t'(s << 8) + region_t'(short_line << 5) + region_t'(region);
+  endfunction
+
   task automatic test_full_table();
     longint  accepted[SLICES];
+    longint  stores_before[SLICES];
     longint  beats_before[SLICES];
     longint  taken;
     region_t last_region[SLICES];
     int      quiet;
     int      waited;
+    longint  acked;
     bit [31:0] occupancy;
     bit        okay;
-    watchdog_cycles = 9000;
+    wcb_tb_pkg::image_t image;
+    watchdog_cycles = 12000;
     reset_all();
     set_ready_all(100);
 
-    // Fill every slice with stalled drains and store_valid held high
-    for (int s = 0; s < SLICES; s++) begin
-      drain_policy[s].low_until = 1 << 30;
-      for (int store = 0; store < 40; store++)
-        push_store(s, line_address(32'h3600_0000 + region_t'(s << 8) + region_t'(store), store % 4),
-                   random_be(20), 4'(store % 16));
-    end
-    quiet = 0;
-    waited = 0;
-    while (quiet < 40 && waited < 400) begin
-      taken = 0;
-      for (int s = 0; s < SLICES; s++)
-        taken += board[s].stores;
-      tick();
-      quiet++;
-      for (int s = 0; s < SLICES; s++)
-        taken -= board[s].stores;
-      if (taken != 0)
-        quiet = 0;
-      waited++;
-    end
-    for (int s = 0; s < SLICES; s++) begin
-      accepted[s] = board[s].stores;
-      last_region[s] = 32'h3600_0000 + region_t'(s << 8) + region_t'(accepted[s] - 1);
-      if (accepted[s] < ENTRIES_MIN - 2 || accepted[s] > ENTRIES_MAX)
-        fail($sformatf("slice %0d took %0d stores into a stalled table", s, accepted[s]));
-      if (accepted[s] != accepted[0])
-        fail($sformatf("slice %0d took %0d stores, slice 0 took %0d", s, accepted[s], accepted[0]));
-      ahb_read(occupancy_register(s), occupancy, okay);
-      if (!okay || occupancy != accepted[s])
-        fail($sformatf("slice %0d: OCC reads %0d with %0d regions buffered", s, occupancy, accepted[s]));
-    end
-    $display("full_table: %0d stores taken per slice before store_ready fell", accepted[0]);
+    // T9: fill every slice with stalled drains and store_valid held high
+    // The table is empty, so store k lands in entry k. The second fill
+    // gives each entry the complement of its first scope.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        stores_before[s] = board[s].stores;
+        drain_policy[s].low_until = 1 << 30;
+        for (int store = 0; store < 40; store++)
+          push_store(s, line_address(32'h3600_0000 + region_t'(s << 8) + region_t'(64 * pass + store), store % 4),
+                     random_be(20), 4'(pass ? 15 - store % 16 : store % 16));
+      end
+      quiet = 0;
+      waited = 0;
+      while (quiet < 40 && waited < 400) begin
+        taken = 0;
+        for (int s = 0; s < SLICES; s++)
+          taken += board[s].stores;
+        tick();
+        quiet++;
+        for (int s = 0; s < SLICES; s++)
+          taken -= board[s].stores;
+        if (taken != 0)
+          quiet = 0;
+        waited++;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        accepted[s] = board[s].stores - stores_before[s];
+        last_region[s] = 32'h3600_0000 + region_t'(s << 8) + region_t'(64 * pass + accepted[s] - 1);
+        if (accepted[s] < ENTRIES_MIN - 2 || accepted[s] > ENTRIES_MAX)
+          fail($sformatf("slice %0d took %0d stores into a stalled table", s, accepted[s]));
+        if (accepted[s] != accepted[0])
+          fail($sformatf("slice %0d took %0d stores, slice 0 took %0d", s, accepted[s], accepted[0]));
+        ahb_read(occupancy_register(s), occupancy, okay);
+        if (!okay || occupancy != accepted[s])
+          fail($sformatf("slice %0d: OCC reads %0d with %0d regions buffered", s, occupancy, accepted[s]));
+      end
+      $display("full_table: %0d stores taken per slice before store_ready fell", accepted[0]);
 
-    // Probe the newest region, then store to it behind the probe
-    for (int s = 0; s < SLICES; s++) begin
-      push_probe(s, {last_region[s], 8'h5A}, 16'hBEEF);
-      push_store(s, line_address(last_region[s], 3), '1, 4'((accepted[s] - 1) % 16), cycle + 3);
-    end
-    tick(40);
-    for (int s = 0; s < SLICES; s++) begin
-      if (board[s].stores != accepted[s])
-        fail($sformatf("slice %0d took a store into a full table", s));
-      if (board[s].probes.size() != 1)
-        fail($sformatf("slice %0d: probe of a buffered region not held while the drain is stalled", s));
-    end
+      // Probe the newest region, then store to it behind the probe
+      for (int s = 0; s < SLICES; s++) begin
+        push_probe(s, {last_region[s], 8'h5A}, 16'hBEEF);
+        push_store(s, line_address(last_region[s], 3), '1,
+                   4'(pass ? 15 - (accepted[s] - 1) % 16 : (accepted[s] - 1) % 16), cycle + 3);
+      end
+      tick(40);
+      for (int s = 0; s < SLICES; s++) begin
+        if (board[s].stores != stores_before[s] + accepted[s])
+          fail($sformatf("slice %0d took a store into a full table", s));
+        if (board[s].probes.size() != 1)
+          fail($sformatf("slice %0d: probe of a buffered region not held while the drain is stalled", s));
+      end
 
-    // Held stores flow in as entries retire
-    for (int s = 0; s < SLICES; s++)
-      drain_policy[s].low_until = 0;
-    wait_queues_empty(600, "full table refill");
-    drain_everything();
+      // Held stores flow in as entries retire
+      for (int s = 0; s < SLICES; s++)
+        drain_policy[s].low_until = 0;
+      wait_queues_empty(600, "full table refill");
+      drain_everything();
+    end
 
     // Complete regions below the fill threshold drain with no release
     for (int s = 0; s < SLICES; s++) begin
@@ -1474,6 +1760,27 @@ module wcb_tb;
         fail($sformatf("slice %0d: complete regions not drained without a release (scopes pending %b)", s,
                        board[s].pending_scopes()));
 
+    // T8: drain_be of lines never written
+    // Entries 0 to 7 last held complete regions, so their mask rows are
+    // full. A region written in one line drains the other three with
+    // drain_be zero.
+    for (int s = 0; s < SLICES; s++)
+      for (int region = 0; region < 8; region++)
+        push_store(s, line_address(32'h3690_0000 + region_t'(s << 8) + region_t'(region), region % 4), random_be(50),
+                   4'd9);
+    wait_queues_empty(100, "T8 stores");
+    acked = release_ack_count;
+    push_release(4'd9);
+    wait_release_acks(acked + 1, 200, "T8 release");
+    for (int s = 0; s < SLICES; s++)
+      for (int region = 0; region < 8; region++) begin
+        image = board[s].l2_image(32'h3690_0000 + region_t'(s << 8) + region_t'(region));
+        for (int line = 0; line < LINES; line++)
+          if (line != region % 4 && image.written[line] != '0)
+            fail($sformatf("T8 slice %0d region %0d: line %0d never written drained with drain_be %h", s, region,
+                           line, image.written[line]));
+      end
+
     // Regions one byte or one line short of complete stay
     for (int s = 0; s < SLICES; s++)
       beats_before[s] = board[s].beats;
@@ -1489,6 +1796,63 @@ module wcb_tb;
       if (board[s].beats != beats_before[s])
         fail($sformatf("slice %0d: %0d beats drained from incomplete regions that nothing named", s,
                        board[s].beats - beats_before[s]));
+
+    // Every entry, each line short in turn
+    // Regions one byte short in one line fill entries 0 to 26 and may not
+    // drain. A release names them behind a stalled drain before five more
+    // take entries 27 to 31, since a new entry may rank as oldest in its
+    // allocation cycle, and those five stay once the release is done.
+    drain_everything();
+    for (int short_line = 0; short_line < LINES; short_line++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        beats_before[s] = board[s].beats;
+        for (int region = 0; region < ENTRIES_MAX - 5; region++)
+          for (int line = 0; line < LINES; line++)
+            push_store(s, line_address(short_region(s, short_line, region), line),
+                       line == short_line ? ~(64'd1 << $urandom_range(63)) : '1, 4'd5);
+      end
+      wait_queues_empty(400, "short regions");
+      tick(60);
+      for (int s = 0; s < SLICES; s++)
+        if (board[s].beats != beats_before[s])
+          fail($sformatf("slice %0d: %0d beats drained from regions short in line %0d", s,
+                         board[s].beats - beats_before[s], short_line));
+
+      acked = release_ack_count;
+      for (int s = 0; s < SLICES; s++)
+        drain_policy[s].low_until = 1 << 30;
+      push_release(4'd5);
+      wait_queues_empty(20, "release of the short regions");
+      tick(10);
+      for (int s = 0; s < SLICES; s++) begin
+        stores_before[s] = board[s].stores;
+        for (int region = ENTRIES_MAX - 5; region < ENTRIES_MAX; region++)
+          push_store(s, line_address(short_region(s, short_line, region), (short_line + 1) % 4), '1, 4'd6);
+        for (int region = ENTRIES_MAX - 5; region < ENTRIES_MAX; region++)
+          for (int line = short_line + 2; line < short_line + 5; line++)
+            push_store(s, line_address(short_region(s, short_line, region), line % 4),
+                       line % 4 == short_line ? ~(64'd1 << $urandom_range(63)) : '1, 4'd6);
+      end
+      waited = 0;
+      while (board[0].stores < stores_before[0] + 5 && waited < 100) begin
+        tick();
+        waited++;
+      end
+      tick(5);
+      for (int s = 0; s < SLICES; s++)
+        drain_policy[s].low_until = 0;
+      wait_release_acks(acked + 1, 600, "release of the short regions");
+      wait_queues_empty(100, "short regions in the top entries");
+      tick(60);
+      for (int s = 0; s < SLICES; s++)
+        for (int region = ENTRIES_MAX - 5; region < ENTRIES_MAX; region++)
+          if (board[s].pending_stores(short_region(s, short_line, region)) != LINES)
+            fail($sformatf("slice %0d: region short in line %0d behind 27 others drained with nothing naming it", s,
+                           short_line));
+      acked = release_ack_count;
+      push_release(4'd6);
+      wait_release_acks(acked + 1, 200, "release of the short regions in the top entries");
+    end
 
     // Churn near full
     for (int s = 0; s < SLICES; s++)
@@ -1511,6 +1875,8 @@ module wcb_tb;
     longint  last_beat;
     longint  acked;
     longint  probes_before[SLICES];
+    longint  start;
+    bit [SLICES-1:0] stalled;
     int      waited;
     bit      done;
     watchdog_cycles = 9000;
@@ -1572,6 +1938,89 @@ module wcb_tb;
       for (int offset = -3; offset <= 3; offset++)
         if (board[s].pending_stores(32'h3780_0000 + region_t'(offset + 3)) != 1)
           fail($sformatf("slice %0d: sentinel region of offset %0d drained with nothing naming it", s, offset));
+
+    // T5: retire race on an entry closed by a scope change
+    // S2 of scope 13 closes S1's entry. The release reaches the slices
+    // from three cycles before S1's last beat to three after it, and the
+    // probe then names S2's entry.
+    for (int offset = -3; offset <= 3; offset++) begin
+      tag = 32'h3790_0000 + region_t'(offset + 3);
+      for (int s = 0; s < SLICES; s++) begin
+        drain_policy[s].low_until = 1 << 30;
+        push_store(s, line_address(tag, 0), random_be(30), 4'(offset + 4));
+        push_store(s, line_address(tag, 0), random_be(30), 4'd13);
+      end
+      wait_queues_empty(100, "T5 setup");
+      waited = 0;
+      while (drain_valid !== '1 && waited < 100) begin
+        tick();
+        waited++;
+      end
+      tick(12);
+
+      last_beat = cycle + 7;
+      for (int s = 0; s < SLICES; s++) begin
+        drain_policy[s].low_until = cycle + 4;
+        probes_before[s] = board[s].probes_out;
+        push_probe(s, {tag, 8'($urandom)}, 16'(offset + 3), last_beat + offset);
+      end
+      acked = release_ack_count;
+      push_release(4'(offset + 4), last_beat + offset - RELEASE_LATENCY);
+      while (cycle < last_beat)
+        tick();
+      for (int s = 0; s < SLICES; s++)
+        expect_cycle($sformatf("T5 offset %0d slice %0d last beat", offset, s), board[s].last_group_cycle, last_beat);
+
+      waited = 0;
+      done = 1'b0;
+      while (!done && waited < 80) begin
+        tick();
+        waited++;
+        done = release_ack_count > acked;
+        for (int s = 0; s < SLICES; s++)
+          done &= board[s].probes_out > probes_before[s];
+      end
+      if (!done)
+        fail($sformatf("T5 offset %0d: probe or release not complete 80 cycles after the last beat", offset));
+      expect_cycle($sformatf("T5 offset %0d release", offset), last_release_cycle,
+                   last_beat + offset - RELEASE_LATENCY);
+      for (int s = 0; s < SLICES; s++)
+        expect_cycle($sformatf("T5 offset %0d slice %0d probe", offset, s), board[s].last_probe_cycle,
+                     last_beat + offset);
+      tick(10);
+    end
+
+    // T4: completion at the last beat's handshake, not at its read
+    // S1 and the release reach the slices together, and S1's beats then
+    // wait eight cycles in the egress queue. A probe follows S1.
+    tag = 32'h37A0_0000;
+    start = cycle + 8;
+    acked = release_ack_count;
+    push_release(4'd12, start - RELEASE_LATENCY);
+    for (int s = 0; s < SLICES; s++) begin
+      drain_policy[s].low_until = 1 << 30;
+      push_store(s, line_address(tag, 0), random_be(30), 4'd12, start);
+      push_probe(s, {tag, 8'h44}, 16'h7777, start + 2);
+    end
+    stalled = '0;
+    waited = 0;
+    while (stalled != '1 && waited < 60) begin
+      tick();
+      waited++;
+      for (int s = 0; s < SLICES; s++)
+        if (drain_valid[s] && !stalled[s]) begin
+          stalled[s] = 1'b1;
+          drain_policy[s].low_until = cycle + 9;
+        end
+    end
+    if (stalled != '1)
+      fail($sformatf("T4: drain_valid not seen in slices %b", ~stalled));
+    wait_release_acks(acked + 1, 100, "T4 release with its beats stalled");
+    expect_cycle("T4 release", last_release_cycle, start - RELEASE_LATENCY);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_cycle($sformatf("T4 slice %0d store", s), board[s].last_store_cycle, start);
+      expect_cycle($sformatf("T4 slice %0d probe", s), board[s].last_probe_cycle, start + 2);
+    end
     finish_run();
   endtask
 
@@ -1585,6 +2034,7 @@ module wcb_tb;
     int      combination;
     int      probe_offset;
     int      store_offset;
+    bit [63:0] be;
     watchdog_cycles = 9000;
     reset_all();
     set_ready_all(100);
@@ -1641,6 +2091,64 @@ module wcb_tb;
     for (int s = 0; s < SLICES; s++)
       probe_out_policy[s].low_until = cycle + 1 + 8 * s;
     wait_release_acks(acked + 1, 200, "release behind stalled probes");
+    tick(20);
+
+    // T1: probe bar under a stalled probe_out
+    // The release reaches the slices with S1 in its cycle 1, so S1's entry
+    // is named at once and only the bar keeps it behind the probe.
+    start = cycle + 6;
+    acked = release_ack_count;
+    push_release(4'd5, start + 1 - RELEASE_LATENCY);
+    for (int s = 0; s < SLICES; s++) begin
+      push_probe(s, {32'h3840_0000, 8'h11}, 16'h4444, start);
+      push_store(s, line_address(32'h3840_0000, 0), random_be(30), 4'd5, start + 1);
+      probe_out_policy[s].low_until = start + 7;
+    end
+    wait_release_acks(acked + 1, 200, "T1 release behind the probe bar");
+    expect_cycle("T1 release", last_release_cycle, start + 1 - RELEASE_LATENCY);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_cycle($sformatf("T1 slice %0d probe", s), board[s].last_probe_cycle, start);
+      expect_cycle($sformatf("T1 slice %0d store", s), board[s].last_store_cycle, start + 1);
+      if (board[s].drained_cycle(32'h3840_0000) <= start + 7)
+        fail($sformatf("T1 slice %0d: store drained at cycle %0d, before the probe left at %0d", s,
+                       board[s].drained_cycle(32'h3840_0000), start + 7));
+    end
+    tick(20);
+
+    // T2: a probe closes the open entry
+    start = cycle + 4;
+    for (int s = 0; s < SLICES; s++) begin
+      be = random_be(0);
+      push_store(s, line_address(32'h3850_0000, 0), be, 4'd6, start);
+      push_probe(s, {32'h3850_0000, 8'h22}, 16'h5555, start);
+      push_store(s, line_address(32'h3850_0000, 0), be, 4'd6, start + 1);
+    end
+    wait_queues_empty(40, "T2");
+    tick(40);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_cycle($sformatf("T2 slice %0d second store", s), board[s].last_store_cycle, start + 1);
+      if (board[s].pending_stores(32'h3850_0000) != 1)
+        fail($sformatf("T2 slice %0d: %0d stores pending behind the probe, expected the second alone", s,
+                       board[s].pending_stores(32'h3850_0000)));
+    end
+
+    // T3: a store merges only into the youngest open entry
+    start = cycle + 4;
+    for (int s = 0; s < SLICES; s++) begin
+      be = random_be(0);
+      push_store(s, line_address(32'h3860_0000, 0), be, 4'd7, start);
+      push_probe(s, {32'h3860_0000, 8'h33}, 16'h6666, start + 1);
+      push_store(s, line_address(32'h3860_0000, 0), be, 4'd7, start + 2);
+    end
+    wait_queues_empty(40, "T3");
+    tick(40);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_cycle($sformatf("T3 slice %0d probe", s), board[s].last_probe_cycle, start + 1);
+      expect_cycle($sformatf("T3 slice %0d second store", s), board[s].last_store_cycle, start + 2);
+      if (board[s].pending_stores(32'h3860_0000) != 1)
+        fail($sformatf("T3 slice %0d: %0d stores pending behind the probe, expected the second alone", s,
+                       board[s].pending_stores(32'h3860_0000)));
+    end
     finish_run();
   endtask
 
@@ -1817,9 +2325,12 @@ module wcb_tb;
 
       // Test mode closes the core ports and loses nothing
       if (step == 10) begin
+        edge_watch_on = 1'b0;
         test_mode = 1'b1;
         tick(40);
         test_mode = 1'b0;
+        tick(1);
+        edge_watch_on = 1'b1;
       end
     end
     stop_traffic();

@@ -25,6 +25,8 @@ package wcb_tb_pkg;
   localparam int ENTRIES_MAX         = 32;
   localparam int RELEASES_MAX        = 4;
   localparam int RESET_ENTRY_EDGES   = 3;
+  localparam int RELEASE_LATENCY     = 3;
+  localparam int MARCH_CYCLES        = 774;
   localparam int PROBE_LATENCY_LIMIT = 4;
   localparam int ERROR_PRINT_LIMIT   = 24;
 
@@ -189,11 +191,13 @@ package wcb_tb_pkg;
     image_t l2;
     image_t planned;
     store_t pending[$];
+    longint drained_cycle;
 
     function new();
-      expected = '0;
-      l2       = '0;
-      planned  = '0;
+      expected      = '0;
+      l2            = '0;
+      planned       = '0;
+      drained_cycle = -1;
     endfunction
   endclass
 
@@ -245,6 +249,7 @@ package wcb_tb_pkg;
     longint drain_count;
     longint last_group_cycle;
     longint last_probe_cycle;
+    longint last_store_cycle;
     int     latency_max;
     int     latency_probes;
 
@@ -272,6 +277,7 @@ package wcb_tb_pkg;
       drain_count = 0;
       last_group_cycle = -1;
       last_probe_cycle = -1;
+      last_store_cycle = -1;
       latency_max = 0;
       latency_probes = 0;
     endfunction
@@ -304,6 +310,14 @@ package wcb_tb_pkg;
         return '0;
       state = regions[tag];
       return state.expected;
+    endfunction
+
+    function longint drained_cycle(region_t tag);
+      region_state state;
+      if (!regions.exists(tag))
+        return -1;
+      state = regions[tag];
+      return state.drained_cycle;
     endfunction
 
     function image_t l2_image(region_t tag);
@@ -410,6 +424,20 @@ package wcb_tb_pkg;
           fail($sformatf("%s release id %0d (scope %0d, cycle %0d) acknowledged before store %0d of region %h drained",
                          name(), record.id, record.scope, record.cycle, state.pending[0].serial, tag));
       end
+
+      // The slice takes its snapshot a cycle after the release reaches it,
+      // with the store then in its cycle 1, so stores of the scope accepted
+      // up to RELEASE_LATENCY cycles after the handshake are covered too.
+      foreach (active[tag]) begin
+        state = regions[tag];
+        foreach (state.pending[i])
+          if (state.pending[i].scope == record.scope && state.pending[i].cycle <= record.cycle + RELEASE_LATENCY) begin
+            fail($sformatf("%s release id %0d (scope %0d, cycle %0d) acknowledged before store %0d (cycle %0d) of %h drained",
+                           name(), record.id, record.scope, record.cycle, state.pending[i].serial,
+                           state.pending[i].cycle, tag));
+            break;
+          end
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -508,6 +536,7 @@ package wcb_tb_pkg;
         return;
       end
       merge_count += longint'(matched);
+      state.drained_cycle = cycle;
       for (int i = 0; i <= matched; i++)
         void'(state.pending.pop_front());
       if (state.pending.size() == 0)
@@ -531,6 +560,7 @@ package wcb_tb_pkg;
       state.pending.push_back(store);
       active[region_of(addr)] = 1'b1;
       stores++;
+      last_store_cycle = cycle;
     endfunction
 
     function void on_probe_in(bit [39:0] addr, bit [15:0] tag);

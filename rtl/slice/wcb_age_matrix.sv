@@ -5,9 +5,9 @@
 module wcb_age_matrix #(
   parameter int ENTRIES = 32
 ) (
-  input  logic                              clk,
-  input  logic [ENTRIES-1:0]                allocate,
-  output logic [ENTRIES-1:0][ENTRIES-1:0]   older
+  input  logic                            clk,
+  input  logic [ENTRIES-1:0]              allocate,
+  output logic [ENTRIES-1:0][ENTRIES-1:0] older
 );
 
   // One flop per pair i < j holds "i was allocated before j". A new entry

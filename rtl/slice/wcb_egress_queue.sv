@@ -57,7 +57,7 @@ module wcb_egress_queue #(
   // Slots
   // --------------------------------------------------------------------------
 
-  // Rows of a line not written in this entry hold stale mask bits
+  // Stale mask bits of unwritten lines hidden
   assign write_be = write_mask & {64{write_written}};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot

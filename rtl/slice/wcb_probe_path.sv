@@ -6,37 +6,37 @@ module wcb_probe_path #(
   parameter int ENTRIES = 32,
   parameter int SLOTS   = 4
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  scan_en,
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
 
-  input  logic                  probe_in_valid,
-  output logic                  probe_in_ready,
-  input  logic [39:0]           probe_in_addr,
-  input  logic [15:0]           probe_in_tag,
+  input  logic                   probe_in_valid,
+  output logic                   probe_in_ready,
+  input  logic [39:0]            probe_in_addr,
+  input  logic [15:0]            probe_in_tag,
 
-  output logic                  probe_out_valid,
-  input  logic                  probe_out_ready,
-  output logic [39:0]           probe_out_addr,
-  output logic [15:0]           probe_out_tag,
+  output logic                   probe_out_valid,
+  input  logic                   probe_out_ready,
+  output logic [39:0]            probe_out_addr,
+  output logic [15:0]            probe_out_tag,
 
-  output logic                  lookup_valid,
-  output logic [31:0]           lookup_tag,
-  input  logic [ENTRIES-1:0]    lookup_mask,
-  input  logic                  lookup_with_store,
-  input  logic [ENTRIES-1:0]    allocated_entry,
-  input  logic [ENTRIES-1:0]    retiring,
+  output logic                   lookup_valid,
+  output logic [31:0]            lookup_tag,
+  input  logic [ENTRIES-1:0]     lookup_mask,
+  input  logic                   lookup_with_store,
+  input  logic [ENTRIES-1:0]     allocated_entry,
+  input  logic [ENTRIES-1:0]     retiring,
 
-  output logic [SLOTS-1:0]      slot_valid,
+  output logic [SLOTS-1:0]       slot_valid,
   output logic [SLOTS-1:0][31:0] slot_tag,
-  output logic [SLOTS-1:0]      slot_done,
-  output logic [ENTRIES-1:0]    probe_named
+  output logic [SLOTS-1:0]       slot_done,
+  output logic [ENTRIES-1:0]     probe_named
 );
 
   logic               accept;
   logic               ingress_clk;
   logic [39:0]        ingress_addr;
-  logic [15:0]        ingress_tag;
+  logic [15:0]        ingress_request;
 
   logic [SLOTS-1:0]   write_slot;
   logic [SLOTS-1:0]   head_slot;
@@ -49,9 +49,9 @@ module wcb_probe_path #(
 
   logic [ENTRIES-1:0] any_mask;
 
-  logic [39:0]        slot_addr   [SLOTS];
-  logic [15:0]        slot_id     [SLOTS];
-  logic [ENTRIES-1:0] slot_mask   [SLOTS];
+  logic [39:0]        slot_addr    [SLOTS];
+  logic [15:0]        slot_request [SLOTS];
+  logic [ENTRIES-1:0] slot_mask    [SLOTS];
 
   // --------------------------------------------------------------------------
   // Ingress register
@@ -67,8 +67,8 @@ module wcb_probe_path #(
   );
 
   always_ff @(posedge ingress_clk) begin
-    ingress_addr <= probe_in_addr;
-    ingress_tag  <= probe_in_tag;
+    ingress_addr    <= probe_in_addr;
+    ingress_request <= probe_in_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -96,7 +96,7 @@ module wcb_probe_path #(
     logic               valid;
     logic               joining;
     logic [39:0]        addr;
-    logic [15:0]        id;
+    logic [15:0]        request;
     logic [ENTRIES-1:0] mask;
 
     wcb_clock_gate u_clock_gate (
@@ -107,8 +107,8 @@ module wcb_probe_path #(
     );
 
     always_ff @(posedge slot_clk) begin
-      addr <= ingress_addr;
-      id   <= ingress_tag;
+      addr    <= ingress_addr;
+      request <= ingress_request;
     end
 
     // Mask entries drop out as they retire. The entry allocated by a store
@@ -137,12 +137,12 @@ module wcb_probe_path #(
       end
     end
 
-    assign slot_pass[s]  = valid & ~joining & ~|(mask & ~retiring);
-    assign slot_valid[s] = valid;
-    assign slot_tag[s]   = addr[39:8];
-    assign slot_addr[s]  = addr;
-    assign slot_id[s]    = id;
-    assign slot_mask[s]  = mask;
+    assign slot_pass[s]    = valid & ~joining & ~|(mask & ~retiring);
+    assign slot_valid[s]   = valid;
+    assign slot_tag[s]     = addr[39:8];
+    assign slot_addr[s]    = addr;
+    assign slot_request[s] = request;
+    assign slot_mask[s]    = mask;
   end
 
   // --------------------------------------------------------------------------
@@ -180,8 +180,8 @@ module wcb_probe_path #(
     probe_out_tag  = '0;
     any_mask       = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      probe_out_addr = probe_out_addr | (slot_addr[s] & {40{head_slot[s]}});
-      probe_out_tag  = probe_out_tag  | (slot_id[s]   & {16{head_slot[s]}});
+      probe_out_addr = probe_out_addr | (slot_addr[s]    & {40{head_slot[s]}});
+      probe_out_tag  = probe_out_tag  | (slot_request[s] & {16{head_slot[s]}});
       any_mask       = any_mask       | slot_mask[s];
     end
   end

@@ -5,66 +5,66 @@
 module wcb_read_control #(
   parameter int ENTRIES = 32
 ) (
-  input  logic                 clk,
-  input  logic                 reset,
+  input  logic                     clk,
+  input  logic                     reset,
 
-  output logic                 select_allowed,
-  input  logic                 select_valid,
-  input  logic [4:0]           select_index,
+  output logic                     select_allowed,
+  input  logic                     select_valid,
+  input  logic [4:0]               select_index,
 
   input  logic [ENTRIES-1:0][31:0] entry_tag,
   input  logic [ENTRIES-1:0][3:0]  entry_scope,
-  input  logic [4*ENTRIES-1:0] line_written,
-  input  logic [2:0]           queue_occupancy,
+  input  logic [4*ENTRIES-1:0]     line_written,
+  input  logic [2:0]               queue_occupancy,
 
-  output logic                 read_enable,
-  output logic [6:0]           read_row,
+  output logic                     read_enable,
+  output logic [6:0]               read_row,
 
-  output logic                 beat_valid,
-  output logic [31:0]          beat_tag,
-  output logic [1:0]           beat_line,
-  output logic [3:0]           beat_scope,
-  output logic [4:0]           beat_entry,
-  output logic                 beat_written
+  output logic                     beat_valid,
+  output logic [31:0]              beat_tag,
+  output logic [1:0]               beat_line,
+  output logic [3:0]               beat_scope,
+  output logic [4:0]               beat_entry,
+  output logic                     beat_written
 );
 
-  logic         current_valid;
-  logic [4:0]   current_index;
-  logic [1:0]   current_beat;
-
-  logic         next_valid;
-  logic [4:0]   next_index;
-
-  logic [31:0]  read_tag;
-  logic [3:0]   read_scope;
-  logic         read_written;
-
+  logic               current_valid;
+  logic [4:0]         current_index;
+  logic [1:0]         current_beat;
   logic [ENTRIES-1:0] current_entry;
-  logic [31:0]        issue_tag;
-  logic [3:0]         issue_scope;
-  logic               issue_written;
   logic [3:0]         beat_select;
-  logic         credit;
-  logic         issue;
-  logic         issue_last;
-  logic         load_current;
-  logic         load_next;
-  logic         advance;
+
+  logic               next_valid;
+  logic [4:0]         next_index;
+
+  logic               credit;
+  logic               launch;
+  logic               launch_last;
+  logic               load_current;
+  logic               load_next;
+  logic               advance;
+
+  logic [31:0]        launch_tag;
+  logic [3:0]         launch_scope;
+  logic               launch_written;
+  logic [31:0]        read_tag;
+  logic [3:0]         read_scope;
+  logic               read_written;
 
   // --------------------------------------------------------------------------
   // Entry queue
   // --------------------------------------------------------------------------
 
-  // Credits count queued beats and both reads in flight, so a read is issued
-  // only when its slot is sure to be free when the data arrives.
-  assign credit     = ({1'b0, queue_occupancy} + {3'b000, read_enable} + {3'b000, beat_valid}) < 4'd4;
-  assign issue      = current_valid & credit;
-  assign issue_last = issue & (current_beat == 2'd3);
+  // Credits count queued beats and both reads in flight, so a read is
+  // launched only when its slot is sure to be free when the data arrives.
+  assign credit      = ({1'b0, queue_occupancy} + {3'b000, read_enable} + {3'b000, beat_valid}) < 4'd4;
+  assign launch      = current_valid & credit;
+  assign launch_last = launch & (current_beat == 2'd3);
 
   assign select_allowed = ~next_valid;
 
-  assign advance      = issue_last & next_valid;
-  assign load_current = select_valid & (~current_valid | (issue_last & ~next_valid));
+  assign advance      = launch_last & next_valid;
+  assign load_current = select_valid & (~current_valid | (launch_last & ~next_valid));
   assign load_next    = select_valid & ~load_current;
 
   always_ff @(posedge clk) begin
@@ -75,10 +75,10 @@ module wcb_read_control #(
     end else begin
       if (load_current | advance) begin
         current_valid <= 1'b1;
-      end else if (issue_last) begin
+      end else if (launch_last) begin
         current_valid <= 1'b0;
       end
-      if (issue) begin
+      if (launch) begin
         current_beat <= current_beat + 2'd1;
       end
       if (load_next) begin
@@ -104,19 +104,19 @@ module wcb_read_control #(
   // Read stage
   // --------------------------------------------------------------------------
 
-  // Tag and scope are read at issue, which is safe because an entry stays
+  // Tag and scope are read at launch, which is safe because an entry stays
   // valid until the handshake of its last beat.
   assign beat_select = 4'b0001 << current_beat;
 
   always_comb begin
-    issue_tag     = '0;
-    issue_scope   = '0;
-    issue_written = 1'b0;
+    launch_tag     = '0;
+    launch_scope   = '0;
+    launch_written = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       current_entry[e] = (current_index == e[4:0]);
-      issue_tag        = issue_tag     | (entry_tag[e]   & {32{current_entry[e]}});
-      issue_scope      = issue_scope   | (entry_scope[e] & {4{current_entry[e]}});
-      issue_written    = issue_written | (|(line_written[4*e +: 4] & beat_select) & current_entry[e]);
+      launch_tag       = launch_tag     | (entry_tag[e]   & {32{current_entry[e]}});
+      launch_scope     = launch_scope   | (entry_scope[e] & {4{current_entry[e]}});
+      launch_written   = launch_written | (|(line_written[4*e +: 4] & beat_select) & current_entry[e]);
     end
   end
 
@@ -124,15 +124,15 @@ module wcb_read_control #(
     if (reset) begin
       read_enable <= 1'b0;
     end else begin
-      read_enable <= issue;
+      read_enable <= launch;
     end
   end
 
   always_ff @(posedge clk) begin
     read_row     <= {current_index, current_beat};
-    read_tag     <= issue_tag;
-    read_scope   <= issue_scope;
-    read_written <= issue_written;
+    read_tag     <= launch_tag;
+    read_scope   <= launch_scope;
+    read_written <= launch_written;
   end
 
   // --------------------------------------------------------------------------

@@ -6,54 +6,54 @@ module wcb_region_table #(
   parameter int ENTRIES     = 32,
   parameter int PROBE_SLOTS = 4
 ) (
-  input  logic                                clk,
-  input  logic                                reset,
-  input  logic                                scan_en,
+  input  logic                            clk,
+  input  logic                            reset,
+  input  logic                            scan_en,
 
-  input  logic                                store_valid,
-  input  logic [31:0]                         store_tag,
-  input  logic [1:0]                          store_line,
-  input  logic [3:0]                          store_scope,
-  input  logic [63:0]                         store_be,
-  output logic                                space_next,
-  output logic                                write_valid,
-  output logic [6:0]                          write_row,
-  output logic                                write_first,
-  output logic [ENTRIES-1:0]                  allocated_entry,
-  output logic                                alloc_event,
-  output logic                                merge_event,
+  input  logic                            store_valid,
+  input  logic [31:0]                     store_tag,
+  input  logic [1:0]                      store_line,
+  input  logic [3:0]                      store_scope,
+  input  logic [63:0]                     store_be,
+  output logic                            space_next,
+  output logic                            write_valid,
+  output logic [6:0]                      write_row,
+  output logic                            write_first,
+  output logic [ENTRIES-1:0]              allocated_entry,
+  output logic                            alloc_event,
+  output logic                            merge_event,
 
-  input  logic                                probe_valid,
-  input  logic [31:0]                         probe_tag,
-  output logic [ENTRIES-1:0]                  probe_mask,
-  output logic                                probe_with_store,
+  input  logic                            probe_valid,
+  input  logic [31:0]                     probe_tag,
+  output logic [ENTRIES-1:0]              probe_mask,
+  output logic                            probe_with_store,
 
-  input  logic [PROBE_SLOTS-1:0]              slot_valid,
-  input  logic [PROBE_SLOTS-1:0][31:0]        slot_tag,
-  input  logic [PROBE_SLOTS-1:0]              slot_done,
+  input  logic [PROBE_SLOTS-1:0]          slot_valid,
+  input  logic [PROBE_SLOTS-1:0][31:0]    slot_tag,
+  input  logic [PROBE_SLOTS-1:0]          slot_done,
 
-  input  logic [ENTRIES-1:0]                  release_close,
-  input  logic                                release_store,
-  input  logic [ENTRIES-1:0]                  release_head,
-  input  logic                                release_advance,
+  input  logic [ENTRIES-1:0]              release_close,
+  input  logic                            release_store,
+  input  logic [ENTRIES-1:0]              release_head,
+  input  logic                            release_advance,
 
-  input  logic                                retire_valid,
-  input  logic [4:0]                          retire_index,
-  input  logic [ENTRIES-1:0]                  retiring,
+  input  logic                            retire_valid,
+  input  logic [4:0]                      retire_index,
+  input  logic [ENTRIES-1:0]              retiring,
 
-  input  logic [ENTRIES-1:0]                  select_entry,
+  input  logic [ENTRIES-1:0]              select_entry,
 
-  output logic [ENTRIES-1:0]                  entry_valid,
-  output logic [ENTRIES-1:0]                  entry_closed,
-  output logic [ENTRIES-1:0]                  entry_draining,
-  output logic [ENTRIES-1:0]                  entry_complete,
-  output logic [ENTRIES-1:0]                  entry_blocked,
-  output logic [ENTRIES-1:0]                  head_region,
-  output logic [ENTRIES-1:0][31:0]            entry_tag,
-  output logic [ENTRIES-1:0][3:0]             entry_scope,
-  output logic [4*ENTRIES-1:0]                line_written,
-  output logic [ENTRIES-1:0][ENTRIES-1:0]     older,
-  output logic                                fill_high
+  output logic [ENTRIES-1:0]              entry_valid,
+  output logic [ENTRIES-1:0]              entry_closed,
+  output logic [ENTRIES-1:0]              entry_draining,
+  output logic [ENTRIES-1:0]              entry_complete,
+  output logic [ENTRIES-1:0]              entry_blocked,
+  output logic [ENTRIES-1:0]              head_region,
+  output logic [ENTRIES-1:0][31:0]        entry_tag,
+  output logic [ENTRIES-1:0][3:0]         entry_scope,
+  output logic [4*ENTRIES-1:0]            line_written,
+  output logic [ENTRIES-1:0][ENTRIES-1:0] older,
+  output logic                            fill_high
 );
 
   logic [ENTRIES-1:0]     store_hit;
@@ -69,6 +69,7 @@ module wcb_region_table #(
   logic [ENTRIES-1:0]     entry_barred;
   logic [ENTRIES-1:0]     entry_walked;
   logic [ENTRIES-1:0]     walk_pending;
+  logic [ENTRIES-1:0]     walk_choice;
   logic [ENTRIES-1:0]     walk_entry;
   logic [ENTRIES-1:0]     walk_mark;
   logic [4:0]             walk_predecessor;
@@ -86,6 +87,7 @@ module wcb_region_table #(
   logic [ENTRIES-1:0]     pick_entry;
   logic [4:0]             pick_index;
   logic [ENTRIES-1:0]     free_entries;
+  logic [ENTRIES-1:0]     free_after;
   logic [ENTRIES-1:0]     pick_after;
   logic [ENTRIES-1:0]     pick_stay;
   logic [4:0]             pick_after_index;
@@ -96,7 +98,7 @@ module wcb_region_table #(
   logic [6:0]             capacity;
 
   // --------------------------------------------------------------------------
-  // One-hot helpers
+  // One-hot functions
   // --------------------------------------------------------------------------
 
   function automatic logic [ENTRIES-1:0] lowest_one(logic [ENTRIES-1:0] vector);
@@ -179,7 +181,9 @@ module wcb_region_table #(
 
     // Tag, scope and line flags
     // A merge rewrites the tag and scope with equal values, so one gate
-    // serves both the allocation and the merge.
+    // serves both the allocation and the merge. A merge never meets the
+    // picked free entry, so the pick flop tells the two apart and the late
+    // allocate decision stays off these flops.
     wcb_clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (allocate_entry[e] | merge_entry[e]),
@@ -190,50 +194,58 @@ module wcb_region_table #(
     always_ff @(posedge entry_clk) begin
       tag     <= store_tag;
       scope   <= store_scope;
-      written <= (written & {4{~allocate}}) | line_select;
-      full    <= (full & {4{~allocate}}) | (line_select & {4{line_full}});
+      written <= (written & {4{~pick_entry[e]}}) | line_select;
+      full    <= (full & {4{~pick_entry[e]}}) | (line_select & {4{line_full}});
     end
 
     // State
+    // The picked free entry takes the values of a new entry in every cycle,
+    // and they count only once valid is set. So the late allocate decision
+    // reaches the valid flop alone.
     always_ff @(posedge clk) begin
       if (reset) begin
-        valid          <= 1'b0;
-        closed         <= 1'b0;
-        draining       <= 1'b0;
-        tail           <= 1'b0;
-        waiting        <= 1'b0;
-        bar            <= '0;
-      end else if (allocate_entry[e]) begin
-        valid          <= 1'b1;
-        closed         <= probe_with_store | release_store;
-        draining       <= 1'b0;
-        tail           <= 1'b1;
-        waiting        <= tail_exists;
-        bar            <= bar_set;
+        valid <= 1'b0;
       end else begin
-        valid          <= valid & ~retiring[e];
-        closed         <= closed | select_entry[e] | (probe_valid & probe_hit[e]) | release_close[e] | close_tail[e];
-        draining       <= draining | select_entry[e];
-        tail           <= tail & ~close_tail[e];
-        waiting        <= waiting & ~(retire_valid & (predecessor == retire_index));
-        bar            <= bar & ~slot_done;
+        valid <= allocate_entry[e] | (valid & ~retiring[e]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        closed   <= 1'b0;
+        draining <= 1'b0;
+        tail     <= 1'b0;
+        waiting  <= 1'b0;
+        bar      <= '0;
+      end else if (pick_entry[e]) begin
+        closed   <= probe_with_store | release_store;
+        draining <= 1'b0;
+        tail     <= 1'b1;
+        waiting  <= tail_exists;
+        bar      <= bar_set;
+      end else begin
+        closed   <= closed | select_entry[e] | (probe_valid & probe_hit[e]) | release_close[e] | close_tail[e];
+        draining <= draining | select_entry[e];
+        tail     <= tail & ~close_tail[e];
+        waiting  <= waiting & ~(retire_valid & (predecessor == retire_index));
+        bar      <= bar & ~slot_done;
       end
     end
 
     // Head region class
     always_ff @(posedge clk) begin
-      if (reset | allocate_entry[e] | release_advance) begin
+      if (reset | pick_entry[e] | release_advance) begin
         ahead  <= 1'b0;
         walked <= 1'b0;
       end else begin
         ahead  <= (ahead | walk_mark[e]) & valid & ~retiring[e];
-        walked <= walked | walk_entry[e];
+        walked <= walked | walk_choice[e];
       end
     end
 
     // Predecessor link
     always_ff @(posedge clk) begin
-      if (allocate_entry[e]) begin
+      if (pick_entry[e]) begin
         predecessor <= tail_index;
       end
     end
@@ -260,10 +272,19 @@ module wcb_region_table #(
   // --------------------------------------------------------------------------
 
   // Entries ahead of a named entry in its region join the head release's
-  // class. One waiting member is followed to its predecessor per cycle,
-  // which costs far fewer cells than a link lookup for every entry.
+  // class. One waiting member is followed to its predecessor per cycle, in
+  // two register stages, which costs far fewer cells than a link lookup for
+  // every entry.
   assign walk_pending = (release_head | head_region) & entry_waiting & ~entry_walked;
-  assign walk_entry   = lowest_one(walk_pending);
+  assign walk_choice  = lowest_one(walk_pending);
+
+  always_ff @(posedge clk) begin
+    if (reset | release_advance) begin
+      walk_entry <= '0;
+    end else begin
+      walk_entry <= walk_choice;
+    end
+  end
 
   always_comb begin
     walk_predecessor = 5'd0;
@@ -271,7 +292,7 @@ module wcb_region_table #(
       walk_predecessor = walk_predecessor | (entry_predecessor[e] & {5{walk_entry[e]}});
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      walk_mark[e] = (|walk_pending) & (walk_predecessor == e[4:0]);
+      walk_mark[e] = (|walk_entry) & (walk_predecessor == e[4:0]);
     end
   end
 
@@ -302,11 +323,14 @@ module wcb_region_table #(
   // --------------------------------------------------------------------------
 
   // Both choices come from flops, so the late allocate decision only selects.
-  assign free_entries     = ~entry_valid | retiring;
-  assign pick_after       = lowest_one(free_entries & ~pick_entry);
-  assign pick_stay        = lowest_one(free_entries);
-  assign pick_after_index = encode(pick_after);
-  assign pick_stay_index  = encode(pick_stay);
+  // The entry retiring this cycle is free at its end and is taken only when
+  // no other entry is free, which keeps the retire event off the search.
+  assign free_entries     = ~entry_valid;
+  assign free_after       = free_entries & ~pick_entry;
+  assign pick_after       = (|free_after)   ? lowest_one(free_after)           : retiring;
+  assign pick_stay        = (|free_entries) ? lowest_one(free_entries)         : retiring;
+  assign pick_after_index = (|free_after)   ? encode(lowest_one(free_after))   : retire_index;
+  assign pick_stay_index  = (|free_entries) ? encode(lowest_one(free_entries)) : retire_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin

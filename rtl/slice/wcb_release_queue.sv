@@ -6,24 +6,24 @@ module wcb_release_queue #(
   parameter int ENTRIES = 32,
   parameter int SLOTS   = 4
 ) (
-  input  logic                     clk,
-  input  logic                     reset,
+  input  logic                    clk,
+  input  logic                    reset,
 
-  input  logic                     release_valid,
-  input  logic [3:0]               release_scope,
+  input  logic                    release_valid,
+  input  logic [3:0]              release_scope,
 
-  input  logic [ENTRIES-1:0]       entry_valid,
-  input  logic [ENTRIES-1:0][3:0]  entry_scope,
-  input  logic [ENTRIES-1:0]       retiring,
-  input  logic                     store_valid,
-  input  logic [3:0]               store_scope,
-  input  logic [ENTRIES-1:0]       allocated_entry,
+  input  logic [ENTRIES-1:0]      entry_valid,
+  input  logic [ENTRIES-1:0][3:0] entry_scope,
+  input  logic [ENTRIES-1:0]      retiring,
+  input  logic                    store_valid,
+  input  logic [3:0]              store_scope,
+  input  logic [ENTRIES-1:0]      allocated_entry,
 
-  output logic [ENTRIES-1:0]       snapshot,
-  output logic                     snapshot_store,
-  output logic                     release_done,
-  output logic [ENTRIES-1:0]       release_head,
-  output logic [ENTRIES-1:0]       release_named
+  output logic [ENTRIES-1:0]      snapshot,
+  output logic                    snapshot_store,
+  output logic                    release_done,
+  output logic [ENTRIES-1:0]      release_head,
+  output logic [ENTRIES-1:0]      release_named
 );
 
   logic [ENTRIES-1:0] scope_match;

@@ -54,6 +54,7 @@ module wcb_slice_port (
 );
 
   logic hold;
+  logic hold_q;
   logic reset_q;
   logic mbist_q;
   logic open;
@@ -76,11 +77,22 @@ module wcb_slice_port (
   assign slice_rst_core_n = ~reset_q;
   assign slice_mbist_mode = mbist_q;
 
+  // The slice registers its reset and BIST inputs once more, so its logic
+  // leaves reset one edge after hold falls. The gates stay shut for that
+  // edge too, even after a hold of a single cycle.
+  always_ff @(posedge clk) begin
+    if (reset_sync) begin
+      hold_q <= 1'b1;
+    end else begin
+      hold_q <= hold;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Port gates
   // --------------------------------------------------------------------------
 
-  assign open = ~(hold | test_mode);
+  assign open = ~(hold | hold_q | test_mode);
 
   assign slice_store_valid     = pin_store_valid & open;
   assign pin_store_ready       = slice_store_ready & open;

@@ -1,0 +1,19 @@
+# ============================================================================
+# layout_view.tcl  Display settings of the layout picture
+# ============================================================================
+
+# Cells, macros, pins and the upper grid, without the signal layers below M4
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Layers/M2" visible false
+gui::set_display_controls "Layers/M3" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::fit
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+exit
