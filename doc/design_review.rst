@@ -19,7 +19,7 @@ section 4. A run marked planned has not been made yet.
 ==========
 
 The following table lists every finding. R1 to R13 come from the first
-review and S1 to S4 from the second.
+review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +116,18 @@ review and S1 to S4 from the second.
      - Held address, data and write flops have no reset and change only while the request and the synchronized acknowledge are both low.
      - reset_fabric
 
+   * - L1
+     - Stores to line 0 of one entry merge in consecutive cycles, the first with all byte enables and the second with byte 0 only. With the line flags set by the SRAM write in cycle 2, the second store also counts as the line's first and its mask write clears bytes 1 to 63 of the first.
+     - high
+     - The line flags change with the table at the end of cycle 1, for a merge as for an allocation.
+     - Murphi pipeline model (planted fault), probe_order
+   * - L2
+     - rst_core_n is low across a single clk_core edge. The hold registers are set for one cycle, the gates reopen while the slices, which register their reset once more, have not yet reset, and old slice state shows at the ports.
+     - medium
+     - The gates stay shut for one edge after the hold falls.
+     - reset_core
+   * - L3
+     - An AHB access to a core register during a core reset waited three cycles before its ERROR response.
+     - low
+     - A core-register access while the fabric sees the core in reset is answered with ERROR at once.
+     - reset_core

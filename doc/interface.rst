@@ -294,7 +294,8 @@ access and raises an acknowledge with held read data. The fabric side then
 completes the transfer with OKAY and drops the request, and the core side
 drops the acknowledge. A read returns the value at the moment the core side
 serves it. After a core reset has withdrawn a request, the next request waits
-four fabric cycles and for the acknowledge to be low.
+until the fabric sees the core out of reset and the acknowledge low. After a
+fabric reset the first request waits four fabric cycles.
 
 7 Outcomes Where Requests Meet
 ==============================
@@ -360,7 +361,7 @@ may resolve one edge later, which moves every edge by one.
 Item                                   Outcome
 =====================================  ===============================================================
 Last handshake                         at edge E3 at the latest
-Ports closed                           from E3 to R3, with every core valid and ready output 0
+Ports closed                           from E3 to R4, with every core valid and ready output 0
 Logic in reset                         from E4 at the top and from E5 in the slices
 Lost                                   undrained store data, held and queued probes, outstanding
                                        releases (never acknowledged), beats not yet handshaked, so a
@@ -368,8 +369,10 @@ Lost                                   undrained store data, held and queued pro
 AHB during the reset                   core registers ERROR, also an access already waiting. ID and
                                        STATUS are read normally, STATUS bit 0 reads 1.
 Exit                                   let R1 be the first edge at which rst_core_n is high. The hold
-                                       registers clear at R3, release_ready is 1 after R3, and
-                                       store_ready and probe_in_ready rise at R5.
+                                       registers clear at R3 and the gates open at R4, one edge later,
+                                       so that even a hold of one cycle ends after the slices' own
+                                       reset. release_ready is 1 after R4, and store_ready and
+                                       probe_in_ready rise at R5.
 First AHB access after the reset       served normally once the fabric sees the reset end. The fabric
                                        side waits for the acknowledge to be low before its next request.
 Fabric domain                          keeps running

@@ -94,8 +94,9 @@ two flops. The address, data and write flops toward the core and the read
 data flops toward the fabric have no reset and hold while their handshake
 signal is high. They are bounded by set_max_delay of one period of the
 receiving clock, with the hold check removed. A request withdrawn by a core
-reset may still raise a short acknowledge, so the fabric side then waits four
-fabric cycles, and for the acknowledge to be low, before its next request.
+reset may still raise a short acknowledge, so the fabric side raises its next
+request only once it sees the core out of reset and the acknowledge low.
+After a fabric reset the first request waits four fabric cycles.
 
 3 Slice Pipeline
 ================
@@ -503,6 +504,27 @@ stores accepted before its probe, that no release is acknowledged before the
 stores it covers have drained, that the final byte is the last store's, and
 that no state deadlocks. It leaves out region completion, other regions, the
 drain priority and the cycle timing, which the pipeline model covers.
+
+The pipeline model, wcb_pipeline.m, steps the slice cycle by cycle with its
+table, predecessor links, probe queue and masks, release queue and egress
+queue, and with drain_ready and probe_out_ready as free inputs. It runs at
+three entries with three stores and at two entries with four stores, the
+smallest size at which the two-free-entry rule of store_ready meets a full
+table. Regions have two lines of two bytes, the probe, release and egress
+queues hold two, and there is one region, so drain priority is left out, as
+are memory BIST and reset. Each run explores about two million states in
+under a minute.
+
+Both models were written before the RTL of the region table, the drain
+engine, the probe path and the release queue. make model also plants 14
+faults, one per rule, and fails unless each is found. One of them is the
+first reading of the line flags, set with the SRAM write in cycle 2. The
+pipeline model found that it loses data when two stores to one line merge in
+consecutive cycles, since the second also counts as the line's first store
+and its mask write clears the first store's bytes. The line flags are
+therefore set with the table at the end of cycle 1, for a merge as for an
+allocation. The ten shortest counterexamples of the planted faults are
+directed sequences of the testbench.
 
 12.3 Testbench Runs
 -------------------

@@ -55,8 +55,10 @@ SLICE_VIEWS ?= $(PROJECT_ROOT)/build/views
 slice-views: slice-place
 	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
 	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
 	mkdir -p $(SLICE_VIEWS)
-	cp $(SLICE_RESULT)/wcb_slice.lef $(SLICE_RESULT)/wcb_slice_slow.lib $(SLICE_RESULT)/wcb_slice_fast.lib $(SLICE_VIEWS)/
+	cp $(SLICE_RESULT)/wcb_slice.lef $(SLICE_VIEWS)/
+	cp $(SLICE_RESULT)/wcb_slice_slow.lib $(SLICE_RESULT)/wcb_slice_fast.lib $(SLICE_RESULT)/wcb_slice_typical.lib $(SLICE_VIEWS)/
 
 slice-cts: slice-place
 	$(SLICE_ORFS) cts

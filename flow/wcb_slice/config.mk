@@ -35,6 +35,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Typical view for the top's typical corner, written only by the views step.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The macro Liberty is a copy without internal power, written under
 # MACRO_VIEWS by flow/liberty_strip_power.py.
 MACRO_VIEWS           ?= $(PROJECT_ROOT)/build/kit
