@@ -79,7 +79,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - At 2.84 W/mm2, scaling from the kit's measurements gives 2.31% at the top and 0.36% in the slice, 2.67% against 2.4% at virus power.
      - high
      - The budget is split 0.5% in the slice and 1.9% at the top. M8 and M9 are widened under every bump with more cuts, and M7 straps follow the slices' M6 pitch.
-     - early power-grid analysis of the top (planned), sign-off IR of both levels
+     - early power-grid analysis of the top, 0.90% per rail (run ir-b19489f); sign-off IR of both levels (planned)
    * - R11
      - A read in cycle r leaves the egress queue in r+2 and its credit returns in r+3, so a queue sized to the read latency passes two beats in three cycles.
      - medium
@@ -89,7 +89,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - One buffer per top port is about 11,400 cells against the top's 12,000. The 1,296 SRAM inputs of a slice need about 3,900 hold buffers.
      - medium
      - Placed counts include port and hold buffers, ENTRIES is set from the placed count, and the top's estimate is corrected from its first placement. Macro clocks are taken early.
-     - placed cell counts of both levels (planned)
+     - placed slice count 27,949 at 32 entries (run place-8d570ae); top count and hold-repair count (planned)
    * - R13
      - A 6 um macro pin channel gives 283 vertical tracks for 210 pins, 99% of the router's adjusted capacity.
      - medium

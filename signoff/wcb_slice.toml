@@ -5,7 +5,7 @@ include = "signoff/wcb_slice.limits.toml"
 design  = "designs/wcb_slice.json"
 
 [files]
-synth = "build/wcb_slice/results/1_synth.v"
+synth = "build/wcb_slice/synth.v"
 odb   = "build/wcb_slice/results/6_final.odb"
 gds   = "build/wcb_slice/results/6_final.gds"
 

@@ -6,7 +6,7 @@ design   = "designs/wcb_top.json"
 patience = 4
 
 [files]
-synth = "build/wcb_top/results/1_synth.v"
+synth = "build/wcb_top/synth.v"
 odb   = "build/wcb_top/results/6_final.odb"
 gds   = "build/wcb_top/results/6_final.gds"
 

@@ -38,11 +38,13 @@ corner with ideal clocks, before the clock tree.
 | Probe latency without contention | at most 4 cycles | 3 cycles | bench-0bf97e9 (workload) |
 | Testbench runs | all pass | 12 of 12 at both levels | bench-0bf97e9 |
 | Mutants, slice | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | ci-5756b27 |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | ci-5756b27 |
 | Slice cells (estimate 26,000) | planned 26,000 | 26,100 synthesized, 27,949 placed | place-8d570ae |
 | Slice utilization | 53% | 51.9% | place-8d570ae |
 | Slice placed setup slack | no worse than -47 ps | -84.7 ps | place-8d570ae |
 | SLVT share, slice | at most 32% | 11.4% | place-8d570ae |
-| Static IR drop, top share | at most 1.9% per rail | open | |
+| Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
+| Static IR drop, top share, sign-off | at most 1.9% per rail | open | |
 | Static IR drop, slice share | at most 0.5% per rail | open | |
 | Timing at sign-off (all modes, slow and fast) | no negative slack | open | |
 | DRC and LVS | clean | open | |
