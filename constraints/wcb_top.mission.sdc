@@ -57,6 +57,15 @@ set_input_delay  {*}$core -min 0   $east_inputs
 set_output_delay {*}$core -max 380 $east_outputs
 set_output_delay {*}$core -min 0   $east_outputs
 
+# A drain beat is line aligned, so each slice ties drain_addr bits 5:0 to 0
+# and its timing view has no arc to them. The constant is stated here, since
+# the ports would otherwise count as unconstrained endpoints.
+for {set slice 0} {$slice < 8} {incr slice} {
+  for {set bit 0} {$bit < 6} {incr bit} {
+    set_case_analysis 0 [get_pins "u_slice_$slice/drain_addr\[$bit\]"]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # clk_core: south edge, release
 # ----------------------------------------------------------------------------

@@ -54,6 +54,13 @@ set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
 
+# Each slice ties drain_addr bits 5:0 to 0, so its view has no arc to them.
+for {set slice 0} {$slice < 8} {incr slice} {
+  for {set bit 0} {$bit < 6} {incr bit} {
+    set_case_analysis 0 [get_pins "u_slice_$slice/drain_addr\[$bit\]"]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # clk_fabric: AHB-Lite and fabric reset
 # ----------------------------------------------------------------------------

@@ -4,3 +4,4 @@ murphi-0e82362,0e82362,slice,model check,,,,,,,,both models pass; 14 planted fau
 place-8d570ae,8d570ae,wcb_slice,detailed placement,-84.7,-221.7,,,,27949,4791,first full-size placement; slow corner; ideal clocks; utilization 51.9%
 ci-5756b27,5756b27,both,rtl bench and mutants,,,,,,,,slice mutants 27/30 and 19/20; top mutants 26/30 and 19/20; bench passes at both levels
 ir-b19489f,b19489f,wcb_top,floorplan and grid,,,,,,,,early static IR with 35 mW per slice and bump feeds; 0.90% VDD and 0.90% VSS
+place-5756b27,5756b27,wcb_slice,detailed placement,50.1,0,,,,28086,4797,slow corner; ideal clocks; utilization 51.5%; 24 scan chains

@@ -12,7 +12,7 @@ The design is built in ASAP7 with OpenROAD-flow-scripts, with the core clock
 at 1.067 GHz (0.937 ns). The slice `wcb_slice` is a hardened partition
 placed eight times in the top `wcb_top`.
 
-![Placed slice, macros in two rows with the logic band between them](doc/images/wcb_slice_placed.png)
+![Placed slice (run place-8d570ae), macros in two rows with the logic band between them](doc/images/wcb_slice_placed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the plan review is
@@ -21,7 +21,8 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference
+The design is **not signed off**. The figures below come from commits
+5756b27 and earlier, each named by its run. The RTL, the testbench, the reference
 model, the protocol models, the constraints and both flows through placement
 are in place. Routing, the full sign-off runs, flat timing and the hand-off
 views are open. RTL freeze has not been declared.
@@ -39,10 +40,10 @@ corner with ideal clocks, before the clock tree.
 | Testbench runs | all pass | 12 of 12 at both levels | bench-0bf97e9 |
 | Mutants, slice | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | ci-5756b27 |
 | Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | ci-5756b27 |
-| Slice cells (estimate 26,000) | planned 26,000 | 26,100 synthesized, 27,949 placed | place-8d570ae |
-| Slice utilization | 53% | 51.9% | place-8d570ae |
-| Slice placed setup slack | no worse than -47 ps | -84.7 ps | place-8d570ae |
-| SLVT share, slice | at most 32% | 11.4% | place-8d570ae |
+| Slice cells (estimate 26,000) | planned 26,000 | 26,599 synthesized, 28,086 placed | place-5756b27 |
+| Slice utilization | 53% | 51.5% | place-5756b27 |
+| Slice placed setup slack | no worse than -47 ps | +50.1 ps | place-5756b27 |
+| SLVT share, slice | at most 32% | 10.3% | place-5756b27 |
 | Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
 | Static IR drop, top share, sign-off | at most 1.9% per rail | open | |
 | Static IR drop, slice share | at most 0.5% per rail | open | |
@@ -63,14 +64,16 @@ Closed:
 - Constraints of both levels in the modes func, shift and bist, passing the
   early sign-off run at both levels.
 - Slice flow through detailed placement with scan chains of at most 400 flops
-  (24 chains), and the top flow through placement on early slice views.
+  (24 chains), meeting setup at placement (+50.1 ps, run place-5756b27), and
+  the top flow through synthesis on early slice views.
 
 Open:
 
-- Slice placed setup slack (-84.7 ps in place-8d570ae against -47 ps).
-- ENTRIES stays 32. By the placed counts (27,949 at 32 entries, 24,436 at 26
-  in a trial), 29 entries would come nearest 26,000 cells, but the full_table
+- ENTRIES stays 32. By the placed counts (28,086 at 32 entries in
+  place-5756b27, 24,436 at 26 in a trial), 29 entries would come nearest 26,000 cells, but the full_table
   run fails at 28 entries and the reason is not yet known.
+- The slice's global-route congestion record for R9 and R13, and the top's
+  placement on views of the placed slice.
 - Clock trees, routing, GDS, the full sign-off runs, power and static IR at
   both levels, flat timing and the hand-off views.
 - The top's cell count (about 18,400 estimated with one buffer per port,
