@@ -14,10 +14,9 @@ placed eight times in the top `wcb_top`.
 
 ![Placed slice (run place-8d570ae), macros in two rows with the logic band between them](doc/images/wcb_slice_placed.png)
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), the plan review is
-[doc/design_review.rst](doc/design_review.rst) and the notes for chip
-integration are [doc/integration.rst](doc/integration.rst).
+The documents in doc/ are the Silene-WCB Specification, with the floorplan
+and clocking, the Interface, which gives every port and register, the Design
+Review table, and the Integration Notes for the GPU top-level owner.
 
 ## Status
 
