@@ -361,7 +361,8 @@ may resolve one edge later, which moves every edge by one.
 Item                                   Outcome
 =====================================  ===============================================================
 Last handshake                         at edge E3 at the latest
-Ports closed                           from E3 to R4, with every core valid and ready output 0
+Ports closed                           from E3, with every core valid and ready output 0, to R3 for
+                                       the release ports and to R4 for the slice ports
 Logic in reset                         from E4 at the top and from E5 in the slices
 Lost                                   undrained store data, held and queued probes, outstanding
                                        releases (never acknowledged), beats not yet handshaked, so a
@@ -369,9 +370,9 @@ Lost                                   undrained store data, held and queued pro
 AHB during the reset                   core registers ERROR, also an access already waiting. ID and
                                        STATUS are read normally, STATUS bit 0 reads 1.
 Exit                                   let R1 be the first edge at which rst_core_n is high. The hold
-                                       registers clear at R3 and the gates open at R4, one edge later,
-                                       so that even a hold of one cycle ends after the slices' own
-                                       reset. release_ready is 1 after R4, and store_ready and
+                                       registers clear at R3. The slice port gates open at R4, one edge
+                                       later, so that even a hold of one cycle ends after the slices' own
+                                       reset. release_ready is 1 after R3, and store_ready and
                                        probe_in_ready rise at R5.
 First AHB access after the reset       served normally once the fabric sees the reset end. The fabric
                                        side waits for the acknowledge to be low before its next request.
