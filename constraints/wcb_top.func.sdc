@@ -8,12 +8,12 @@ set_units -time ps -capacitance fF
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode: test mode off
-set_case_analysis 0 [get_ports test_mode]
-
-# The implementation flow sets TOP_ALL_MODES, so that one run also times the
-# scan enable and BIST paths and repairs their hold.
+# The implementation flow sets TOP_ALL_MODES and leaves the test inputs
+# free. Case analysis would stop it from buffering their nets across the
+# column and from repairing hold on the scan enable and BIST paths.
 if {![info exists ::env(TOP_ALL_MODES)]} {
+  # Functional mode: test mode off
+  set_case_analysis 0 [get_ports test_mode]
   # Functional mode: scan enable low
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode: memory BIST off
@@ -21,3 +21,17 @@ if {![info exists ::env(TOP_ALL_MODES)]} {
 }
 
 source constraints/wcb_top.mission.sdc
+
+# ----------------------------------------------------------------------------
+# Flow only
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(TOP_ALL_MODES)]} {
+  # Test mode changes only with the clocks stopped, and shift times its
+  # paths at 10 ns, so the flow does not time them at speed.
+  set_false_path -from [get_ports test_mode]
+  # With test mode free, the reset pins also reach the core registers
+  # through the synchronizers' bypass, which exists only in test mode. The
+  # flow bounds them by one shift period instead of one core period.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+}

@@ -885,6 +885,68 @@ module wcb_tb;
   endtask
 
   // ==========================================================================
+  // Entry count
+  // ==========================================================================
+  // The bench learns ENTRIES at the ports. With store_valid held and every
+  // drain stalled, store_ready keeps two entries free for the stores in
+  // flight and so admits exactly ENTRIES stores to new regions, and OCC
+  // must agree. full_table checks the fill threshold against the count.
+  int      entries = 0;
+  longint  fill_accepted[SLICES];
+
+  task automatic fill_stalled_table(input region_t base, input bit complement);
+    longint    stores_before[SLICES];
+    longint    taken;
+    int        quiet;
+    int        waited;
+    bit [31:0] occupancy;
+    bit        okay;
+    for (int s = 0; s < SLICES; s++) begin
+      stores_before[s] = board[s].stores;
+      drain_policy[s].low_until = 1 << 30;
+      for (int store = 0; store < ENTRIES_MAX + 8; store++)
+        push_store(s, line_address(base + region_t'(s << 8) + region_t'(store), store % 4), random_be(20),
+                   4'(complement ? 15 - store % 16 : store % 16));
+    end
+
+    // Taken stores, once none has come for 40 cycles
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40 && waited < 400) begin
+      taken = 0;
+      for (int s = 0; s < SLICES; s++)
+        taken += board[s].stores;
+      tick();
+      quiet++;
+      for (int s = 0; s < SLICES; s++)
+        taken -= board[s].stores;
+      if (taken != 0)
+        quiet = 0;
+      waited++;
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      fill_accepted[s] = board[s].stores - stores_before[s];
+      if (fill_accepted[s] != fill_accepted[0])
+        fail($sformatf("slice %0d took %0d stores into a stalled table, slice 0 took %0d", s, fill_accepted[s],
+                       fill_accepted[0]));
+      ahb_read(occupancy_register(s), occupancy, okay);
+      if (!okay || occupancy != fill_accepted[s])
+        fail($sformatf("slice %0d: OCC reads %0d with %0d regions buffered", s, occupancy, fill_accepted[s]));
+    end
+    if (entries == 0) begin
+      entries = int'(fill_accepted[0]);
+      if (entries < ENTRIES_MIN || entries > ENTRIES_MAX) begin
+        fail($sformatf("%0d entries learnt at the ports, outside %0d to %0d", entries, ENTRIES_MIN, ENTRIES_MAX));
+        entries = entries < ENTRIES_MIN ? ENTRIES_MIN : ENTRIES_MAX;
+      end
+    end else if (fill_accepted[0] != entries) begin
+      fail($sformatf("a stalled table took %0d stores, an earlier fill %0d", fill_accepted[0], entries));
+    end
+    $display("%s: %0d stores taken per slice before store_ready fell", test_name, fill_accepted[0]);
+  endtask
+
+  // ==========================================================================
   // Random traffic
   // ==========================================================================
   bit              traffic_on            = 1'b0;
@@ -1099,11 +1161,11 @@ module wcb_tb;
       tick(20 + $urandom_range(20));
     end
 
-    // Holds of two and three edges, 0.3 ns off the edges
+    // Holds of one to three edges, 0.3 ns off the edges
     // Every outstanding release is lost, and release_ready must be 1 again
     // in the cycle after R3.
-    for (episode = 0; episode < 8; episode++) begin
-      if (episode % 4 == 0) begin
+    for (episode = 0; episode < 12; episode++) begin
+      if (episode % 3 == 0) begin
         ack_policy.low_until = 1 << 30;
         for (int i = 0; i < RELEASES_MAX; i++)
           push_release(4'(1 + i % 3));
@@ -1118,9 +1180,9 @@ module wcb_tb;
       @(posedge clk_core);
       #0.3;
       set_hold_pin(1'b0, 1'b0);
-      repeat (2 + episode % 2)
+      repeat (1 + episode % 3)
         @(posedge clk_core);
-      #(0.3 + 0.1 * (episode / 2));
+      #(0.3 + 0.1 * (episode / 3));
       set_hold_pin(1'b0, 1'b1);
       tick(8);
       ack_policy.low_until = 0;
@@ -1256,9 +1318,15 @@ module wcb_tb;
     region_t tag;
     longint  acked;
     int      waited;
+    int      pairs;
     watchdog_cycles = 9000;
     reset_all();
     set_ready_all(100);
+    fill_stalled_table(32'h3310_0000, 1'b0);
+    for (int s = 0; s < SLICES; s++)
+      drain_policy[s].low_until = 0;
+    wait_queues_empty(600, "refill after the entry count");
+    drain_everything();
 
     // Backlog of complete regions behind a stalled drain
     for (int s = 0; s < SLICES; s++) begin
@@ -1330,6 +1398,58 @@ module wcb_tb;
           fail($sformatf("slice %0d: complete region %0d left at cycle %0d, the younger region %0d at %0d", s, region,
                          board[s].drained_cycle(tag + region_t'(region)), region + 1,
                          board[s].drained_cycle(tag + region_t'(region + 1))));
+    end
+
+    // Older entries of a named region join the release class
+    // In each pair an entry of scope 10 is closed by a younger one of
+    // scope 11 in its region, and the release of scope 11 names only the
+    // younger. Regions of scope 9, older than every pair, complete once the
+    // release is in and must wait for the pairs' older entries. Each round
+    // stays one entry below the fill threshold, which would make the open
+    // older regions eligible, and the named entries of the two rounds take
+    // every entry from 2 up to there.
+    for (int round = 0; round < 2; round++) begin
+      pairs = (entries - 6 - round) / 2;
+      drain_everything();
+      for (int s = 0; s < SLICES; s++) begin
+        tag = 32'h3330_0000 + region_t'(s << 8) + region_t'(round << 6);
+        drain_policy[s].low_until = 1 << 30;
+        for (int older = 0; older <= round; older++)
+          for (int line = 0; line < LINES - 1; line++)
+            push_store(s, line_address(tag + region_t'(older), line), '1, 4'd9);
+        for (int pair = 0; pair < pairs; pair++) begin
+          push_store(s, line_address(tag + region_t'(8 + pair), 0), random_be(0), 4'd10);
+          push_store(s, line_address(tag + region_t'(8 + pair), 1), random_be(0), 4'd11);
+        end
+      end
+      wait_queues_empty(200, "pairs behind a stall");
+      acked = release_ack_count;
+      push_release(4'd11);
+      wait_queues_empty(20, "release of the younger entries");
+      tick(60);
+      for (int s = 0; s < SLICES; s++)
+        for (int older = 0; older <= round; older++)
+          push_store(s, line_address(32'h3330_0000 + region_t'(s << 8) + region_t'(round << 6) + region_t'(older),
+                                     LINES - 1), '1, 4'd9);
+      wait_queues_empty(40, "older regions completed");
+      tick(5);
+      for (int s = 0; s < SLICES; s++)
+        drain_policy[s].low_until = 0;
+      wait_release_acks(acked + 1, 600, "release of the younger entries");
+      waited = 0;
+      while (!boards_idle() && waited < 300) begin
+        tick();
+        waited++;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        tag = 32'h3330_0000 + region_t'(s << 8) + region_t'(round << 6);
+        for (int older = 0; older <= round; older++)
+          for (int pair = 0; pair < pairs; pair++)
+            if (board[s].drained_cycle(tag + region_t'(older)) <= board[s].first_drained_cycle(tag + region_t'(8 + pair)))
+              fail($sformatf("slice %0d: older entry of named pair %0d left at cycle %0d, after region %0d of no class at %0d",
+                             s, pair, board[s].first_drained_cycle(tag + region_t'(8 + pair)), older,
+                             board[s].drained_cycle(tag + region_t'(older))));
+      end
     end
 
     // Random traffic with long stalls on every ready input
@@ -1667,13 +1787,9 @@ module wcb_tb;
     longint  accepted[SLICES];
     longint  stores_before[SLICES];
     longint  beats_before[SLICES];
-    longint  taken;
     region_t last_region[SLICES];
-    int      quiet;
     int      waited;
     longint  acked;
-    bit [31:0] occupancy;
-    bit        okay;
     wcb_tb_pkg::image_t image;
     watchdog_cycles = 12000;
     reset_all();
@@ -1683,39 +1799,13 @@ module wcb_tb;
     // The table is empty, so store k lands in entry k. The second fill
     // gives each entry the complement of its first scope.
     for (int pass = 0; pass < 2; pass++) begin
-      for (int s = 0; s < SLICES; s++) begin
+      for (int s = 0; s < SLICES; s++)
         stores_before[s] = board[s].stores;
-        drain_policy[s].low_until = 1 << 30;
-        for (int store = 0; store < 40; store++)
-          push_store(s, line_address(32'h3600_0000 + region_t'(s << 8) + region_t'(64 * pass + store), store % 4),
-                     random_be(20), 4'(pass ? 15 - store % 16 : store % 16));
-      end
-      quiet = 0;
-      waited = 0;
-      while (quiet < 40 && waited < 400) begin
-        taken = 0;
-        for (int s = 0; s < SLICES; s++)
-          taken += board[s].stores;
-        tick();
-        quiet++;
-        for (int s = 0; s < SLICES; s++)
-          taken -= board[s].stores;
-        if (taken != 0)
-          quiet = 0;
-        waited++;
-      end
+      fill_stalled_table(32'h3600_0000 + region_t'(64 * pass), pass);
       for (int s = 0; s < SLICES; s++) begin
-        accepted[s] = board[s].stores - stores_before[s];
+        accepted[s] = fill_accepted[s];
         last_region[s] = 32'h3600_0000 + region_t'(s << 8) + region_t'(64 * pass + accepted[s] - 1);
-        if (accepted[s] < ENTRIES_MIN - 2 || accepted[s] > ENTRIES_MAX)
-          fail($sformatf("slice %0d took %0d stores into a stalled table", s, accepted[s]));
-        if (accepted[s] != accepted[0])
-          fail($sformatf("slice %0d took %0d stores, slice 0 took %0d", s, accepted[s], accepted[0]));
-        ahb_read(occupancy_register(s), occupancy, okay);
-        if (!okay || occupancy != accepted[s])
-          fail($sformatf("slice %0d: OCC reads %0d with %0d regions buffered", s, occupancy, accepted[s]));
       end
-      $display("full_table: %0d stores taken per slice before store_ready fell", accepted[0]);
 
       // Probe the newest region, then store to it behind the probe
       for (int s = 0; s < SLICES; s++) begin
@@ -1741,7 +1831,7 @@ module wcb_tb;
     // Complete regions below the fill threshold drain with no release
     for (int s = 0; s < SLICES; s++) begin
       drain_policy[s].low_until = 1 << 30;
-      for (int region = 0; region < accepted[s] - 5; region++)
+      for (int region = 0; region < entries - 5; region++)
         for (int line = 0; line < LINES; line++)
           push_store(s, line_address(32'h3680_0000 + region_t'(s << 8) + region_t'(region), line), '1,
                      4'(region % 16));
@@ -1785,7 +1875,7 @@ module wcb_tb;
     for (int s = 0; s < SLICES; s++)
       beats_before[s] = board[s].beats;
     for (int s = 0; s < SLICES; s++)
-      for (int region = 0; region < accepted[s] - 5; region++)
+      for (int region = 0; region < entries - 5; region++)
         for (int line = 0; line < LINES; line++)
           if (line != region % 4 || region % 3 != 0)
             push_store(s, line_address(32'h36C0_0000 + region_t'(s << 8) + region_t'(region), line),
@@ -1797,16 +1887,30 @@ module wcb_tb;
         fail($sformatf("slice %0d: %0d beats drained from incomplete regions that nothing named", s,
                        board[s].beats - beats_before[s]));
 
+    // One more region brings the table to ENTRIES-4
+    // Every entry is then eligible, and the drain stops again soon after
+    // the first retirement takes the table below the threshold. A drain
+    // at this point also pins the learnt count, which flow control alone
+    // would let fall short of ENTRIES.
+    for (int s = 0; s < SLICES; s++)
+      push_store(s, line_address(32'h36C0_0000 + region_t'(s << 8) + region_t'(entries - 5), 0), random_be(0), 4'd3);
+    wait_queues_empty(40, "region at the fill threshold");
+    tick(100);
+    for (int s = 0; s < SLICES; s++)
+      if (board[s].beats == beats_before[s] || board[s].beats - beats_before[s] > 4 * LINES)
+        fail($sformatf("slice %0d: %0d beats drained with the table at %0d entries, expected one to four regions",
+                       s, board[s].beats - beats_before[s], entries - 4));
+
     // Every entry, each line short in turn
-    // Regions one byte short in one line fill entries 0 to 26 and may not
-    // drain. A release names them behind a stalled drain before five more
-    // take entries 27 to 31, since a new entry may rank as oldest in its
-    // allocation cycle, and those five stay once the release is done.
+    // Regions one byte short in one line fill all but the top five entries
+    // and may not drain. A release names them behind a stalled drain before
+    // five more take the top entries, since a new entry may rank as oldest
+    // in its allocation cycle, and those five stay once the release is done.
     drain_everything();
     for (int short_line = 0; short_line < LINES; short_line++) begin
       for (int s = 0; s < SLICES; s++) begin
         beats_before[s] = board[s].beats;
-        for (int region = 0; region < ENTRIES_MAX - 5; region++)
+        for (int region = 0; region < entries - 5; region++)
           for (int line = 0; line < LINES; line++)
             push_store(s, line_address(short_region(s, short_line, region), line),
                        line == short_line ? ~(64'd1 << $urandom_range(63)) : '1, 4'd5);
@@ -1826,9 +1930,9 @@ module wcb_tb;
       tick(10);
       for (int s = 0; s < SLICES; s++) begin
         stores_before[s] = board[s].stores;
-        for (int region = ENTRIES_MAX - 5; region < ENTRIES_MAX; region++)
+        for (int region = entries - 5; region < entries; region++)
           push_store(s, line_address(short_region(s, short_line, region), (short_line + 1) % 4), '1, 4'd6);
-        for (int region = ENTRIES_MAX - 5; region < ENTRIES_MAX; region++)
+        for (int region = entries - 5; region < entries; region++)
           for (int line = short_line + 2; line < short_line + 5; line++)
             push_store(s, line_address(short_region(s, short_line, region), line % 4),
                        line % 4 == short_line ? ~(64'd1 << $urandom_range(63)) : '1, 4'd6);
@@ -1845,10 +1949,10 @@ module wcb_tb;
       wait_queues_empty(100, "short regions in the top entries");
       tick(60);
       for (int s = 0; s < SLICES; s++)
-        for (int region = ENTRIES_MAX - 5; region < ENTRIES_MAX; region++)
+        for (int region = entries - 5; region < entries; region++)
           if (board[s].pending_stores(short_region(s, short_line, region)) != LINES)
-            fail($sformatf("slice %0d: region short in line %0d behind 27 others drained with nothing naming it", s,
-                           short_line));
+            fail($sformatf("slice %0d: region short in line %0d behind %0d others drained with nothing naming it", s,
+                           short_line, entries - 5));
       acked = release_ack_count;
       push_release(4'd6);
       wait_release_acks(acked + 1, 200, "release of the short regions in the top entries");

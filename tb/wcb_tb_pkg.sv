@@ -191,13 +191,15 @@ package wcb_tb_pkg;
     image_t l2;
     image_t planned;
     store_t pending[$];
+    longint first_drained_cycle;
     longint drained_cycle;
 
     function new();
-      expected      = '0;
-      l2            = '0;
-      planned       = '0;
-      drained_cycle = -1;
+      expected            = '0;
+      l2                  = '0;
+      planned             = '0;
+      first_drained_cycle = -1;
+      drained_cycle       = -1;
     endfunction
   endclass
 
@@ -318,6 +320,14 @@ package wcb_tb_pkg;
         return -1;
       state = regions[tag];
       return state.drained_cycle;
+    endfunction
+
+    function longint first_drained_cycle(region_t tag);
+      region_state state;
+      if (!regions.exists(tag))
+        return -1;
+      state = regions[tag];
+      return state.first_drained_cycle;
     endfunction
 
     function image_t l2_image(region_t tag);
@@ -536,6 +546,8 @@ package wcb_tb_pkg;
         return;
       end
       merge_count += longint'(matched);
+      if (state.first_drained_cycle < 0)
+        state.first_drained_cycle = cycle;
       state.drained_cycle = cycle;
       for (int i = 0; i <= matched; i++)
         void'(state.pending.pop_front());

@@ -18,7 +18,8 @@ export SDC_FILE        = $(PROJECT_ROOT)/constraints/wcb_slice.func.sdc
 export NUM_CORES       = 4
 
 # The flow times scan and BIST paths in the same run as the functional ones,
-# so the SDC leaves scan_en and mbist_mode free when this is set.
+# so the SDC leaves mbist_mode free when this is set, and scan_en free for
+# hold.
 export SLICE_ALL_MODES = 1
 
 # ORFS forgets SDC_FILE after synthesis; the clock tree hook reads it again.
@@ -45,8 +46,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(MACRO_VIEWS)/fakeregfile_128x64_nopower.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# DFFHQx4 has no scan twin. SDF* stays usable so that the swapped scan flops
-# can be sized; the platform's own list is replaced, as it is set after this file.
+# DFFHQx4 has no scan twin. SDF* stays usable, so that the swapped scan flops
+# can be sized. The platform sets its own list after this file, hence override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # ----------------------------------------------------------------------------

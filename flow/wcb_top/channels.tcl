@@ -1,52 +1,34 @@
 # ============================================================================
-# channels.tcl  Per-slice registers kept in their channels
+# channels.tcl  Mid-column stage kept between slices 3 and 4
 # ============================================================================
 
-# The hold and slice-end registers of each slice stand in the channel below
-# it, and the mid-column stage in the channel between slices 3 and 4, so no
+# The mid-column stage stands in the channel between slices 3 and 4, so no
 # column net spans more than about 600 um in one cycle. The placer would
-# otherwise pull them all to the strip. Each group gets an inclusive region,
-# which repeaters and other cells may share.
+# pull it to the strip, while each slice's own hold and slice-end registers
+# follow their connections.
+set block [ord::get_db_block]
+set below [[$block findInst u_slice_3] getBBox]
+set above [[$block findInst u_slice_4] getBBox]
+set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
 
-proc keep_in_channel {name slice patterns} {
-  set block [ord::get_db_block]
-  set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
-  set above [[$block findInst u_slice_$slice] getBBox]
-  if {$slice > 0} {
-    set bottom [[[$block findInst u_slice_[expr {$slice - 1}]] getBBox] yMax]
-  } else {
-    # Slice 0 gets a channel as tall as the others.
-    set next [[$block findInst u_slice_1] getBBox]
-    set bottom [expr {[$above yMin] - ([$next yMin] - [$above yMax])}]
-  }
+# The legalizer keeps every other cell out of a region, so the region covers
+# only the middle of the channel and leaves the rest to repeaters.
+set middle [expr {([$above xMin] + [$above xMax]) / 2}]
+set half_width [ord::microns_to_dbu 10.8]
+set region [odb::dbRegion_create $block column_stage]
+odb::dbBox_create $region [expr {$middle - $half_width}] [expr {[$below yMax] + $halo}] \
+  [expr {$middle + $half_width}] [expr {[$above yMin] - $halo}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region column_stage]
 
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [$above xMin] [expr {$bottom + $halo}] \
-    [$above xMax] [expr {[$above yMin] - $halo}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-
-  foreach pattern $patterns {
-    set count 0
-    foreach cell [all_registers -cells] {
-      if {[string match $pattern [get_full_name $cell]]} {
-        $group addInst [sta::sta_to_db_inst $cell]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      utl::error FLW 903 "no registers match $pattern"
-    }
-    utl::info FLW 904 "$count registers of $pattern kept below u_slice_$slice"
+set count 0
+foreach cell [all_registers -cells] {
+  if {[string match u_column/* [get_full_name $cell]]} {
+    $group addInst [sta::sta_to_db_inst $cell]
+    incr count
   }
 }
-
-# The mid-column stage shares its channel with slice 4's registers, as
-# the legalizer takes only one region for each piece of the core.
-for {set slice 0} {$slice < 8} {incr slice} {
-  set patterns [list u_port_$slice/*]
-  if {$slice == 4} {
-    lappend patterns u_column/*
-  }
-  keep_in_channel channel_$slice $slice $patterns
+if {$count == 0} {
+  utl::error FLW 903 "no registers of the mid-column stage u_column"
 }
+utl::info FLW 904 "$count registers of u_column kept between u_slice_3 and u_slice_4"

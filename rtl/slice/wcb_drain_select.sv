@@ -18,8 +18,7 @@ module wcb_drain_select #(
   input  logic [ENTRIES-1:0][ENTRIES-1:0] older,
 
   output logic                            select_valid,
-  output logic [ENTRIES-1:0]              select_entry,
-  output logic [4:0]                      select_index
+  output logic [ENTRIES-1:0]              select_entry
 );
 
   logic [ENTRIES-1:0] eligible;
@@ -52,13 +51,5 @@ module wcb_drain_select #(
 
   assign select_entry = oldest & {ENTRIES{select_allowed}};
   assign select_valid = (|candidates) & select_allowed;
-
-  // Selected entry number
-  always_comb begin
-    select_index = 5'd0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      select_index = select_index | (oldest[e] ? e[4:0] : 5'd0);
-    end
-  end
 
 endmodule

@@ -10,7 +10,7 @@ module wcb_read_control #(
 
   output logic                     select_allowed,
   input  logic                     select_valid,
-  input  logic [4:0]               select_index,
+  input  logic [ENTRIES-1:0]       select_entry,
 
   input  logic [ENTRIES-1:0][31:0] entry_tag,
   input  logic [ENTRIES-1:0][3:0]  entry_scope,
@@ -35,7 +35,7 @@ module wcb_read_control #(
   logic [3:0]         beat_select;
 
   logic               next_valid;
-  logic [4:0]         next_index;
+  logic [ENTRIES-1:0] next_entry;
 
   logic               credit;
   logic               launch;
@@ -89,14 +89,15 @@ module wcb_read_control #(
     end
   end
 
+  // Entries are held one-hot, which keeps the encoder off the selection path
   always_ff @(posedge clk) begin
     if (load_current) begin
-      current_index <= select_index;
+      current_entry <= select_entry;
     end else if (advance) begin
-      current_index <= next_index;
+      current_entry <= next_entry;
     end
     if (load_next) begin
-      next_index <= select_index;
+      next_entry <= select_entry;
     end
   end
 
@@ -112,8 +113,9 @@ module wcb_read_control #(
     launch_tag     = '0;
     launch_scope   = '0;
     launch_written = 1'b0;
+    current_index  = 5'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      current_entry[e] = (current_index == e[4:0]);
+      current_index    = current_index  | (current_entry[e] ? e[4:0] : 5'd0);
       launch_tag       = launch_tag     | (entry_tag[e]   & {32{current_entry[e]}});
       launch_scope     = launch_scope   | (entry_scope[e] & {4{current_entry[e]}});
       launch_written   = launch_written | (|(line_written[4*e +: 4] & beat_select) & current_entry[e]);

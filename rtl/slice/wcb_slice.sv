@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wcb_slice #(
-  parameter  int ENTRIES     = 32,
+  parameter  int ENTRIES     = 30,
   localparam int SCAN_CHAINS = 24
 ) (
   input  logic                   clk_core,
@@ -275,9 +275,8 @@ module wcb_slice #(
   // Drain selection
   // --------------------------------------------------------------------------
 
-  logic                 select_allowed;
-  logic                 select_valid;
-  logic [4:0]           select_index;
+  logic select_allowed;
+  logic select_valid;
 
   wcb_drain_select #(
     .ENTRIES (ENTRIES)
@@ -294,8 +293,7 @@ module wcb_slice #(
     .probe_named    (probe_named),
     .older          (older),
     .select_valid   (select_valid),
-    .select_entry   (select_entry),
-    .select_index   (select_index)
+    .select_entry   (select_entry)
   );
 
   // --------------------------------------------------------------------------
@@ -319,7 +317,7 @@ module wcb_slice #(
     .reset           (reset),
     .select_allowed  (select_allowed),
     .select_valid    (select_valid),
-    .select_index    (select_index),
+    .select_entry    (select_entry),
     .entry_tag       (entry_tag),
     .entry_scope     (entry_scope),
     .line_written    (line_written),
