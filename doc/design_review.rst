@@ -89,7 +89,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - One buffer per top port is about 11,400 cells against the top's 12,000. The 1,296 SRAM inputs of a slice need about 3,900 hold buffers.
      - medium
      - Placed counts include port and hold buffers, ENTRIES is set from the placed count, and the top's estimate is corrected from its first placement. Macro clocks are taken early.
-     - placed slice count 27,949 at 32 entries (run place-8d570ae); top count and hold-repair count (planned)
+     - placed slice count 25,944 at 30 entries (run place-ab2e81e); 4,233 hold buffers after the first slice tree (run cts-ab2e81e); top count (planned)
    * - R13
      - A 6 um macro pin channel gives 283 vertical tracks for 210 pins, 99% of the router's adjusted capacity.
      - medium

@@ -23,10 +23,10 @@ The slice, wcb_slice, is a hardened partition placed eight times, as
 u_slice_0 to u_slice_7, with no parameter override. Slice s serves L2 bank s.
 The top, wcb_top, holds the slices, the release sequencer, the counters, the
 register block, the BIST controller, the reset synchronizers and the port
-gates. The parameter ENTRIES sets the number of table entries. It is 32 as
-planned and may be set between 20 and 32 from the first placed cell count.
-The macros are sized for 32 entries, so fewer entries reduce capacity but not
-bandwidth. A slice holds the units of the following table.
+gates. The parameter ENTRIES sets the number of table entries. It was planned as
+32, may lie between 20 and 32, and is 30, the count whose first placement
+came nearest 26,000 cells. The macros are sized for 32 entries, so fewer
+entries reduce capacity but not bandwidth. A slice holds the units of the following table.
 
 ===================  =============================================================================
 Unit                 Function

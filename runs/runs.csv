@@ -5,3 +5,6 @@ place-8d570ae,8d570ae,wcb_slice,detailed placement,-84.7,-221.7,,,,27949,4791,fi
 ci-5756b27,5756b27,both,rtl bench and mutants,,,,,,,,slice mutants 27/30 and 19/20; top mutants 26/30 and 19/20; bench passes at both levels
 ir-b19489f,b19489f,wcb_top,floorplan and grid,,,,,,,,early static IR with 35 mW per slice and bump feeds; 0.90% VDD and 0.90% VSS
 place-5756b27,5756b27,wcb_slice,detailed placement,50.1,0,,,,28086,4797,slow corner; ideal clocks; utilization 51.5%; 24 scan chains
+place-ab2e81e,ab2e81e,wcb_slice,detailed placement,54.5,0,,,,25944,4631,ENTRIES 30 kept; 29 entries placed 25413 cells at +70.8 ps; slow corner; ideal clocks; utilization 51.3%
+cts-ab2e81e,ab2e81e,wcb_slice,clock tree (trial),-270.5,-146.5,-29.9,,,33037,,register paths +25.5 ps; port paths judged against a 320 ps propagated clock; 4233 hold buffers
+ci-ab2e81e,ab2e81e,both,rtl bench and mutants,,,,,,,,slice mutants 28/30 and 20/20; top mutants 29/30 and 19/20; bench passes at both levels; store 100% drain 100% probe latency 3

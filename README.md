@@ -21,10 +21,11 @@ Review table, and the Integration Notes for the GPU top-level owner.
 ## Status
 
 The design is **not signed off**. The figures below come from commits
-5756b27 and earlier, each named by its run. The RTL, the testbench, the reference
+ab2e81e and earlier, each named by its run. The RTL, the testbench, the reference
 model, the protocol models, the constraints and both flows through placement
-are in place. Routing, the full sign-off runs, flat timing and the hand-off
-views are open. RTL freeze has not been declared.
+are in place, and ENTRIES is set to 30. A first slice clock tree was built as
+a trial. Routing, the full sign-off runs, flat timing and the hand-off views
+are open. RTL freeze has not been declared.
 
 The targets of the requirements are held against measured results in the
 following table. Each figure names the run that made it, and runs/ holds the
@@ -33,16 +34,19 @@ corner with ideal clocks, before the clock tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Store rate, lowest slice | at least 98% | 100% | bench-0bf97e9 (workload) |
-| Drain rate, lowest slice | at least 98% | 100% | bench-0bf97e9 (workload) |
-| Probe latency without contention | at most 4 cycles | 3 cycles | bench-0bf97e9 (workload) |
-| Testbench runs | all pass | 12 of 12 at both levels | bench-0bf97e9 |
-| Mutants, slice | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | ci-5756b27 |
-| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | ci-5756b27 |
-| Slice cells (estimate 26,000) | planned 26,000 | 26,599 synthesized, 28,086 placed | place-5756b27 |
-| Slice utilization | 53% | 51.5% | place-5756b27 |
-| Slice placed setup slack | no worse than -47 ps | +50.1 ps | place-5756b27 |
-| SLVT share, slice | at most 32% | 10.3% | place-5756b27 |
+| Store rate, lowest slice | at least 98% | 100% | ci-ab2e81e (workload) |
+| Drain rate, lowest slice | at least 98% | 100% | ci-ab2e81e (workload) |
+| Probe latency without contention | at most 4 cycles | 3 cycles | ci-ab2e81e (workload) |
+| Testbench runs | all pass | 12 of 12 at both levels | ci-ab2e81e |
+| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | ci-ab2e81e |
+| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | ci-ab2e81e |
+| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,912 synthesized, 25,944 placed | place-ab2e81e |
+| Slice utilization | 53% | 51.3% | place-ab2e81e |
+| Slice placed setup slack | no worse than -47 ps | +54.5 ps | place-ab2e81e |
+| SLVT share, slice | at most 32% | 10.2% | place-ab2e81e |
+| Slice hold buffers after the tree (plan about 3,900) | estimate | 4,233 | cts-ab2e81e |
+| Slice setup after the tree, register paths | no negative slack | +25.5 ps | cts-ab2e81e |
+| Slice setup after the tree, port paths | within the partition budgets | -270.5 ps in the flow's report, port delays not yet moved by the insertion delay | cts-ab2e81e |
 | Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
 | Static IR drop, top share, sign-off | at most 1.9% per rail | open | |
 | Static IR drop, slice share | at most 0.5% per rail | open | |
@@ -63,18 +67,31 @@ Closed:
 - Constraints of both levels in the modes func, shift and bist, passing the
   early sign-off run at both levels.
 - Slice flow through detailed placement with scan chains of at most 400 flops
-  (24 chains), meeting setup at placement (+50.1 ps, run place-5756b27), and
+  (24 chains), meeting setup at placement (+54.5 ps, run place-ab2e81e), and
   the top flow through synthesis on early slice views.
+- ENTRIES = 30, whose placed count of 25,944 cells is the nearest to 26,000
+  (29 entries placed 25,413, run place-ab2e81e). The testbench derives the
+  table size from the ports and passes at 20, 28, 29 and 32 entries.
 
 Open:
 
-- ENTRIES stays 32. By the placed counts (28,086 at 32 entries in
-  place-5756b27, 24,436 at 26 in a trial), 29 entries would come nearest 26,000 cells, but the full_table
-  run fails at 28 entries and the reason is not yet known.
 - The slice's global-route congestion record for R9 and R13, and the top's
-  placement on views of the placed slice.
-- Clock trees, routing, GDS, the full sign-off runs, power and static IR at
-  both levels, flat timing and the hand-off views.
+  placement on views of the 30-entry slice.
+- The slice flow after the tree: the port delays must follow the measured
+  insertion delay before repair (run cts-ab2e81e), and four delay buffers at
+  the root add about 115 ps of insertion.
+- Routing, GDS, the full sign-off runs, power and static IR at both levels,
+  the top's clock trunk, flat timing and the hand-off views.
+- Own scripts for SLVT share, channel widths, skew and insertion delay and
+  pin sides at both levels.
+- Mutant survivors of the slice, each to get a better test:
+  wcb_mbist.sv line 57 (bit 2 of the March element stuck at 0 in the write
+  pattern) and wcb_region_table.sv line 236 (ahead of entry 13 stuck at 1).
+  Two survivors of the top have no input within the runs' length that shows
+  them: the BIST settle counter of wcb_mbist_control.sv (the start comes three
+  cycles earlier, inside the specified "about ten cycles") and the borrow
+  across the halves of the OCC counter in wcb_counter.sv (OCC never exceeds
+  the entry count, so its low half never wraps).
 - The top's cell count (about 18,400 estimated with one buffer per port,
   against 12,000 planned).
 - Coverage and gate-level simulation, which CI does not yet run.
