@@ -74,7 +74,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - About 720 wires cross a 54 um band under one macro row, which has about 755 M4 tracks free of power vias, 95% before any other net. The 680 west pins need 65 um of edge.
      - high
      - Two macro rows, a 90 by 137 um slice with a 70 um band, pins within the band and about 300 bits on M2.
-     - global route of the slice, congestion map (planned)
+     - global route of the slice with the real grid, no overflow, 946 M4 nets at the busiest cut, 51% of the raw tracks (run grt-ab2e81e); congestion map not drawn
    * - R10
      - At 2.84 W/mm2, scaling from the kit's measurements gives 2.31% at the top and 0.36% in the slice, 2.67% against 2.4% at virus power.
      - high
@@ -94,7 +94,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - A 6 um macro pin channel gives 283 vertical tracks for 210 pins, 99% of the router's adjusted capacity.
      - medium
      - Channels of 9 to 10 um per macro, or 18 to 20 um between a mirrored pair.
-     - global route of the slice, congestion map (planned)
+     - global route of the slice, no overflow, at most 44% of the raw M3 tracks in a channel (run grt-ab2e81e); congestion map not drawn
    * - S1
      - Store A=1, probe A, store A=2. The second store merges into the open entry and the probe returns 2. A missing probe stalled by probe_out_ready is also overtaken by a later store's drain.
      - high

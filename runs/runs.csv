@@ -8,3 +8,4 @@ place-5756b27,5756b27,wcb_slice,detailed placement,50.1,0,,,,28086,4797,slow cor
 place-ab2e81e,ab2e81e,wcb_slice,detailed placement,54.5,0,,,,25944,4631,ENTRIES 30 kept; 29 entries placed 25413 cells at +70.8 ps; slow corner; ideal clocks; utilization 51.3%
 cts-ab2e81e,ab2e81e,wcb_slice,clock tree (trial),-270.5,-146.5,-29.9,,,33037,,register paths +25.5 ps; port paths judged against a 320 ps propagated clock; 4233 hold buffers
 ci-ab2e81e,ab2e81e,both,rtl bench and mutants,,,,,,,,slice mutants 28/30 and 20/20; top mutants 29/30 and 19/20; bench passes at both levels; store 100% drain 100% probe latency 3
+grt-ab2e81e,ab2e81e,wcb_slice,global route (trial),,,,0,,33037,,R9 and R13 record; busiest band cut 946 M4 nets (51% of raw tracks); mask macro channel 44% of M3

@@ -47,6 +47,7 @@ corner with ideal clocks, before the clock tree.
 | Slice hold buffers after the tree (plan about 3,900) | estimate | 4,233 | cts-ab2e81e |
 | Slice setup after the tree, register paths | no negative slack | +25.5 ps | cts-ab2e81e |
 | Slice setup after the tree, port paths | within the partition budgets | -270.5 ps in the flow's report, port delays not yet moved by the insertion delay | cts-ab2e81e |
+| Slice global-route overflow (R9, R13) | none | 0 on M2 to M5 | grt-ab2e81e |
 | Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
 | Static IR drop, top share, sign-off | at most 1.9% per rail | open | |
 | Static IR drop, slice share | at most 0.5% per rail | open | |
@@ -72,11 +73,14 @@ Closed:
 - ENTRIES = 30, whose placed count of 25,944 cells is the nearest to 26,000
   (29 entries placed 25,413, run place-ab2e81e). The testbench derives the
   table size from the ports and passes at 20, 28, 29 and 32 entries.
+- Early slice global route for R9 and R13 on the clock-tree trial: no
+  overflow, the busiest band cut at 51% of the raw M4 tracks and the busiest
+  macro channel at 44% of the raw M3 tracks (run grt-ab2e81e).
 
 Open:
 
-- The slice's global-route congestion record for R9 and R13, and the top's
-  placement on views of the 30-entry slice.
+- The top's placement on views of the 30-entry slice, and a congestion map
+  picture of the slice.
 - The slice flow after the tree: the port delays must follow the measured
   insertion delay before repair (run cts-ab2e81e), and four delay buffers at
   the root add about 115 ps of insertion.
