@@ -3,15 +3,20 @@
 # =============================================================================
 
 import random
+import runpy
 from collections import deque
+from pathlib import Path
 
 import pytest
 
+import wcb_model
 from wcb_model import (
     ENTRIES, FULL_BE, LINES, LINE_BYTES, PROBE_LATENCY, RELEASE_LATENCY, SELECT_SLOTS, SLICES,
     Probe, Release, Scoreboard, Store, TopInputs, TopModel,
     region_tag, release_covers,
 )
+
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
 
 # =============================================================================
@@ -300,19 +305,40 @@ def test_probe_and_release_wait_for_fourth_beat_under_stalls():
     bench.check()
 
 
+# L_REL of the Specification, section 7, written out here so that the
+# model's own constant is checked rather than trusted
+SPEC_RELEASE_LATENCY = 3
+
+
+def release_snapshot_delays():
+    bench = Bench()
+    bench.start()
+    bench.release(3, 0x21)
+    bench.run(SPEC_RELEASE_LATENCY + 8)
+    handshake = bench.releases[0].cycle
+    return sorted(record.cycle - handshake for record in bench.records
+                  for inside in record.slices if inside.release_serial is not None)
+
+
+def test_release_snapshot_one_cycle_after_l_rel():
+    # the slices see release_valid L_REL cycles after the handshake and
+    # register it once more before the snapshot
+    assert release_snapshot_delays() == [SPEC_RELEASE_LATENCY + 1] * SLICES
+
+
 def test_release_covers_stores_to_its_broadcast():
     bench = Bench()
     bench.start()
     start = bench.top.cycle
     bench.at(start, lambda: bench.release(3, 9))
-    for k in range(RELEASE_LATENCY + 2):
+    for k in range(SPEC_RELEASE_LATENCY + 2):
         bench.at(start + k, lambda k=k: bench.store_byte(k, region_base(k), 0x50 + k, scope=3))
-    bench.at(start + RELEASE_LATENCY + 1, lambda: bench.store_byte(0, region_base(0) + 1, 0x5F, scope=3))
+    bench.at(start + SPEC_RELEASE_LATENCY + 1, lambda: bench.store_byte(0, region_base(0) + 1, 0x5F, scope=3))
     bench.run_until(lambda: bench.acks, 60)
 
-    # stores up to RELEASE_LATENCY cycles after the handshake are covered
-    covered = {id(store) for store in release_covers(bench.stores, bench.releases[0])}
-    assert len(covered) == RELEASE_LATENCY + 1
+    # stores up to L_REL cycles after the handshake are covered
+    covered = {id(store) for store in release_covers(bench.stores, bench.releases[0], SPEC_RELEASE_LATENCY)}
+    assert len(covered) == SPEC_RELEASE_LATENCY + 1
     image = bench.board.image
     for store in bench.stores:
         offset = store.be.bit_length() - 1
@@ -320,6 +346,15 @@ def test_release_covers_stores_to_its_broadcast():
         assert drained == (id(store) in covered)
     bench.flush([3])
     bench.check()
+
+
+def test_release_checks_fail_on_a_short_broadcast(monkeypatch):
+    case = runpy.run_path(str(CASES / "model_release_latency_two.py"))
+    monkeypatch.setattr(wcb_model, "RELEASE_LATENCY", case["RELEASE_LATENCY"])
+    with pytest.raises(AssertionError):
+        test_release_snapshot_one_cycle_after_l_rel()
+    with pytest.raises(AssertionError):
+        test_release_covers_stores_to_its_broadcast()
 
 
 # =============================================================================

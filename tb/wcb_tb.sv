@@ -1319,6 +1319,7 @@ module wcb_tb;
     longint  acked;
     int      waited;
     int      pairs;
+    int      youngest;
     watchdog_cycles = 9000;
     reset_all();
     set_ready_all(100);
@@ -1358,7 +1359,10 @@ module wcb_tb;
 
     // Oldest first among entries that nothing names
     // Entry 2 is freed and taken again last, so it holds the youngest of
-    // five complete regions that wait behind a stalled drain.
+    // the complete regions that wait behind a stalled drain. They reach one
+    // entry below the fill threshold, so every entry from 2 up to there is
+    // ranked against its neighbours in age.
+    youngest = entries - 5;
     waited = 0;
     while (!boards_idle() && waited < 300) begin
       tick();
@@ -1369,30 +1373,30 @@ module wcb_tb;
       push_store(s, line_address(tag, 0), random_be(0), 4'd5);
       push_store(s, line_address(tag + 1, 0), random_be(0), 4'd5);
       push_store(s, line_address(tag + 2, 0), random_be(0), 4'd6);
-      for (int region = 3; region < 7; region++)
+      for (int region = 3; region < youngest; region++)
         for (int line = 0; line < LINES - 1; line++)
           push_store(s, line_address(tag + region_t'(region), line), '1, 4'd7);
     end
-    wait_queues_empty(100, "age setup");
+    wait_queues_empty(200, "age setup");
     acked = release_ack_count;
     push_release(4'd6);
     wait_release_acks(acked + 1, 100, "release of entry 2");
     for (int s = 0; s < SLICES; s++) begin
       tag = 32'h3320_0000 + region_t'(s << 8);
       drain_policy[s].low_until = 1 << 30;
-      for (int region = 3; region < 7; region++)
+      for (int region = 3; region < youngest; region++)
         push_store(s, line_address(tag + region_t'(region), LINES - 1), '1, 4'd7);
       for (int line = 0; line < LINES; line++)
-        push_store(s, line_address(tag + 7, line), '1, 4'd7);
+        push_store(s, line_address(tag + region_t'(youngest), line), '1, 4'd7);
     end
     wait_queues_empty(100, "complete regions behind a stall");
     tick(10);
     for (int s = 0; s < SLICES; s++)
       drain_policy[s].low_until = 0;
-    tick(60);
+    tick(LINES * youngest + 40);
     for (int s = 0; s < SLICES; s++) begin
       tag = 32'h3320_0000 + region_t'(s << 8);
-      for (int region = 3; region < 7; region++)
+      for (int region = 3; region < youngest; region++)
         if (board[s].drained_cycle(tag + region_t'(region)) < 0 ||
             board[s].drained_cycle(tag + region_t'(region)) >= board[s].drained_cycle(tag + region_t'(region + 1)))
           fail($sformatf("slice %0d: complete region %0d left at cycle %0d, the younger region %0d at %0d", s, region,
