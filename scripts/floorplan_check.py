@@ -268,30 +268,35 @@ def check_chains(block, target):
 # Main
 # ----------------------------------------------------------------------------
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--level", required=True)
-parser.add_argument("--database", required=True)
-parser.add_argument("--config", required=True)
-parser.add_argument("--floorplan", required=True)
-arguments = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan", required=True)
+    arguments = parser.parse_args()
 
-target = TARGETS[arguments.level]
-database = odb.dbDatabase.create()
-odb.read_db(database, arguments.database)
-block = database.getChip().getBlock()
+    target = TARGETS[arguments.level]
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.database)
+    block = database.getChip().getBlock()
 
-check_settings(read_settings(arguments.config), target)
+    check_settings(read_settings(arguments.config), target)
 
-plan = odb.dbDatabase.create()
-odb.read_db(plan, arguments.floorplan)
-check_keepouts(plan.getChip().getBlock(), target)
+    plan = odb.dbDatabase.create()
+    odb.read_db(plan, arguments.floorplan)
+    check_keepouts(plan.getChip().getBlock(), target)
 
-check_utilization(block, target)
-boxes = check_macros(block, target)
-check_pins(block, target, boxes)
-check_chains(block, target)
+    check_utilization(block, target)
+    boxes = check_macros(block, target)
+    check_pins(block, target, boxes)
+    check_chains(block, target)
 
-if failures:
-    print(f"FLOORPLAN CHECK FAIL: {len(failures)} findings")
-    sys.exit(1)
-print("FLOORPLAN CHECK PASS")
+    if failures:
+        print(f"FLOORPLAN CHECK FAIL: {len(failures)} findings")
+        sys.exit(1)
+    print("FLOORPLAN CHECK PASS")
+
+
+if __name__ == "__main__":
+    main()
