@@ -48,8 +48,11 @@ if {[info exists ::env(SLICE_ALL_MODES)]} {
 # ----------------------------------------------------------------------------
 
 # The top drives every slice input from a BUFx4 and buffers every output
-# beside the slice pin.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# beside the slice pin. Timing views are written without the driving cell,
+# since write_timing_model would add it to every arc from the clock port.
+if {![info exists ::env(WCB_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -95,6 +95,11 @@ set_output_delay {*}$core -min 0   $test_outputs
 # are functional flops and these ports are not read.
 set_false_path -to [get_ports scan_out*]
 
+# The scan inputs feed chain heads in the slices, up to 1.2 mm north, and
+# reach a flop only through its scan input, which captures only in shift.
+# Shift times their setup at 10 ns, and their hold stays checked here.
+set_false_path -setup -from [get_ports scan_in*]
+
 # ----------------------------------------------------------------------------
 # clk_fabric: south edge, AHB-Lite and fabric reset
 # ----------------------------------------------------------------------------

@@ -2,5 +2,6 @@
 # layout_picture.tcl  Layout picture of a database for the documents
 # ============================================================================
 
+# Run as 'openroad -gui' with QT_QPA_PLATFORM=offscreen.
 read_db $::env(PICTURE_DB)
-gui::show "source $::env(PICTURE_VIEW)" false
+source $::env(PICTURE_VIEW)

@@ -14,6 +14,9 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-gui::fit
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+
+# The offscreen window has no size of its own, so the area is given.
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 exit

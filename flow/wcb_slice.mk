@@ -1,5 +1,5 @@
 # ============================================================================
-# wcb_slice.mk  Slice flow stages from synthesis to clock tree
+# wcb_slice.mk  Slice flow stages from synthesis to GDS and views
 # ============================================================================
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -16,7 +16,8 @@ SLICE_ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/
                REPORTS_DIR=$(SLICE_WORK)/reports OBJECTS_DIR=$(SLICE_WORK)/objects \
                MACRO_VIEWS=$(KIT_VIEWS)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-cts slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+        slice-early-views slice-views slice-clean
 
 # ----------------------------------------------------------------------------
 # Macro views
@@ -48,21 +49,57 @@ slice-place: slice-floorplan
 	$(SLICE_ORFS) place
 	cp $(SLICE_RESULT)/3_place.odb $(SLICE_WORK)/placed.odb
 
-# Early views for the top, one corner a session, since with both corners
-# loaded the fast view takes the slow clock-to-output.
-SLICE_VIEWS ?= $(PROJECT_ROOT)/build/views
-
-slice-views: slice-place
-	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
-	mkdir -p $(SLICE_VIEWS)
-	cp $(SLICE_RESULT)/wcb_slice.lef $(SLICE_VIEWS)/
-	cp $(SLICE_RESULT)/wcb_slice_slow.lib $(SLICE_RESULT)/wcb_slice_fast.lib $(SLICE_RESULT)/wcb_slice_typical.lib $(SLICE_VIEWS)/
-
+# Each stage below starts from the database that the one before saved.
 slice-cts: slice-place
 	$(SLICE_ORFS) cts
 	cp $(SLICE_RESULT)/4_cts.odb $(SLICE_WORK)/cts.odb
+
+slice-grt: slice-cts
+	$(SLICE_ORFS) grt
+	cp $(SLICE_RESULT)/5_1_grt.odb $(SLICE_WORK)/grt.odb
+
+slice-route: slice-grt
+	$(SLICE_ORFS) route
+	cp $(SLICE_RESULT)/5_route.odb $(SLICE_WORK)/routed.odb
+
+slice-final: slice-route
+	$(SLICE_ORFS) finish
+	cp $(SLICE_RESULT)/6_final.odb $(SLICE_WORK)/final.odb
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+
+# One session a corner, since with several corners loaded the fast view
+# takes the slow clock-to-output. Early views come from the placed slice,
+# hand-off views from the final one with its extracted parasitics.
+SLICE_VIEWS       ?= $(PROJECT_ROOT)/build/views
+SLICE_EARLY_VIEWS ?= $(PROJECT_ROOT)/build/views-placed
+SLICE_VIEW_RUN     = $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/wcb_slice/views.tcl
+
+# Views are written to a scratch folder and copied only where their content
+# changed, so that the top's stages are not redone for a new date alone.
+define slice_view_runs
+	rm -rf $(2).new
+	$(foreach corner,slow fast typical,$(SLICE_VIEW_RUN) CORNERS=$(corner) RUN_LOG_NAME_STEM=views_$(3)$(corner) \
+	  SLICE_VIEW_ODB=$(1) SLICE_VIEW_SPEF=$(4) SLICE_VIEWS=$(2).new \
+	  SLICE_WRITE_LEF=$(if $(filter slow,$(corner)),1,0) &&) true
+endef
+
+define copy_changed
+	mkdir -p $(2)
+	for file in $(1)/*; do cmp -s $$file $(2)/$${file##*/} || cp $$file $(2)/; done
+endef
+
+slice-early-views: slice-place
+	$(call slice_view_runs,$(SLICE_WORK)/placed.odb,$(SLICE_EARLY_VIEWS),placed_,)
+	$(call copy_changed,$(SLICE_EARLY_VIEWS).new,$(SLICE_EARLY_VIEWS))
+
+slice-views: slice-final
+	$(call slice_view_runs,$(SLICE_WORK)/final.odb,$(SLICE_VIEWS),,$(SLICE_RESULT)/6_final.spef)
+	cp $(SLICE_RESULT)/6_final.gds $(SLICE_VIEWS).new/wcb_slice.gds
+	cp $(SLICE_RESULT)/6_final.v $(SLICE_VIEWS).new/wcb_slice.v
+	$(call copy_changed,$(SLICE_VIEWS).new,$(SLICE_VIEWS))
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

@@ -1,0 +1,41 @@
+# ============================================================================
+# views.tcl  Slice timing view and abstract at one corner
+# ============================================================================
+
+# Run through the flow's 'run' target with CORNERS set to one corner, since
+# with several corners loaded the fast view takes the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
+read_db $::env(SLICE_VIEW_ODB)
+
+# A routed slice comes with its parasitics and a built tree. A placed one
+# has no tree, so its clock stays ideal.
+set routed [expr {$::env(SLICE_VIEW_SPEF) ne ""}]
+if {$routed} {
+  read_spef $::env(SLICE_VIEW_SPEF)
+  set ::clock_tree_built 1
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
+
+# The SDC is read without its driving cell, which write_timing_model would
+# count into every arc from the clock port.
+set ::env(WCB_TIMING_VIEWS) 1
+read_sdc $::env(SLICE_SDC_FILE)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# Timing view
+file mkdir $::env(SLICE_VIEWS)
+write_timing_model -scene $corner $::env(SLICE_VIEWS)/wcb_slice_$corner.lib
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+
+# Abstract
+if {$::env(SLICE_WRITE_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/wcb_slice.lef
+}
