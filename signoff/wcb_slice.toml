@@ -20,6 +20,21 @@ lib   = "build/kit/fakeregfile_128x64_nopower.lib"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# A store and a drain beat each carry one whole 64-byte line, so the byte
+# offset in the address is never read or driven (Interface, slice ports).
+[[allow]]
+what   = "unread_input"
+names  = ["store_addr[0]", "store_addr[1]", "store_addr[2]", "store_addr[3]", "store_addr[4]", "store_addr[5]"]
+reason = "a store carries a whole 64-byte line under its byte enables, so address bits 5:0 are not read"
+
+[[allow]]
+what   = "constant_output"
+names  = ["drain_addr[0]", "drain_addr[1]", "drain_addr[2]", "drain_addr[3]", "drain_addr[4]", "drain_addr[5]"]
+reason = "a drain beat is one whole 64-byte line, so address bits 5:0 are zero"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -103,6 +103,11 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ----------------------------------------------------------------------------
 
+# flow/wcb_slice/eco.tcl repairs the routed slice on extracted parasitics
+# before fill, with this setup margin (ps), and routes the touched nets.
+export PRE_FILLCELL_TCL      = $(SLICE_FLOW)/eco.tcl
+export ECO_SETUP_MARGIN      = 10
+
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4

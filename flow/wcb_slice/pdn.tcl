@@ -12,13 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M5 straps stand 10.8 um apart over the logic band, twice the platform's
-# pitch, because each M2-to-M5 via stack blocks M3 and M4 tracks that the
-# west-to-east buses need. The top joins the M6 straps from M7.
+# M5 straps stand 2.7 um apart, with the first and last half a pitch from
+# the core edges. The 18 nm rails have about 46 ohm/um on M2, so the drop
+# grows with the square of the distance to a strap. At 10.8 um the virus run
+# dropped 1.23% of the supply, against the slice's share of 0.5%. The top
+# joins the M6 straps from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 

@@ -44,6 +44,21 @@ foreach instance [[ord::get_db_block] getInsts] {
 # load no leaf net.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+# VDD straps on M5, by their left edges. A macro clock buffer draws more
+# current than any cell around it, and placed between two straps it dropped
+# 4 mV along the rail, so it stands between a VDD and VSS strap pair.
+set strap_edges {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+      lappend strap_edges [$box xMin]
+    }
+  }
+}
+set strap_edges [lsort -integer -unique $strap_edges]
+set strap_width   [ord::microns_to_dbu 0.12]
+set strap_spacing [ord::microns_to_dbu 0.072]
 set macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry terminal root
@@ -78,7 +93,15 @@ dict for {macro pins} $macros {
   foreach pin $pins {
     [lindex $pin 0] connect $net
   }
-  $buffer setLocation [expr {$pin_x - [$master getWidth]}] $pin_y
+  set buffer_x [expr {$pin_x - [$master getWidth]}]
+  set best_x $buffer_x
+  foreach edge $strap_edges {
+    set centred [expr {$edge + $strap_width + $strap_spacing / 2 - [$master getWidth] / 2}]
+    if {$centred <= $buffer_x} {
+      set best_x $centred
+    }
+  }
+  $buffer setLocation $best_x $pin_y
   $buffer setPlacementStatus PLACED
 }
 puts "Macro clock buffers on the register tree: [dict size $macros]"
