@@ -130,7 +130,22 @@ set_max_delay 937 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
 # Both resets are asserted and released asynchronously and meet only
-# two-flop synchronizers, the core reset in both domains. They get the same
-# bound from the pin and no hold check.
-set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+# two-flop synchronizers, the core reset in both domains. They get one core
+# period from the pin and no hold check. An input delay counts from the
+# registers' clock arrival, which -ignore_clock_latency does not remove, so
+# the bound adds the latest mean arrival of the pin's clock.
+proc pin_bound {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set latest 0.0
+  dict for {corner seconds} $means {
+    set latest [expr {max($latest, $seconds)}]
+  }
+  return [expr {937 + [sta::time_sta_ui $latest]}]
+}
+set_max_delay [pin_bound clk_core]   -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay [pin_bound clk_fabric] -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+
+# The BIST mode pin also reaches the status register through a fabric
+# synchronizer, with the same bound from the pin.
+set_max_delay [pin_bound clk_core] -ignore_clock_latency -from [get_ports mbist_mode] -to [get_clocks clk_fabric]

@@ -1,5 +1,5 @@
 # ============================================================================
-# wcb_top.mk  Top flow stages from synthesis to placement
+# wcb_top.mk  Top flow stages from synthesis to GDS
 # ============================================================================
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -15,7 +15,7 @@ TOP_ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
              FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
              FLOORPLAN_DIR=$(TOP_PLAN) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-ir top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-ir top-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -38,9 +38,30 @@ top-place: top-floorplan
 	$(TOP_ORFS) place
 	cp -p $(TOP_RESULT)/3_place.odb $(TOP_WORK)/placed.odb
 
-# The IR maps come from the GUI's heat map, drawn off screen.
+# Each stage below starts from the database that the one before saved.
+top-cts: top-place
+	$(TOP_ORFS) cts
+	cp -p $(TOP_RESULT)/4_cts.odb $(TOP_WORK)/cts.odb
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+	cp -p $(TOP_RESULT)/5_1_grt.odb $(TOP_WORK)/grt.odb
+
+top-route: top-grt
+	$(TOP_ORFS) route
+	cp -p $(TOP_RESULT)/5_route.odb $(TOP_WORK)/routed.odb
+
+top-final: top-route
+	$(TOP_ORFS) finish
+	cp -p $(TOP_RESULT)/6_final.odb $(TOP_WORK)/final.odb
+	cp -p $(TOP_RESULT)/6_final.gds $(TOP_WORK)/final.gds
+
+# The IR maps come from the GUI's heat map, drawn off screen, from the
+# latest database given as TOP_IR_DATABASE.
+TOP_IR_DATABASE ?= $(TOP_WORK)/floorplan.odb
+
 top-ir: top-floorplan
-	TOP_IR_DATABASE=$(TOP_WORK)/floorplan.odb TOP_BUMPS_TCL=$(TOP_PLAN)/bumps.tcl \
+	TOP_IR_DATABASE=$(TOP_IR_DATABASE) TOP_BUMPS_TCL=$(TOP_PLAN)/bumps.tcl \
 	TOP_IR_DIR=$(TOP_WORK)/ir SLICE_SLOW_LIB=$(SLICE_VIEWS)/wcb_slice_slow.lib QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -threads 4 $(PROJECT_ROOT)/flow/wcb_top/early_ir.tcl > $(TOP_WORK)/ir.log 2>&1
 	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(TOP_WORK)/ir.log

@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/wcb_top/synth.v"
-odb   = "build/wcb_top/results/6_final.odb"
-gds   = "build/wcb_top/results/6_final.gds"
+odb   = "build/wcb_top/final.odb"
+gds   = "build/wcb_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

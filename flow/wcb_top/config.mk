@@ -15,6 +15,7 @@ export DESIGN_NICKNAME = wcb_top
 export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/wcb_top.func.sdc
+export TOP_SDC_FILE    = $(SDC_FILE)
 export NUM_CORES       = 4
 
 # The flow times scan enable and BIST paths in the same run as the
@@ -33,7 +34,13 @@ export CORNERS         = slow fast
 # The slice is a hard macro here, known by its abstract and timing views.
 SLICE_VIEWS           ?= $(PROJECT_ROOT)/build/views
 export SLICE_LEF       = $(SLICE_VIEWS)/wcb_slice.lef
+export SLICE_SLOW_LIB  = $(SLICE_VIEWS)/wcb_slice_slow.lib
 export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_GDS  = $(wildcard $(SLICE_VIEWS)/wcb_slice.gds)
+
+# Views of the placed slice come without a layout, which the GDS merge
+# then has to allow.
+export GDS_ALLOW_EMPTY = fake.*$(if $(ADDITIONAL_GDS),,|wcb_slice)
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/wcb_slice_slow.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/wcb_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/wcb_slice_fast.lib
@@ -93,9 +100,33 @@ export LAYER_PARASITICS_FILE  = $(TOP_FLOW)/parasitics.tcl
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 100}
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# flow/wcb_top/clock_trunk.tcl builds the core clock's trunk and taps, and
+# flow/wcb_top/post_cts.tcl balances the taps and repairs timing.
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+export TOP_TAP_BUFFER         = BUFx12_ASAP7_75t_L
+export TOP_DELAY_BUFFER       = BUFx2_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the final drop
+# analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_rc.tcl

@@ -1,0 +1,147 @@
+# ============================================================================
+# post_cts.tcl  Tap balancing, port budgets and repair after the tree
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Slice insertion delay
+# ----------------------------------------------------------------------------
+
+# A view written from a routed slice states the latency from its clock pin
+# to its registers as a max_clock_tree_path arc. A view of the placed slice
+# has an ideal clock and none.
+proc slice_insertion_delay {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set found 0.0
+  set start 0
+  while {[regexp -start $start -indices {timing_type\s*:\s*"?max_clock_tree_path"?} $text match]} {
+    set start [lindex $match 1]
+    if {[regexp -start $start {values\s*\(\s*"([^"]*)"} $text -> numbers]} {
+      foreach value [split [string map {" " ""} $numbers] ,] {
+        set found [expr {max($found, $value)}]
+      }
+    }
+  }
+  return $found
+}
+
+set insertion [slice_insertion_delay $::env(SLICE_SLOW_LIB)]
+utl::info FLW 921 [format "slice insertion delay %.1f ps at the slow corner" $insertion]
+
+# ----------------------------------------------------------------------------
+# Tap latencies
+# ----------------------------------------------------------------------------
+
+# A tap's latency is the mean arrival at its sinks at the slow corner. A
+# slice counts with its insertion delay, so that its registers and the
+# top's stand at the same time.
+proc tap_latency {pins extra} {
+  set times {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    set vertex [lindex [$pin vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $arrival clk_core slow]} {
+      utl::error FLW 922 "no clk_core arrival at $name"
+    }
+    lappend times [expr {[sta::time_sta_ui [dict get $arrival clk_core slow]] + $extra}]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc measure_taps {insertion} {
+  estimate_parasitics -placement
+
+  # Arrivals are searched only on demand.
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach entry $::clock_taps {
+    lassign $entry name buffer pins
+    set extra [expr {[string match slice_* $name] ? $insertion : 0.0}]
+    dict set latencies $name [tap_latency $pins $extra]
+  }
+  return $latencies
+}
+
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
+
+# Early taps get a chain of delay buffers ahead of the tap buffer, sized in
+# rounds from the measured delay of one buffer.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
+set step 15.0
+set added {}
+set_propagated_clock [all_clocks]
+
+for {set round 0} {$round < 5} {incr round} {
+  set latencies [measure_taps $insertion]
+  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  set inserted 0
+  foreach entry $::clock_taps {
+    lassign $entry name buffer pins
+    set deficit [expr {$target - [dict get $latencies $name]}]
+    set count [expr {int(floor($deficit / $step + 0.25))}]
+    if {$count < 1} {
+      continue
+    }
+    set tap [$block findInst $buffer]
+    set input [$tap findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    lassign [$tap getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+      set index [dict incr added $name]
+      set net [odb::dbNet_create $block ${buffer}_delay_$index]
+      $net setSigType CLOCK
+      set delay [odb::dbInst_create $block $delay_master ${buffer}_delay_$index]
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set feed $net
+    }
+    $input connect $feed
+    dict set pending $name [list $count [dict get $latencies $name]]
+    incr inserted $count
+  }
+  if {$inserted == 0} {
+    break
+  }
+
+  # The step follows what the buffers of this round gave.
+  set latencies [measure_taps $insertion]
+  set gains {}
+  dict for {name entry} $pending {
+    lassign $entry count before
+    lappend gains [expr {([dict get $latencies $name] - $before) / $count}]
+  }
+  set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  set pending {}
+  utl::info FLW 923 [format "round %d: %d delay buffers, %.1f ps each" $round $inserted $step]
+}
+
+set latencies [measure_taps $insertion]
+dict for {name latency} $latencies {
+  utl::info FLW 924 [format "core clock tap %-14s %7.1f ps" $name $latency]
+}
+set spread [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - [tcl::mathfunc::min {*}[dict values $latencies]]}]
+utl::info FLW 925 [format "core clock taps within %.1f ps, %d delay buffers" $spread \
+  [tcl::mathop::+ 0 {*}[dict values $added]]]
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets and repair
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
