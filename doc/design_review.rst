@@ -19,7 +19,7 @@ section 4. A run marked planned has not been made yet.
 ==========
 
 The following table lists every finding. R1 to R13 come from the first
-review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench.
+review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 and L5 by the first routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -74,12 +74,12 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - About 720 wires cross a 54 um band under one macro row, which has about 755 M4 tracks free of power vias, 95% before any other net. The 680 west pins need 65 um of edge.
      - high
      - Two macro rows, a 90 by 137 um slice with a 70 um band, pins within the band and about 300 bits on M2.
-     - global route of the slice with the real grid, no overflow, 946 M4 nets at the busiest cut, 51% of the raw tracks (run grt-ab2e81e); congestion map not drawn
+     - global route of the slice with the real grid, no overflow, 946 M4 nets at the busiest cut, 51% of the raw tracks (run grt-ab2e81e); routed with 0 router violations (run route-29a79ce); congestion map in doc/images
    * - R10
      - At 2.84 W/mm2, scaling from the kit's measurements gives 2.31% at the top and 0.36% in the slice, 2.67% against 2.4% at virus power.
      - high
      - The budget is split 0.5% in the slice and 1.9% at the top. M8 and M9 are widened under every bump with more cuts, and M7 straps follow the slices' M6 pitch.
-     - early power-grid analysis of the top, 0.90% per rail (run ir-b19489f); sign-off IR of both levels (planned)
+     - early power-grid analysis of the top, 0.90% per rail (run ir-b19489f); slice sign-off 1.23% on the first grid, 0.26% on the grid of L5 in a trial (run route-29a79ce); top sign-off IR (planned)
    * - R11
      - A read in cycle r leaves the egress queue in r+2 and its credit returns in r+3, so a queue sized to the read latency passes two beats in three cycles.
      - medium
@@ -89,12 +89,12 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - One buffer per top port is about 11,400 cells against the top's 12,000. The 1,296 SRAM inputs of a slice need about 3,900 hold buffers.
      - medium
      - Placed counts include port and hold buffers, ENTRIES is set from the placed count, and the top's estimate is corrected from its first placement. Macro clocks are taken early.
-     - placed slice count 25,944 at 30 entries (run place-ab2e81e); 4,233 hold buffers after the first slice tree (run cts-ab2e81e); top count (planned)
+     - placed slice count 25,944 at 30 entries (run place-ab2e81e); 4,233 hold buffers after the first slice tree (run cts-ab2e81e); top placed at 21,075 cells, 13,102 of them buffers (run top-29a79ce)
    * - R13
      - A 6 um macro pin channel gives 283 vertical tracks for 210 pins, 99% of the router's adjusted capacity.
      - medium
      - Channels of 9 to 10 um per macro, or 18 to 20 um between a mirrored pair.
-     - global route of the slice, no overflow, at most 44% of the raw M3 tracks in a channel (run grt-ab2e81e); congestion map not drawn
+     - global route of the slice, no overflow, at most 44% of the raw M3 tracks in a channel (run grt-ab2e81e); congestion map in doc/images
    * - S1
      - Store A=1, probe A, store A=2. The second store merges into the open entry and the probe returns 2. A missing probe stalled by probe_out_ready is also overtaken by a later store's drain.
      - high
@@ -131,3 +131,13 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - low
      - A core-register access while the fabric sees the core in reset is answered with ERROR at once.
      - reset_core
+   * - L4
+     - The trunk reaches the north slice's pin in about 675 ps and the slice's tree adds 350 ps, so every tap balances at about 1,025 ps. With 5% OCV late on the port's reference and early on the capture, each port path loses about 100 ps, and 1,188 of them miss by up to 110 ps.
+     - high
+     - None yet. The top's insertion must come down, by a trunk driven from the middle of the column or an H-tree on M7, and the slice's by its two root delay buffers.
+     - clock tree trial of the top (run top-29a79ce)
+   * - L5
+     - The slice's M5 straps stood 10.8 um apart to spare the buses' tracks. The 18 nm rails between them, about 46 ohm/um, dropped 1.23% of the supply at the virus power against the slice's 0.5%, worst at the macro clock buffers.
+     - high
+     - M5 straps 2.7 um apart from half a pitch inside the core, and each macro clock buffer centred on a strap pair.
+     - grid trial on the routed slice, 0.26% VDD and 0.24% VSS (run route-29a79ce); slice sign-off IR (planned)

@@ -373,9 +373,12 @@ Channel use                          about 47%     62% of the router's adjusted 
 10 Power Grid and IR Drop
 =========================
 
-The slice grid has M1 and M2 rails, M5 straps and M6 straps. The straps are
-denser over the macro rows, where no signal needs M2 to M4, and in the band
-only where the virus run's map shows need. The top grid has M7 straps at the
+The slice grid has M1 and M2 rails, M5 straps and M6 straps. The M5 straps
+stand 2.7 um apart over the whole core, the first half a pitch inside each
+edge, because the 18 nm rails have about 46 ohm/um and the drop along them
+grows with the square of the distance between straps. Straps of 2.16 um
+pitch over each macro tap its M4 rails. A macro clock buffer, the largest
+current of the rows beside a macro, stands between a VDD and a VSS strap. The top grid has M7 straps at the
 slices' M6 pitch, and M8 and M9 meshes fed by C4 bumps on a 50 um pitch that
 alternate VDD and VSS. M8 and M9 are wide under every bump pad, with more
 cuts, and each bump feeds the M9 straps under its pad.

@@ -17,7 +17,7 @@ SLICE_ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/
                MACRO_VIEWS=$(KIT_VIEWS)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
-        slice-early-views slice-views slice-clean
+        slice-early-views slice-views slice-pictures slice-clean
 
 # ----------------------------------------------------------------------------
 # Macro views
@@ -103,3 +103,16 @@ slice-views: slice-final
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+
+PICTURE_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 4
+
+slice-pictures: slice-final
+	PICTURE_DB=$(SLICE_WORK)/final.odb PICTURE_VIEW=$(PROJECT_ROOT)/flow/layout_view.tcl PICTURE_WIDTH=360 \
+	PICTURE_PNG=$(PROJECT_ROOT)/doc/images/wcb_slice_routed.png $(PICTURE_GUI) $(PROJECT_ROOT)/flow/layout_picture.tcl
+	PICTURE_DB=$(SLICE_WORK)/grt.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=M4 \
+	PICTURE_REPORT=$(SLICE_WORK)/reports/congestion_picture.rpt PICTURE_WIDTH=360 \
+	PICTURE_PNG=$(PROJECT_ROOT)/doc/images/wcb_slice_congestion.png $(PICTURE_GUI) $(PROJECT_ROOT)/flow/congestion_picture.tcl

@@ -9,3 +9,6 @@ place-ab2e81e,ab2e81e,wcb_slice,detailed placement,54.5,0,,,,25944,4631,ENTRIES 
 cts-ab2e81e,ab2e81e,wcb_slice,clock tree (trial),-270.5,-146.5,-29.9,,,33037,,register paths +25.5 ps; port paths judged against a 320 ps propagated clock; 4233 hold buffers
 ci-ab2e81e,ab2e81e,both,rtl bench and mutants,,,,,,,,slice mutants 28/30 and 20/20; top mutants 29/30 and 19/20; bench passes at both levels; store 100% drain 100% probe latency 3
 grt-ab2e81e,ab2e81e,wcb_slice,global route (trial),,,,0,,33037,,R9 and R13 record; busiest band cut 946 M4 nets (51% of raw tracks); mask macro channel 44% of M3
+route-29a79ce,29a79ce,wcb_slice,GDS and sign-off,-21.0,-0.088,7.4,0,0,33240,5386,SIGNOFF FAIL: structure ir slack electrical record; IR 1.21% VDD 1.23% VSS; power 37.6 mW; 47 min detailed route
+top-place-29a79ce,29a79ce,wcb_top,detailed placement,56.9,0,,,,21075,,views of the routed slice route-29a79ce; 8544 synthesized cells; 13102 buffers; on placed-slice views -13.7 ps and 21087 cells
+top-cts-29a79ce,29a79ce,wcb_top,clock tree (trial),-109.5,,-18.3,,,22464,,taps balanced within 16.8 ps at about 1025 ps; 495 delay buffers; 1188 port path setup misses from OCV on the long insertion

@@ -12,7 +12,7 @@ The design is built in ASAP7 with OpenROAD-flow-scripts, with the core clock
 at 1.067 GHz (0.937 ns). The slice `wcb_slice` is a hardened partition
 placed eight times in the top `wcb_top`.
 
-![Placed slice (run place-8d570ae), macros in two rows with the logic band between them](doc/images/wcb_slice_placed.png)
+![Routed slice (run route-29a79ce), macros in two rows with the logic band between them](doc/images/wcb_slice_routed.png)
 
 The documents in doc/ are the Silene-WCB Specification, with the floorplan
 and clocking, the Interface, which gives every port and register, the Design
@@ -21,39 +21,45 @@ Review table, and the Integration Notes for the GPU top-level owner.
 ## Status
 
 The design is **not signed off**. The figures below come from commits
-ab2e81e and earlier, each named by its run. The RTL, the testbench, the reference
-model, the protocol models, the constraints and both flows through placement
-are in place, and ENTRIES is set to 30. A first slice clock tree was built as
-a trial. Routing, the full sign-off runs, flat timing and the hand-off views
-are open. RTL freeze has not been declared.
+29a79ce and earlier, each named by its run, and runs/ holds the run table
+and the records. Both levels are placed on their designed floorplans, the
+slice is routed to GDS and has had its first full sign-off run (SIGNOFF
+FAIL), and the top has had a first clock tree trial. RTL freeze has not been
+declared.
 
 The targets of the requirements are held against measured results in the
-following table. Each figure names the run that made it, and runs/ holds the
-run table and the records. Figures from a placed database are at the slow
-corner with ideal clocks, before the clock tree.
+following table. Figures from a placed database are at the slow corner with
+ideal clocks. Figures from sign-off are at the corners that it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Store rate, lowest slice | at least 98% | 100% | ci-ab2e81e (workload) |
-| Drain rate, lowest slice | at least 98% | 100% | ci-ab2e81e (workload) |
-| Probe latency without contention | at most 4 cycles | 3 cycles | ci-ab2e81e (workload) |
-| Testbench runs | all pass | 12 of 12 at both levels | ci-ab2e81e |
-| Mutants, slice | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | ci-ab2e81e |
+| Store rate, lowest slice | at least 98% | 100% | route-29a79ce (sign-off bench, workload) |
+| Drain rate, lowest slice | at least 98% | 100% | route-29a79ce (sign-off bench, workload) |
+| Probe latency without contention | at most 4 cycles | 3 cycles | route-29a79ce (sign-off bench, workload) |
+| Testbench runs | all pass | 12 of 12 at both levels, and 24 of 24 gate-level items of the routed slice | route-29a79ce |
+| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | route-29a79ce |
 | Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | ci-ab2e81e |
-| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,912 synthesized, 25,944 placed | place-ab2e81e |
-| Slice utilization | 53% | 51.3% | place-ab2e81e |
+| Coverage, slice | at least 90% lines and branches | 100% and 100% | route-29a79ce |
+| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,912 synthesized, 25,944 placed, 33,240 routed with the tree and 4,233 hold buffers | place-ab2e81e, route-29a79ce |
+| Top cells (estimate 12,000) | estimate | 8,544 synthesized, 21,075 placed, 13,102 of them buffers | top-29a79ce |
+| Slice utilization | 53% | 51.3% placed, 57.5% routed | place-ab2e81e, route-29a79ce |
 | Slice placed setup slack | no worse than -47 ps | +54.5 ps | place-ab2e81e |
-| SLVT share, slice | at most 32% | 10.2% | place-ab2e81e |
-| Slice hold buffers after the tree (plan about 3,900) | estimate | 4,233 | cts-ab2e81e |
-| Slice setup after the tree, register paths | no negative slack | +25.5 ps | cts-ab2e81e |
-| Slice setup after the tree, port paths | within the partition budgets | -270.5 ps in the flow's report, port delays not yet moved by the insertion delay | cts-ab2e81e |
-| Slice global-route overflow (R9, R13) | none | 0 on M2 to M5 | grt-ab2e81e |
+| Top placed setup slack | no worse than -47 ps | +56.9 ps | top-29a79ce |
+| Channels between slices | at most 12 um | 11.34 um | top-29a79ce |
+| SLVT share | at most 32% a level | slice 10.2%, top 10.5% (placed) | place-ab2e81e, top-29a79ce |
+| Slice setup, routed, all modes | no negative slack | -21.0 ps at SS (10 endpoints) | route-29a79ce |
+| Slice hold, routed, all modes | no negative slack | +7.4 ps at FF | route-29a79ce |
+| Slice global-route overflow (R9, R13) | none | 0 on M2 to M5 | grt-ab2e81e, route-29a79ce |
+| Slice router violations | none | 0 | route-29a79ce |
+| Slice power, virus run | estimate | 37.6 mW, of which macros 15.5 mW | route-29a79ce |
+| Static IR drop, slice share | at most 0.5% per rail | 1.21% VDD, 1.23% VSS; 0.26% and 0.24% on the new grid in a trial | route-29a79ce |
 | Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
 | Static IR drop, top share, sign-off | at most 1.9% per rail | open | |
-| Static IR drop, slice share | at most 0.5% per rail | open | |
-| Timing at sign-off (all modes, slow and fast) | no negative slack | open | |
-| DRC and LVS | clean | open | |
+| Top setup after the clock tree | no negative slack | -109.5 ps on port paths (trial) | top-29a79ce |
+| Timing at sign-off of the top | no negative slack | open | |
+| DRC and LVS of the slice | clean | drc and lvs pass | route-29a79ce |
 
+![Global-route congestion of the slice (run route-29a79ce)](doc/images/wcb_slice_congestion.png)
 
 Closed and open items are listed below.
 
@@ -62,43 +68,48 @@ Closed:
 - Specification, interface, integration notes and review table in doc/.
 - Murphi models of the ordering rules, both passing, with 14 planted faults
   found (run murphi-0e82362).
-- Python reference model with directed tests of the review findings.
+- Python reference model with directed tests of the review findings; its
+  release latency is the specified three cycles.
 - RTL of both levels at full size, and the self-checking testbench, whose
   twelve runs pass at both levels.
 - Constraints of both levels in the modes func, shift and bist, passing the
   early sign-off run at both levels.
-- Slice flow through detailed placement with scan chains of at most 400 flops
-  (24 chains), meeting setup at placement (+54.5 ps, run place-ab2e81e), and
-  the top flow through synthesis on early slice views.
+- Slice flow from RTL to GDS (run route-29a79ce), with scan chains of at
+  most 400 flops, a clock tree with the macros on the register tree, repair
+  after the tree against port delays that follow it, an ECO stage on the
+  routed database and timing views written one corner a session.
 - ENTRIES = 30, whose placed count of 25,944 cells is the nearest to 26,000
   (29 entries placed 25,413, run place-ab2e81e). The testbench derives the
   table size from the ports and passes at 20, 28, 29 and 32 entries.
-- Early slice global route for R9 and R13 on the clock-tree trial: no
-  overflow, the busiest band cut at 51% of the raw M4 tracks and the busiest
-  macro channel at 44% of the raw M3 tracks (run grt-ab2e81e).
+- Top placed on views of the 30-entry slice, placed and routed, meeting
+  setup at placement (run top-29a79ce), with the bump map for the final
+  slice outline.
+- Early slice global route for R9 and R13 (run grt-ab2e81e), and the
+  congestion map of the routed slice.
+- Own checks of SLVT share, channel widths, pin sides, scan chains, the
+  four-state reset and flat timing, each seen to fail on a planted fault.
 
 Open:
 
-- The top's placement on views of the 30-entry slice, and a congestion map
-  picture of the slice.
-- The slice flow after the tree: the port delays must follow the measured
-  insertion delay before repair (run cts-ab2e81e), and four delay buffers at
-  the root add about 115 ps of insertion.
-- Routing, GDS, the full sign-off runs, power and static IR at both levels,
-  the top's clock trunk, flat timing and the hand-off views.
-- Own scripts for SLVT share, channel widths, skew and insertion delay and
-  pin sides at both levels.
-- Mutant survivors of the slice, each to get a better test:
-  wcb_mbist.sv line 57 (bit 2 of the March element stuck at 0 in the write
-  pattern) and wcb_region_table.sv line 236 (ahead of entry 13 stuck at 1).
-  Two survivors of the top have no input within the runs' length that shows
-  them: the BIST settle counter of wcb_mbist_control.sv (the start comes three
-  cycles earlier, inside the specified "about ten cycles") and the borrow
-  across the halves of the OCC counter in wcb_counter.sv (OCC never exceeds
-  the entry count, so its low half never wraps).
-- The top's cell count (about 18,400 estimated with one buffer per port,
-  against 12,000 planned).
-- Coverage and gate-level simulation, which CI does not yet run.
+- The slice rebuilt with the new power grid and the ECO stage, and its
+  sign-off run again (IR, setup, one slew limit; run route-29a79ce).
+- The top's clock plan: the trunk and the slice tree give about 1,025 ps of
+  insertion, and 5% OCV on it takes about 100 ps from every port path (L4,
+  run top-29a79ce).
+- Routing, GDS and sign-off of the top, its IR from the bumps, flat timing
+  across the hierarchy and the hand-off views.
+- Macro power counts 15.5 mW against the 12.6 mW of R8: the Liberty copy
+  still has the macro's leakage (run route-29a79ce).
+- Mutant survivors. The slice's wcb_mbist.sv line 57 (bit 2 of the element
+  stuck at 0 in the write pattern) changes the pattern only in the read-only
+  element, whose write data is never written, so no test can show it. Two
+  survivors of the top have no input within the runs' length that shows
+  them: the BIST settle counter of wcb_mbist_control.sv (the start comes
+  three cycles earlier, inside the specified "about ten cycles") and the
+  borrow across the halves of the OCC counter in wcb_counter.sv (OCC never
+  exceeds the entry count, so its low half never wraps).
+- The top's cell count, 76% over the estimate of 12,000 (R12).
+- `make signoff` from a clean checkout has not been run.
 - RTL freeze is not declared.
 
 
@@ -115,6 +126,11 @@ the design. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: reference model tests, `signoff --only lock,design,bench,mutants` at both levels, slice synthesis to global and detailed placement, `signoff --early` at both levels, the floorplan and scan check and the self-tests of the own scripts |
 | `make model` | the Murphi models and their planted-fault self-test (outside CI, about 7 minutes) |
 | `make slice-place`, `make top-place` | each level through placement, a database after every stage under build/ |
+| `make slice-final`, `make top-final` | each level to GDS (the slice's ECO stage runs before fill) |
+| `make slice-views` | the slice's LEF, timing views at three corners, GDS and netlist for the top |
+| `make signoff` | every level from the checkout to GDS, `signoff run` at each level and the own checks, with a summary that fails if any did |
+| `make` | the hand-off views of both levels in build/handoff |
+| `make slice-pictures` | the layout and congestion pictures of doc/images |
 | `make top-ir` | the early static IR analysis of the floorplanned top |
 | `make check-reset-x`, `make check-scan` | the four-state reset simulation and the scan shift simulation |
 
