@@ -71,21 +71,28 @@ proc measure_taps {insertion} {
 # ----------------------------------------------------------------------------
 
 # Early taps get a chain of delay buffers ahead of the tap buffer, sized in
-# rounds from the measured delay of one buffer.
+# rounds from the measured delay of one buffer. The target is the latest tap
+# before balancing. The first step is set above the buffer's delay, so that
+# no tap overshoots it, since an overshoot would move every other tap too.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
-set step 15.0
+set step 22.0
 set added {}
 set_propagated_clock [all_clocks]
 
+set latencies [measure_taps $insertion]
+dict for {name latency} $latencies {
+  utl::info FLW 926 [format "core clock tap %-14s %7.1f ps before balancing" $name $latency]
+}
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+
 for {set round 0} {$round < 5} {incr round} {
   set latencies [measure_taps $insertion]
-  set target [tcl::mathfunc::max {*}[dict values $latencies]]
   set inserted 0
   foreach entry $::clock_taps {
     lassign $entry name buffer pins
     set deficit [expr {$target - [dict get $latencies $name]}]
-    set count [expr {int(floor($deficit / $step + 0.25))}]
+    set count [expr {int(floor($deficit / $step))}]
     if {$count < 1} {
       continue
     }
@@ -95,7 +102,8 @@ for {set round 0} {$round < 5} {incr round} {
     $input disconnect
     lassign [$tap getLocation] x y
     for {set k 0} {$k < $count} {incr k} {
-      set index [dict incr added $name]
+      dict incr added $name
+      set index [dict get $added $name]
       set net [odb::dbNet_create $block ${buffer}_delay_$index]
       $net setSigType CLOCK
       set delay [odb::dbInst_create $block $delay_master ${buffer}_delay_$index]
