@@ -35,6 +35,13 @@ write_timing_model -scene $corner $::env(SLICE_VIEWS)/wcb_slice_$corner.lib
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 
+# Mean clock arrival at the registers, which the top balances its own
+# registers against. The view's clock tree arcs give only the earliest and
+# the latest sink, macro clock pins included.
+set arrival [open $::env(SLICE_VIEWS)/wcb_slice_$corner.clock_arrival w]
+puts $arrival [format "%.1f" [mean_clock_arrival clk_core]]
+close $arrival
+
 # Abstract
 if {$::env(SLICE_WRITE_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/wcb_slice.lef

@@ -35,6 +35,7 @@ export CORNERS         = slow fast
 SLICE_VIEWS           ?= $(PROJECT_ROOT)/build/views
 export SLICE_LEF       = $(SLICE_VIEWS)/wcb_slice.lef
 export SLICE_SLOW_LIB  = $(SLICE_VIEWS)/wcb_slice_slow.lib
+export SLICE_CLOCK_ARRIVAL = $(SLICE_VIEWS)/wcb_slice_slow.clock_arrival
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_GDS  = $(wildcard $(SLICE_VIEWS)/wcb_slice.gds)
 

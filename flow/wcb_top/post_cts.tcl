@@ -5,38 +5,26 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
-# Slice insertion delay
+# Slice clock arrival
 # ----------------------------------------------------------------------------
 
-# A view written from a routed slice states the latency from its clock pin
-# to its registers as a max_clock_tree_path arc. A view of the placed slice
-# has an ideal clock and none.
-proc slice_insertion_delay {path} {
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  set found 0.0
-  set start 0
-  while {[regexp -start $start -indices {timing_type\s*:\s*"?max_clock_tree_path"?} $text match]} {
-    set start [lindex $match 1]
-    if {[regexp -start $start {values\s*\(\s*"([^"]*)"} $text -> numbers]} {
-      foreach value [split [string map {" " ""} $numbers] ,] {
-        set found [expr {max($found, $value)}]
-      }
-    }
-  }
-  return $found
+# The slice views give the mean clock arrival at the slice's registers from
+# its clock pin. The view's own clock tree arcs give the latest sink, 93 ps
+# later, and balancing to that put the top's registers late.
+if {![file readable $::env(SLICE_CLOCK_ARRIVAL)]} {
+  utl::error FLW 920 "no slice clock arrival $::env(SLICE_CLOCK_ARRIVAL)"
 }
-
-set insertion [slice_insertion_delay $::env(SLICE_SLOW_LIB)]
-utl::info FLW 921 [format "slice insertion delay %.1f ps at the slow corner" $insertion]
+set stream [open $::env(SLICE_CLOCK_ARRIVAL)]
+set insertion [string trim [read $stream]]
+close $stream
+utl::info FLW 921 [format "slice mean clock arrival %.1f ps at the slow corner" $insertion]
 
 # ----------------------------------------------------------------------------
 # Tap latencies
 # ----------------------------------------------------------------------------
 
 # A tap's latency is the mean arrival at its sinks at the slow corner. A
-# slice counts with its insertion delay, so that its registers and the
+# slice counts with its registers' mean arrival, so that its registers and the
 # top's stand at the same time.
 proc tap_latency {pins extra} {
   set times {}
