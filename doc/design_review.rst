@@ -19,7 +19,7 @@ section 4. A run marked planned has not been made yet.
 ==========
 
 The following table lists every finding. R1 to R13 come from the first
-review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 and L5 by the first routed runs.
+review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L6 by the first routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -132,12 +132,17 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - A core-register access while the fabric sees the core in reset is answered with ERROR at once.
      - reset_core
    * - L4
-     - The trunk reaches the north slice's pin in about 675 ps and the slice's tree adds 350 ps, so every tap balances at about 1,025 ps. With 5% OCV late on the port's reference and early on the capture, each port path loses about 100 ps, and 1,188 of them miss by up to 110 ps.
+     - The trunk reaches the north slice's pin in about 550 ps and the slice's registers follow 256 ps later, so every tap balances at about 800 ps. A port's delays count from the top's registers, and 5% OCV on each side of 800 ps of clock takes about 80 ps from the port paths into the slices. With the top's registers 86 ps late they missed setup (598 paths, -75.5 ps); balanced, they miss hold, and hold repair stops after 8,433 buffers.
      - high
      - None yet. The top's insertion must come down, by a trunk driven from the middle of the column or an H-tree on M7, and the slice's by its two root delay buffers.
-     - clock tree trial of the top (run top-29a79ce)
+     - clock tree trials of the top, and flat clock arrivals (run top-29a79ce)
    * - L5
      - The slice's M5 straps stood 10.8 um apart to spare the buses' tracks. The 18 nm rails between them, about 46 ohm/um, dropped 1.23% of the supply at the virus power against the slice's 0.5%, worst at the macro clock buffers.
      - high
      - M5 straps 2.7 um apart from half a pitch inside the core, and each macro clock buffer centred on a strap pair.
      - grid trial on the routed slice, 0.26% VDD and 0.24% VSS (run route-29a79ce); slice sign-off IR (planned)
+   * - L6
+     - The slice's abstract blocks M1 to M6 over its whole area, so a top net over a slice has only M7, vertically. The strip's scan inputs and core resets run 1.2 mm north from one buffer each, and global routing of the top overflows in 14,425 cells over the slices.
+     - high
+     - None yet. Repeaters in the channels for the long north-south nets, and M6 left open between the slice's supply straps.
+     - global route trial of the top, total overflow 87,144 (run top-29a79ce)

@@ -12,3 +12,6 @@ grt-ab2e81e,ab2e81e,wcb_slice,global route (trial),,,,0,,33037,,R9 and R13 recor
 route-29a79ce,29a79ce,wcb_slice,GDS and sign-off,-21.0,-0.088,7.4,0,0,33240,5386,SIGNOFF FAIL: structure ir slack electrical record; IR 1.21% VDD 1.23% VSS; power 37.6 mW; 47 min detailed route
 top-place-29a79ce,29a79ce,wcb_top,detailed placement,56.9,0,,,,21075,,views of the routed slice route-29a79ce; 8544 synthesized cells; 13102 buffers; on placed-slice views -13.7 ps and 21087 cells
 top-cts-29a79ce,29a79ce,wcb_top,clock tree (trial),-109.5,,-18.3,,,22464,,taps balanced within 16.8 ps at about 1025 ps; 495 delay buffers; 1188 port path setup misses from OCV on the long insertion
+top-cts-58dd6cf,58dd6cf,wcb_top,clock tree (trial),-75.5,,,,,,,taps within 13.8 ps at about 900 ps; 369 delay buffers; 1157 hold buffers; 598 port path setup misses
+top-cts-26ba91a,26ba91a,wcb_top,clock tree (failed),,,-36.5,,,,,taps at about 806 ps balanced to the slice mean arrival; hold repair stopped at RSZ-0060 after 8433 buffers
+top-grt-58dd6cf,58dd6cf,wcb_top,global route (trial),,,,87144,,,,no capacity over the slices but M7; long scan and reset nets from the strip overflow; flow stage stopped after 40 min

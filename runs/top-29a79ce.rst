@@ -78,8 +78,87 @@ delay counts from the mean arrival at the top's registers, with the late
 derate on about 1.1 ns of clock, while the slice captures on its early
 clock, so 5% OCV on each side takes about 100 ps from every port path.
 
-The clock plan must be reworked before the top can close its ports: a
+Two faults of the balancing script showed in this trial. Its first step
+of 15 ps was below the 17.3 ps that a BUFx2 gave, so the first round
+overshot, and each round then raised the target of every tap. Before
+balancing, the latest tap was slice 7 at 904 ps (the strip's registers
+at 114 ps). And the delay buffers took the whole count dictionary into
+their names, spaces included. Commit 58dd6cf fixes the target at the
+latest tap before balancing, starts from a step of 22 ps and names each
+buffer by its own count. Run again on the same placed database, the taps
+balanced within 13.8 ps at about 900 ps, with 369 delay buffers and 1,157
+hold buffers, and a fresh session found the figures in the following
+table.
+
+==============================  ==================  ==================
+Figure                          first trial         after 58dd6cf
+==============================  ==================  ==================
+Tap latency, slow corner        about 1,025 ps      about 900 ps
+Delay buffers                   495                 369
+Setup misses, worst             1,188, -109.5 ps    598, -75.5 ps
+Hold misses                     430                 0
+==============================  ==================  ==================
+
+The clock plan must still be reworked before the top can close its ports: a
 trunk with less insertion (a spine driven from the middle of the column,
 or an H-tree over the column on M7) and fewer delay buffers, or a slice
 with less insertion. The tree of this trial was kept so that the top could
 be routed and judged in full; its timing is not a result.
+
+Balancing to the slice's mean arrival
+-------------------------------------
+
+Flat timing of that tree (scripts/flat_sta, the top's parasitics estimated
+from placement and the slice's extracted, session folder kept under
+build/checks) put the top's registers 86 ps after the slices' at the slow
+corner (mean 892.3 ps against 806.7 ps) and the skew across the hierarchy
+at 154.3 ps (SS) and 140.4 ps (FF), against the limit of 100 ps. The
+balancing had counted each slice with the latest sink of its view (349.5
+ps), while the slice's registers arrive on average 256.3 ps after its clock
+pin. The slice views now carry that mean (commit 26ba91a) and the top
+balances to it. Run again, the taps balanced at about 806 ps with 323 delay
+buffers, and the setup misses before repair fell to 12. Hold repair then
+stopped the stage:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 8433 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+with -36.5 ps left at u_slice_7/drain_ready and -21.1 ns of hold TNS. With
+the top's registers 86 ps late, port paths into the slices missed setup;
+balanced, they miss hold, since a port's minimum input delay of zero counts
+from the top's registers with the early derate on the data side and the late
+derate on the slice's capture clock. At about 800 ps of insertion the 5% OCV
+on each side leaves the port paths no window. The top's insertion has to
+come down (finding L4).
+
+Global route trial
+------------------
+
+The tree of the second trial (taps at about 900 ps) was routed globally in
+a scratch session with the flow's layer settings and five congestion
+iterations. The result was the following.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              768809        152692           19.86%             2 /  0 / 4775
+   M3             1011304        387060           38.27%             0 /  3 / 76549
+   M4              742784        129342           17.41%             4 /  0 /  9
+   M5              743523        205161           27.59%             0 /  3 / 5746
+   M6              470624         20216            4.30%             3 /  0 /  9
+   M7              435344        100300           23.04%             0 /  2 / 56
+   Total          4172388        994771           23.84%             9 /  8 / 87144
+
+Of the 14,779 overflowing cells of the report, 14,425 lie over the slices,
+at a capacity of zero. The slice's abstract blocks M1 to M6 over its whole
+area, so only M7 is left there, and only vertically, between the top's M7
+strap pairs. The worst nets were the top's scan inputs of slice 7, each a
+BUFx16f in the strip driving 1.2 mm of wire straight north (about 290
+overflowing cells each), and the slices' core resets. The flow's own global
+route stage ran its congestion loop three times over for 40 minutes and was
+stopped. Long north-south nets need repeaters in the channels, where the
+router can also move them sideways, and the slice's abstract may leave M6
+open between its supply straps.

@@ -55,7 +55,9 @@ ideal clocks. Figures from sign-off are at the corners that it names.
 | Static IR drop, slice share | at most 0.5% per rail | 1.21% VDD, 1.23% VSS; 0.26% and 0.24% on the new grid in a trial | route-29a79ce |
 | Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
 | Static IR drop, top share, sign-off | at most 1.9% per rail | open | |
-| Top setup after the clock tree | no negative slack | -109.5 ps on port paths (trial) | top-29a79ce |
+| Top setup after the clock tree | no negative slack | -75.5 ps on port paths with the top's registers 86 ps late; hold repair stops when balanced (trials) | top-29a79ce |
+| Skew across the hierarchy | at most 100 ps | 154.3 ps at SS, 140.4 ps at FF (flat, top estimated) | top-29a79ce |
+| Top global-route overflow | none | 87,144 (trial) | top-29a79ce |
 | Timing at sign-off of the top | no negative slack | open | |
 | DRC and LVS of the slice | clean | drc and lvs pass | route-29a79ce |
 
@@ -93,9 +95,11 @@ Open:
 
 - The slice rebuilt with the new power grid and the ECO stage, and its
   sign-off run again (IR, setup, one slew limit; run route-29a79ce).
-- The top's clock plan: the trunk and the slice tree give about 1,025 ps of
-  insertion, and 5% OCV on it takes about 100 ps from every port path (L4,
-  run top-29a79ce).
+- The top's clock plan: the trunk and the slice tree give about 800 ps of
+  insertion, and 5% OCV on it leaves the port paths into the slices no
+  window, setup or hold (L4, run top-29a79ce).
+- The top's global route: only M7 is open over the slices, and the long
+  north-south nets from the strip overflow (L6, run top-29a79ce).
 - Routing, GDS and sign-off of the top, its IR from the bumps, flat timing
   across the hierarchy and the hand-off views.
 - Macro power counts 15.5 mW against the 12.6 mW of R8: the Liberty copy
