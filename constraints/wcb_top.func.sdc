@@ -34,4 +34,8 @@ if {[info exists ::env(TOP_ALL_MODES)]} {
   # through the synchronizers' bypass, which exists only in test mode. The
   # flow bounds them by one shift period instead of one core period.
   set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+  # With mbist_mode free, it also reaches the status register's fabric
+  # synchronizer, which sign-off's modes hold constant. It gets the same
+  # bound from the pin as the resets.
+  set_max_delay [pin_bound clk_core] -ignore_clock_latency -from [get_ports mbist_mode] -to [get_clocks clk_fabric]
 }

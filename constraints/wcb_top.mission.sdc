@@ -145,7 +145,3 @@ proc pin_bound {clock} {
 set_max_delay [pin_bound clk_core]   -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay [pin_bound clk_fabric] -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
-
-# The BIST mode pin also reaches the status register through a fabric
-# synchronizer, with the same bound from the pin.
-set_max_delay [pin_bound clk_core] -ignore_clock_latency -from [get_ports mbist_mode] -to [get_clocks clk_fabric]
