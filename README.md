@@ -21,8 +21,9 @@ Review table, and the Integration Notes for the GPU top-level owner.
 ## Status
 
 The design is **not signed off**. The figures below come from commits
-29a79ce and earlier, each named by its run, and runs/ holds the run table
-and the records. Both levels are placed on their designed floorplans, the
+29a79ce and earlier, and from the top's clock tree trials at 58dd6cf and
+26ba91a, each named by its run, and runs/ holds the run table and the
+records. signoff/pending lists every known miss with its figure. Both levels are placed on their designed floorplans, the
 slice is routed to GDS and has had its first full sign-off run (SIGNOFF
 FAIL), and the top has had a first clock tree trial. RTL freeze has not been
 declared.
@@ -56,6 +57,7 @@ ideal clocks. Figures from sign-off are at the corners that it names.
 | Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
 | Static IR drop, top share, sign-off | at most 1.9% per rail | open | |
 | Top setup after the clock tree | no negative slack | -75.5 ps on port paths with the top's registers 86 ps late; hold repair stops when balanced (trials) | top-29a79ce |
+| Skew within a slice | at most 80 ps | 68.3 ps at SS, 41.4 ps at FF (flat, top estimated) | top-29a79ce |
 | Skew across the hierarchy | at most 100 ps | 154.3 ps at SS, 140.4 ps at FF (flat, top estimated) | top-29a79ce |
 | Top global-route overflow | none | 87,144 (trial) | top-29a79ce |
 | Timing at sign-off of the top | no negative slack | open | |
@@ -94,7 +96,10 @@ Closed:
 Open:
 
 - The slice rebuilt with the new power grid and the ECO stage, and its
-  sign-off run again (IR, setup, one slew limit; run route-29a79ce).
+  sign-off run again (IR, setup, one slew limit; run route-29a79ce). Its
+  global route has no overflow (+3.3 ps), and detailed routing on the
+  denser grid was still clearing 42 violations beside the strap via stacks
+  after its eighth pass.
 - The top's clock plan: the trunk and the slice tree give about 800 ps of
   insertion, and 5% OCV on it leaves the port paths into the slices no
   window, setup or hold (L4, run top-29a79ce).
