@@ -130,3 +130,15 @@ session with the flow's layer settings. Usage is given against the router's
 capacity after its 0.25 adjustment and the blockages. The logic band stands
 at 70 to 100% with no overflow, densest west of the middle, where the store
 buses turn into the merge path. The macro channels stand at 30 to 60%.
+
+Own checks on the routed netlist
+--------------------------------
+
+The scan shift simulation and the four-state reset simulation ran on the
+routed netlist that sign-off wrote (layout/final.v). Their last lines were
+the following.
+
+.. code-block:: text
+
+   scan_shift PASS wcb_slice: 24 chains, 7079 flops, longest 295 (limit 400)
+   RESET_XCHECK PASS wcb_slice control outputs known for 448 cycles after reset

@@ -62,6 +62,8 @@ ideal clocks. Figures from sign-off are at the corners that it names.
 | Top global-route overflow | none | 87,144 (trial) | top-29a79ce |
 | Timing at sign-off of the top | no negative slack | open | |
 | DRC and LVS of the slice | clean | drc and lvs pass | route-29a79ce |
+| Scan shift, routed slice netlist | every chain shifts, at most 400 flops | 24 chains, 7,079 flops, longest 295 | route-29a79ce |
+| Four-state reset, routed slice netlist | no control output unknown | pass, 448 cycles | route-29a79ce |
 
 ![Global-route congestion of the slice (run route-29a79ce)](doc/images/wcb_slice_congestion.png)
 
