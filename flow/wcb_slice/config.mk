@@ -103,13 +103,6 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ----------------------------------------------------------------------------
 
-# flow/wcb_slice/eco.tcl repairs the routed slice on extracted parasitics
-# before fill, with these margins (ps), and routes the touched nets. The
-# routing stages drop HOLD_SLACK_MARGIN, so the hold margin has its own name.
-export PRE_FILLCELL_TCL      = $(SLICE_FLOW)/eco.tcl
-export ECO_SETUP_MARGIN      = 10
-export ECO_HOLD_MARGIN       = 15
-
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4
