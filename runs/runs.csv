@@ -15,4 +15,4 @@ top-cts-29a79ce,29a79ce,wcb_top,clock tree (trial),-109.5,,-18.3,,,22464,,taps b
 top-cts-58dd6cf,58dd6cf,wcb_top,clock tree (trial),-75.5,,,,,,,taps within 13.8 ps at about 900 ps; 369 delay buffers; 1157 hold buffers; 598 port path setup misses
 top-cts-26ba91a,26ba91a,wcb_top,clock tree (failed),,,-36.5,,,,,taps at about 806 ps balanced to the slice mean arrival; hold repair stopped at RSZ-0060 after 8433 buffers
 top-grt-58dd6cf,58dd6cf,wcb_top,global route (trial),,,,87144,,,,no capacity over the slices but M7; long scan and reset nets from the strip overflow; flow stage stopped after 40 min
-route-33251ab,33251ab,wcb_slice,detailed route (running),3.3,0,,0,42,33416,,2.7 um M5 strap grid; 4748 hold buffers; global route without overflow; 42 router violations beside the strap via stacks after 7 passes
+route-33251ab,33251ab,wcb_slice,GDS,-31.7,-0.304,,0,0,33416,,2.7 um M5 strap grid; 4748 hold buffers; detailed route 77 min to 0 violations; ECO stage failed and was taken out (5edaabe); flow final report figures

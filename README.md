@@ -21,12 +21,16 @@ Review table, and the Integration Notes for the GPU top-level owner.
 ## Status
 
 The design is **not signed off**. The figures below come from commits
-29a79ce and earlier, and from the top's clock tree trials at 58dd6cf and
-26ba91a, each named by its run, and runs/ holds the run table and the
-records. signoff/pending lists every known miss with its figure. Both levels are placed on their designed floorplans, the
-slice is routed to GDS and has had its first full sign-off run (SIGNOFF
-FAIL), and the top has had a first clock tree trial. RTL freeze has not been
-declared.
+33251ab and earlier, and from the top's clock tree trials at 58dd6cf and
+26ba91a, each named by its run. The slice's second routed run
+(route-33251ab) was built with the flow of 33251ab and judged after
+5edaabe took out its ECO stage. runs/ holds the run table and the records,
+and signoff/pending lists every known miss with its figure.
+
+Both levels are placed on their designed floorplans. The slice is routed
+to GDS on two power grids and has had two full sign-off runs (SIGNOFF FAIL
+on pending rows only, at the second). The top has had clock tree and
+global route trials, and is not routed. RTL freeze has not been declared.
 
 The targets of the requirements are held against measured results in the
 following table. Figures from a placed database are at the slow corner with
@@ -43,17 +47,17 @@ ideal clocks. Figures from sign-off are at the corners that it names.
 | Coverage, slice | at least 90% lines and branches | 100% and 100% | route-29a79ce |
 | Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,912 synthesized, 25,944 placed, 33,240 routed with the tree and 4,233 hold buffers | place-ab2e81e, route-29a79ce |
 | Top cells (estimate 12,000) | estimate | 8,544 synthesized, 21,075 placed, 13,102 of them buffers | top-29a79ce |
-| Slice utilization | 53% | 51.3% placed, 57.5% routed | place-ab2e81e, route-29a79ce |
+| Slice utilization | 53% | 51.3% placed, 57.5% routed | place-ab2e81e, route-33251ab |
 | Slice placed setup slack | no worse than -47 ps | +54.5 ps | place-ab2e81e |
 | Top placed setup slack | no worse than -47 ps | +56.9 ps | top-29a79ce |
 | Channels between slices | at most 12 um | 11.34 um | top-29a79ce |
 | SLVT share | at most 32% a level | slice 10.2%, top 10.5% (placed) | place-ab2e81e, top-29a79ce |
-| Slice setup, routed, all modes | no negative slack | -21.0 ps at SS (10 endpoints) | route-29a79ce |
-| Slice hold, routed, all modes | no negative slack | +7.4 ps at FF | route-29a79ce |
+| Slice setup, routed, all modes | no negative slack | -31.7 ps at SS (42 endpoints) | route-33251ab |
+| Slice hold, routed, all modes | no negative slack | +10.5 ps at FF | route-33251ab |
 | Slice global-route overflow (R9, R13) | none | 0 on M2 to M5 | grt-ab2e81e, route-29a79ce |
-| Slice router violations | none | 0 | route-29a79ce |
-| Slice power, virus run | estimate | 37.6 mW, of which macros 15.5 mW | route-29a79ce |
-| Static IR drop, slice share | at most 0.5% per rail | 1.21% VDD, 1.23% VSS; 0.26% and 0.24% on the new grid in a trial | route-29a79ce |
+| Slice router violations | none | 0 | route-29a79ce, route-33251ab |
+| Slice power, virus run | estimate | 38.0 mW, of which macros 15.6 mW | route-33251ab |
+| Static IR drop, slice share | at most 0.5% per rail | 0.498% VDD, 0.542% VSS on the 2.7 um grid (1.21% and 1.23% on the first) | route-33251ab, route-29a79ce |
 | Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
 | Static IR drop, top share, sign-off | at most 1.9% per rail | open | |
 | Top setup after the clock tree | no negative slack | -75.5 ps on port paths with the top's registers 86 ps late; hold repair stops when balanced (trials) | top-29a79ce |
@@ -61,7 +65,7 @@ ideal clocks. Figures from sign-off are at the corners that it names.
 | Skew across the hierarchy | at most 100 ps | 154.3 ps at SS, 140.4 ps at FF (flat, top estimated) | top-29a79ce |
 | Top global-route overflow | none | 87,144 (trial) | top-29a79ce |
 | Timing at sign-off of the top | no negative slack | open | |
-| DRC and LVS of the slice | clean | drc and lvs pass | route-29a79ce |
+| DRC and LVS of the slice | clean | drc and lvs pass | route-33251ab |
 | Scan shift, routed slice netlist | every chain shifts, at most 400 flops | 24 chains, 7,079 flops, longest 295 | route-29a79ce |
 | Four-state reset, routed slice netlist | no control output unknown | pass, 448 cycles | route-29a79ce |
 
@@ -82,8 +86,8 @@ Closed:
   early sign-off run at both levels.
 - Slice flow from RTL to GDS (run route-29a79ce), with scan chains of at
   most 400 flops, a clock tree with the macros on the register tree, repair
-  after the tree against port delays that follow it, an ECO stage on the
-  routed database and timing views written one corner a session.
+  after the tree against port delays that follow it, and timing views
+  written one corner a session.
 - ENTRIES = 30, whose placed count of 25,944 cells is the nearest to 26,000
   (29 entries placed 25,413, run place-ab2e81e). The testbench derives the
   table size from the ports and passes at 20, 28, 29 and 32 entries.
@@ -97,11 +101,11 @@ Closed:
 
 Open:
 
-- The slice rebuilt with the new power grid and the ECO stage, and its
-  sign-off run again (IR, setup, one slew limit; run route-29a79ce). Its
-  global route has no overflow (+3.3 ps), and detailed routing on the
-  denser grid was still clearing 42 violations beside the strap via stacks
-  after its eighth pass.
+- The slice's sign-off misses (run route-33251ab): VSS drop 0.542% at the
+  clock buffer of bank 8, setup -31.7 ps on 42 endpoints and 13 slew
+  limits, with no repair after routing, since the first ECO stage broke
+  connections and was taken out. The slice has SIGNOFF FAIL only on rows
+  that signoff/pending lists.
 - The top's clock plan: the trunk and the slice tree give about 800 ps of
   insertion, and 5% OCV on it leaves the port paths into the slices no
   window, setup or hold (L4, run top-29a79ce).
@@ -137,7 +141,7 @@ the design. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: reference model tests, `signoff --only lock,design,bench,mutants` at both levels, slice synthesis to global and detailed placement, `signoff --early` at both levels, the floorplan and scan check and the self-tests of the own scripts |
 | `make model` | the Murphi models and their planted-fault self-test (outside CI, about 7 minutes) |
 | `make slice-place`, `make top-place` | each level through placement, a database after every stage under build/ |
-| `make slice-final`, `make top-final` | each level to GDS (the slice's ECO stage runs before fill) |
+| `make slice-final`, `make top-final` | each level to GDS |
 | `make slice-views` | the slice's LEF, timing views at three corners, GDS and netlist for the top |
 | `make signoff` | every level from the checkout to GDS, `signoff run` at each level and the own checks, with a summary that fails if any did |
 | `make` | the hand-off views of both levels in build/handoff |
