@@ -28,8 +28,9 @@ The design is **not signed off**. The figures below come from commits
 and signoff/pending lists every known miss with its figure.
 
 Both levels are placed on their designed floorplans. The slice is routed
-to GDS on two power grids and has had two full sign-off runs (SIGNOFF FAIL
-on pending rows only, at the second). The top has had clock tree and
+to GDS on two power grids and has had two full sign-off runs, both SIGNOFF
+FAIL. The second left ir, slack and electrical open and failed only on two
+pending rows that no longer applied, which are now removed. The top has had clock tree and
 global route trials, and is not routed. RTL freeze has not been declared.
 
 The targets of the requirements are held against measured results in the
@@ -104,8 +105,7 @@ Open:
 - The slice's sign-off misses (run route-33251ab): VSS drop 0.542% at the
   clock buffer of bank 8, setup -31.7 ps on 42 endpoints and 13 slew
   limits, with no repair after routing, since the first ECO stage broke
-  connections and was taken out. The slice has SIGNOFF FAIL only on rows
-  that signoff/pending lists.
+  connections and was taken out.
 - The top's clock plan: the trunk and the slice tree give about 800 ps of
   insertion, and 5% OCV on it leaves the port paths into the slices no
   window, setup or hold (L4, run top-29a79ce).
