@@ -113,9 +113,11 @@ Utilization (sign-off)          57.5%               57.5%
 ==============================  ==================  ==================
 
 The grid took the drop from 1.2% to 0.5%, but not to the trial's 0.26%.
-Both rails are worst at the clock buffer of bank 8, which the flow placed
-at x = 44.3 um, where the trial had moved it to 42.2 um. The buffer's strap
-query also reads the 2.16 um straps of the macro grid, so a buffer can be
-centred on a macro strap, which feeds no rail, instead of a core pair; that
-is the first thing to check. Setup and slew are worse than on the first
-grid and have no repair after routing until an ECO stage works.
+Both rails are worst at the clock buffer of bank 8. The strap query of
+flow/wcb_slice/post_cts.tcl chose the pair at x = 45.0 to 45.3 um, whose
+straps stop at y = 152.4 and 122.3 um, short of the macro's halo, and so
+never reach the top row. Legalization then moved the buffer out of the
+halo to x = 44.1 um, 1.5 um from the nearest pair that reaches the row
+(42.3 to 42.6 um). The query must take only straps that cover the buffer's
+row and a place clear of the halo. Setup and slew are worse than on the
+first grid and have no repair after routing until an ECO stage works.
