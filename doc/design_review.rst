@@ -79,7 +79,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - At 2.84 W/mm2, scaling from the kit's measurements gives 2.31% at the top and 0.36% in the slice, 2.67% against 2.4% at virus power.
      - high
      - The budget is split 0.5% in the slice and 1.9% at the top. M8 and M9 are widened under every bump with more cuts, and M7 straps follow the slices' M6 pitch.
-     - early power-grid analysis of the top, 0.90% per rail (run ir-b19489f); slice sign-off 1.23% on the first grid, 0.26% on the grid of L5 in a trial (run route-29a79ce); top sign-off IR (planned)
+     - early power-grid analysis of the top, 0.90% per rail (run ir-b19489f); slice sign-off 1.23% on the first grid (run route-29a79ce) and 0.542% on the grid of L5 (run route-33251ab); top sign-off IR (planned)
    * - R11
      - A read in cycle r leaves the egress queue in r+2 and its credit returns in r+3, so a queue sized to the read latency passes two beats in three cycles.
      - medium
@@ -140,7 +140,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - The slice's M5 straps stood 10.8 um apart to spare the buses' tracks. The 18 nm rails between them, about 46 ohm/um, dropped 1.23% of the supply at the virus power against the slice's 0.5%, worst at the macro clock buffers.
      - high
      - M5 straps 2.7 um apart from half a pitch inside the core, and each macro clock buffer centred on a strap pair.
-     - grid trial on the routed slice, 0.26% VDD and 0.24% VSS (run route-29a79ce); slice sign-off IR (planned)
+     - grid trial on the routed slice, 0.26% VDD and 0.24% VSS (run route-29a79ce); slice sign-off 0.498% VDD and 0.542% VSS, worst at a clock buffer whose strap pair stops short of its row (run route-33251ab)
    * - L6
      - The slice's abstract blocks M1 to M6 over its whole area, so a top net over a slice has only M7, vertically. The strip's scan inputs and core resets run 1.2 mm north from one buffer each, and global routing of the top overflows in 14,425 cells over the slices.
      - high
