@@ -30,8 +30,8 @@ and signoff/pending lists every known miss with its figure.
 Both levels are placed on their designed floorplans. The slice is routed
 to GDS on two power grids and has had two full sign-off runs, both SIGNOFF
 FAIL. The second left ir, slack and electrical open and failed only on two
-pending rows that no longer applied, which are now removed. The top has had clock tree and
-global route trials, and is not routed. RTL freeze has not been declared.
+pending rows that no longer applied, which are now removed. The top has
+had clock tree and global route trials, and is not routed. RTL freeze has not been declared.
 
 The targets of the requirements are held against measured results in the
 following table. Figures from a placed database are at the slow corner with
@@ -46,7 +46,7 @@ ideal clocks. Figures from sign-off are at the corners that it names.
 | Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | route-29a79ce |
 | Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | ci-ab2e81e |
 | Coverage, slice | at least 90% lines and branches | 100% and 100% | route-29a79ce |
-| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,912 synthesized, 25,944 placed, 33,240 routed with the tree and 4,233 hold buffers | place-ab2e81e, route-29a79ce |
+| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,912 synthesized, 25,944 placed, 33,416 routed with the tree and 4,748 hold buffers | place-ab2e81e, route-33251ab |
 | Top cells (estimate 12,000) | estimate | 8,544 synthesized, 21,075 placed, 13,102 of them buffers | top-29a79ce |
 | Slice utilization | 53% | 51.3% placed, 57.5% routed | place-ab2e81e, route-33251ab |
 | Slice placed setup slack | no worse than -47 ps | +54.5 ps | place-ab2e81e |
@@ -55,7 +55,7 @@ ideal clocks. Figures from sign-off are at the corners that it names.
 | SLVT share | at most 32% a level | slice 10.2%, top 10.5% (placed) | place-ab2e81e, top-29a79ce |
 | Slice setup, routed, all modes | no negative slack | -31.7 ps at SS (42 endpoints) | route-33251ab |
 | Slice hold, routed, all modes | no negative slack | +10.5 ps at FF | route-33251ab |
-| Slice global-route overflow (R9, R13) | none | 0 on M2 to M5 | grt-ab2e81e, route-29a79ce |
+| Slice global-route overflow (R9, R13) | none | 0 on M2 to M5 | grt-ab2e81e, route-29a79ce, route-33251ab |
 | Slice router violations | none | 0 | route-29a79ce, route-33251ab |
 | Slice power, virus run | estimate | 38.0 mW, of which macros 15.6 mW | route-33251ab |
 | Static IR drop, slice share | at most 0.5% per rail | 0.498% VDD, 0.542% VSS on the 2.7 um grid (1.21% and 1.23% on the first) | route-33251ab, route-29a79ce |
