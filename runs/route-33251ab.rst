@@ -121,3 +121,12 @@ halo to x = 44.1 um, 1.5 um from the nearest pair that reaches the row
 (42.3 to 42.6 um). The query must take only straps that cover the buffer's
 row and a place clear of the halo. Setup and slew are worse than on the
 first grid and have no repair after routing until an ECO stage works.
+
+A query that takes only pairs whose straps cover the middle of the
+buffer's row, and keeps the buffer clear of the halo, was tried on this
+run's placed database (the clock tree stage alone, in a scratch folder).
+The straps end at y = 156.35 um and the top row's middle lies at 156.47
+um, so no pair qualified in the top and bottom rows, four buffers moved
+further from a pair and bank 8 stayed where it was. The change was not
+kept. The rails of the edge rows reach the straps through the followpin
+vias, so the test must use the rows' rails rather than the straps' ends.
