@@ -44,5 +44,35 @@ close $arrival
 
 # Abstract
 if {$::env(SLICE_WRITE_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/wcb_slice.lef
+  set lef $::env(SLICE_VIEWS)/wcb_slice.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # M6 holds only the supply straps, which the abstract gives as pins. Its
+  # blanket obstruction is dropped, so that the top can route across the
+  # slice on M6 between the straps.
+  set stream [open $lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set kept {}
+  set section ""
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^  (OBS|END)\s*$} $line -> section]} {
+      set skip 0
+    } elseif {$section eq "OBS" && [regexp {^\s+LAYER\s+(\S+)} $line -> layer]} {
+      set skip [expr {$layer eq "M6"}]
+    }
+    if {$skip} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped == 0} {
+    utl::error FLW 931 "the abstract has no M6 obstruction to drop"
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
 }

@@ -83,6 +83,7 @@ export MACRO_PLACE_HALO     = 0.54 0.54
 export MACRO_ROWS_HALO_X    = 0.54
 export MACRO_ROWS_HALO_Y    = 0.54
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW)/pdn_release.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -91,3 +91,21 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells wcb_slice -voltage_domains CORE \
   -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# Core straps kept off the slices
+# ----------------------------------------------------------------------------
+
+# The slice abstract leaves M6 open between its own straps for the top's
+# signals, so the core grid's M6 straps are kept off the slices by
+# obstructions that stand only while pdngen runs (pdn_release.tcl).
+set ::slice_m6_obstructions {}
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "wcb_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend ::slice_m6_obstructions [odb::dbObstruction_create [ord::get_db_block] $m6 \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
