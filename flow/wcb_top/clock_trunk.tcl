@@ -93,13 +93,42 @@ foreach terminal $register_pins {
 # Trunk and taps
 # ----------------------------------------------------------------------------
 
+# The trunk is fed at the channel of slice 3. An express run of buffers in
+# the lower channels takes the clock there, and from it one chain goes
+# north to slice 7 and one south to slice 0 and the strip. Every tap then
+# shares the express run, so common path pessimism removal takes its
+# delay out of every path between two taps, and the south chain's path
+# (about 1.1 mm) stays within the north chain's (1.2 mm).
+set hub 3
 set ::clock_taps {}
 set tree_nets {}
-set root_net [add_net clock_trunk]
+set root_net [add_net clock_root]
 add_buffer $trunk clock_root $port_net $root_net $tap_x(strip) [expr {[$core_box yMin] + [micron 1]}]
 
 set feed $root_net
-for {set slice 0} {$slice < 8} {incr slice} {
+for {set slice 0} {$slice < $hub} {incr slice} {
+  set express_net [add_net clock_express_$slice]
+  add_buffer $trunk clock_express_buffer_$slice $feed $express_net \
+    [expr {$tap_x($slice) - [micron 6]}] $tap_y($slice)
+  set feed $express_net
+}
+
+set trunk_order [list $hub]
+for {set slice [expr {$hub + 1}]} {$slice < 8} {incr slice} {
+  lappend trunk_order $slice
+}
+for {set slice [expr {$hub - 1}]} {$slice >= 0} {incr slice -1} {
+  lappend trunk_order $slice
+}
+set hub_feed $feed
+foreach slice $trunk_order {
+  if {$slice == $hub} {
+    set feed $hub_feed
+  } elseif {$slice == $hub + 1} {
+    set feed [$block findNet clock_trunk_$hub]
+  } elseif {$slice == $hub - 1} {
+    set feed [$block findNet clock_trunk_$hub]
+  }
   set trunk_net [add_net clock_trunk_$slice]
   add_buffer $trunk clock_trunk_buffer_$slice $feed $trunk_net $tap_x($slice) $tap_y($slice)
   set feed $trunk_net
@@ -111,8 +140,9 @@ for {set slice 0} {$slice < 8} {incr slice} {
   lappend ::clock_taps [list slice_$slice clock_slice_tap_$slice [list u_slice_$slice/clk_core]]
 }
 
+# The strip's registers hang off the end of the south chain.
 dict for {group pins} $groups {
-  set feed [expr {$group eq "strip" ? $root_net : [$block findNet clock_trunk_$group]}]
+  set feed [$block findNet clock_trunk_[expr {$group eq "strip" ? 0 : $group}]]
   set net [add_net clock_registers_$group]
   add_buffer $tap clock_register_tap_$group $feed $net $tap_x($group) \
     [expr {$tap_y($group) - [micron 1]}]

@@ -138,6 +138,13 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Port inputs into the slices reach the slice's input register through one
+# port buffer, while 5% OCV applies to the clock paths on both sides from
+# the trunk's hub. Their hold repair takes the HB delay cells, which the
+# platform bars with the other small cells, and may add up to one cell for
+# every two instances of the top (taps included).
+unset_dont_use [get_lib_cells */HB*xp67*]
+
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
