@@ -97,7 +97,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+
+# Setup read 35 ps worse at sign-off, on extracted wires, than the global
+# route's estimate (run route-33251ab), so repair after the tree and after
+# global route aims that far above zero.
+export SETUP_SLACK_MARGIN     = 35
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -106,3 +110,8 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Slew and load repair after global route aims 20% inside the limits,
+# which 13 pins of run route-33251ab broke on extracted wires.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20

@@ -45,20 +45,44 @@ foreach instance [[ord::get_db_block] getInsts] {
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 
-# VDD straps on M5, by their left edges. A macro clock buffer draws more
-# current than any cell around it, and placed between two straps it dropped
-# 4 mV along the rail, so it stands between a VDD and VSS strap pair.
-set strap_edges {}
+# VDD straps on M5, by their left edges and the rows that they cover. A
+# macro clock buffer draws more current than any cell around it, and placed
+# between two straps it dropped 4 mV along the rail, so it stands between a
+# VDD and VSS strap pair. Straps stop at the macro halos, so only a strap
+# that spans the buffer's row counts.
+set core_x     [[$block getCoreArea] xMin]
+set core_y     [[$block getCoreArea] yMin]
+set site       [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set straps {}
 foreach wire [[$block findNet VDD] getSWires] {
   foreach box [$wire getWires] {
     if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
-      lappend strap_edges [$box xMin]
+      set first_row [expr {$core_y + (([$box yMin] - $core_y + $row_height - 1) / $row_height) * $row_height}]
+      set last_row  [expr {$core_y + (([$box yMax] - $core_y) / $row_height - 1) * $row_height}]
+      if {$last_row >= $first_row} {
+        lappend straps [list [$box xMin] $first_row $last_row]
+      }
     }
   }
 }
-set strap_edges [lsort -integer -unique $strap_edges]
 set strap_width   [ord::microns_to_dbu 0.12]
 set strap_spacing [ord::microns_to_dbu 0.072]
+
+# Rows, with the taps and other fixed cells that a buffer must not overlap
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set fixed_boxes {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$instance getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry terminal root
@@ -94,15 +118,51 @@ dict for {macro pins} $macros {
     [lindex $pin 0] connect $net
   }
   set buffer_x [expr {$pin_x - [$master getWidth]}]
-  set best_x $buffer_x
-  foreach edge $strap_edges {
-    set centred [expr {$edge + $strap_width + $strap_spacing / 2 - [$master getWidth] / 2}]
-    if {$centred <= $buffer_x} {
-      set best_x $centred
+  set buffer_y [expr {$core_y + (($pin_y - $core_y) / $row_height) * $row_height}]
+  set width [$master getWidth]
+  set best ""
+  foreach strap $straps {
+    lassign $strap edge first_row last_row
+    set centred [expr {$edge + $strap_width + $strap_spacing / 2 - $width / 2}]
+    set centred [expr {$core_x + round(double($centred - $core_x) / $site_width) * $site_width}]
+    if {$centred > $buffer_x} {
+      continue
+    }
+    foreach row $rows {
+      lassign $row y low high orient
+      if {$y < $first_row || $y > $last_row || $centred < $low || $centred + $width > $high} {
+        continue
+      }
+      set distance [expr {($buffer_x - $centred) + abs($y - $buffer_y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set free 1
+      foreach fixed $fixed_boxes {
+        lassign $fixed x0 y0 x1 y1
+        if {$x0 < $centred + $width + $site_width && $x1 > $centred - $site_width
+            && $y0 < $y + $row_height && $y1 > $y} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $distance $centred $y $orient]
+      }
     }
   }
-  $buffer setLocation $best_x $pin_y
-  $buffer setPlacementStatus PLACED
+  if {$best eq ""} {
+    utl::error FLW 941 "no free row on a strap pair west of [$macro getName]"
+  }
+  $buffer setOrient [lindex $best 3]
+  $buffer setLocation [lindex $best 1] [lindex $best 2]
+  utl::info FLW 942 [format "%s at %.3f %.3f um" [$buffer getName] \
+    [ord::dbu_to_microns [lindex $best 1]] [ord::dbu_to_microns [lindex $best 2]]]
+
+  # Firm, so that legalization moves the cells around it instead.
+  $buffer setPlacementStatus FIRM
+  set box [$buffer getBBox]
+  lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 puts "Macro clock buffers on the register tree: [dict size $macros]"
 
