@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# liberty_strip_power.py  Liberty copy without internal power tables
+# liberty_strip_power.py  Liberty copy without internal power or leakage
 # ============================================================================
 
 import argparse
@@ -44,14 +44,21 @@ def main():
         text = handle.read()
 
     # The macro's power is added as a fixed figure per instance, so its
-    # internal power tables are dropped to avoid counting it twice.
+    # internal power tables and its leakage are dropped to avoid counting
+    # them twice.
     text, removed = strip_groups(text, "internal_power")
     if removed == 0:
         sys.exit(f"{args.source}: no internal_power group found")
+    text, leakage_groups = strip_groups(text, "leakage_power")
+    text, leakage_values = re.subn(r"^([ \t]*cell_leakage_power\s*:\s*)[-0-9.eE+]+",
+                                   r"\g<1>0", text, flags=re.M)
+    if leakage_groups + leakage_values == 0:
+        sys.exit(f"{args.source}: no leakage figure found")
 
     with open(args.target, "w") as handle:
         handle.write(text)
-    print(f"{args.target}: {removed} internal_power groups removed")
+    print(f"{args.target}: {removed} internal_power groups and "
+          f"{leakage_groups + leakage_values} leakage figures removed")
 
 
 if __name__ == "__main__":
