@@ -1,5 +1,5 @@
 # ============================================================================
-# channels.tcl  Mid-column stage kept between slices 3 and 4
+# channels.tcl  Mid-column stage and synchronizers between slices 3 and 4
 # ============================================================================
 
 # The mid-column stage stands in the channel between slices 3 and 4, so no
@@ -32,3 +32,18 @@ if {$count == 0} {
   utl::error FLW 903 "no registers of the mid-column stage u_column"
 }
 utl::info FLW 904 "$count registers of u_column kept between u_slice_3 and u_slice_4"
+
+# The core reset and BIST synchronizers feed the hold registers of every
+# slice port and of the strip in one cycle, so they stand in the middle
+# too. In the strip, their outputs took 870 ps to reach slice 7's port.
+set count 0
+foreach cell [all_registers -cells] {
+  if {[regexp {^u_core_reset\.u_(reset|mbist)_sync\.} [get_full_name $cell]]} {
+    $group addInst [sta::sta_to_db_inst $cell]
+    incr count
+  }
+}
+if {$count != 4} {
+  utl::error FLW 905 "expected the four flops of the core reset and BIST synchronizers, found $count"
+}
+utl::info FLW 906 "$count synchronizer flops of u_core_reset kept between u_slice_3 and u_slice_4"

@@ -139,12 +139,72 @@ source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
 # Port inputs into the slices reach the slice's input register through one
-# port buffer, while 5% OCV applies to the clock paths on both sides from
-# the trunk's hub. Their hold repair takes the HB delay cells, which the
-# platform bars with the other small cells, and may add up to one cell for
-# every two instances of the top (taps included).
+# port buffer. Their delays count from a top register's clock, with 5% OCV
+# on both clock paths and no credit for the trunk that they share, so at the
+# fast corner they need hold delay. Hold repair takes the HB delay cells,
+# which the platform bars with the other small cells, and may add up to one
+# cell for every two instances of the top (taps included).
 unset_dont_use [get_lib_cells */HB*xp67*]
 
 repair_timing_helper -max_buffer_percent 50
+
+# ----------------------------------------------------------------------------
+# Port buffers of slice inputs left short of hold
+# ----------------------------------------------------------------------------
+
+# Hold repair stops at the release port's registers, whose hold and setup
+# windows do not overlap, and then leaves slice inputs short that have
+# setup slack to spare. Each such input's port buffer becomes the first of
+# these cells that meets hold at the fast corner and keeps setup at the
+# slow one.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+set delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                 HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
+set swapped 0
+set short 0
+# Paths found before a swap are stale after it, so the endpoints are
+# listed first.
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20000 \
+                -endpoint_path_count 1 -slack_max $hold_margin] {
+  lappend endpoints [get_property $path endpoint]
+}
+foreach endpoint $endpoints {
+  if {[get_property [get_cells -of_objects $endpoint] ref_name] ne "wcb_slice"} {
+    continue
+  }
+  set drivers [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]
+  set buffer [get_cells -of_objects $drivers]
+  if {[llength $buffer] != 1 || ![regexp {^(BUF|HB)} [get_property $buffer ref_name]]
+      || [llength [get_pins -of_objects [get_nets -of_objects $drivers] -filter "direction == input"]] != 1} {
+    continue
+  }
+  set original [get_property $buffer ref_name]
+  set chosen ""
+  foreach cell $delay_cells {
+    replace_cell $buffer $cell
+    set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+    if {$setup < 0} {
+      break
+    }
+    set chosen $cell
+    if {$hold >= $hold_margin} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen $original
+  }
+  replace_cell $buffer $chosen
+  if {$chosen ne $original} {
+    incr swapped
+  }
+  if {[get_property [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0] slack] < 0} {
+    incr short
+  }
+}
+utl::info FLW 927 "$swapped slice input port buffers swapped for delay cells, $short still short of hold"
+
 detailed_placement
 check_placement -verbose
