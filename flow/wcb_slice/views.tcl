@@ -49,7 +49,11 @@ if {$::env(SLICE_WRITE_LEF)} {
 
   # M6 holds only the supply straps, which the abstract gives as pins. Its
   # blanket obstruction is dropped, so that the top can route across the
-  # slice on M6 between the straps.
+  # slice on M6 between the straps. The others cover the whole outline, so
+  # that the abstract does not change with the routing inside.
+  set die [[ord::get_db_block] getDieArea]
+  set width  [ord::dbu_to_microns [$die dx]]
+  set height [ord::dbu_to_microns [$die dy]]
   set stream [open $lef]
   set lines [split [read $stream] "\n"]
   close $stream
@@ -66,6 +70,9 @@ if {$::env(SLICE_WRITE_LEF)} {
     if {$skip} {
       incr dropped
       continue
+    }
+    if {$section eq "OBS" && [regexp {^(\s+RECT\s+)} $line -> indent]} {
+      set line "${indent}0 0 $width $height ;"
     }
     lappend kept $line
   }
