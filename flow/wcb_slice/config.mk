@@ -100,8 +100,10 @@ export HOLD_SLACK_MARGIN      = 15
 
 # Setup read 35 ps worse at sign-off, on extracted wires, than the global
 # route's estimate (run route-33251ab), so repair after the tree and after
-# global route aims that far above zero.
-export SETUP_SLACK_MARGIN     = 35
+# global route aims that far above zero. The floorplan stage's own repair,
+# with ideal clocks and no wires, keeps a margin of zero.
+export SETUP_SLACK_MARGIN     = 0
+export SLICE_SETUP_MARGIN     = 35
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -110,6 +112,7 @@ export SETUP_SLACK_MARGIN     = 35
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/pre_global_route.tcl
 
 # Slew and load repair after global route aims 20% inside the limits,
 # which 13 pins of run route-33251ab broke on extracted wires.

@@ -178,6 +178,7 @@ estimate_parasitics -placement
 # repair at the 1,296 macro inputs needs them.
 unset_dont_use [get_lib_cells */HB*xp67*]
 
+set ::env(SETUP_SLACK_MARGIN) $::env(SLICE_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -14,7 +14,7 @@ set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
 # The legalizer keeps every other cell out of a region, so the region covers
 # only the middle of the channel and leaves the rest to repeaters.
 set middle [expr {([$above xMin] + [$above xMax]) / 2}]
-set half_width [ord::microns_to_dbu 10.8]
+set half_width [ord::microns_to_dbu 16.2]
 set region [odb::dbRegion_create $block column_stage]
 odb::dbBox_create $region [expr {$middle - $half_width}] [expr {[$below yMax] + $halo}] \
   [expr {$middle + $half_width}] [expr {[$above yMin] - $halo}]
