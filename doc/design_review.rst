@@ -68,8 +68,8 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
    * - R8
      - Sign-off adds the specified 1.4 mW to the kit view's clock-pin power of 5.7 mW, so each macro counts 7.1 mW and the design about 0.7 W.
      - high
-     - The power view is a run-time copy of the macro's Liberty without internal-power tables.
-     - sign-off power of the slice, 12.6 mW of macros (planned)
+     - The power view is a run-time copy of the macro's Liberty without internal-power tables or leakage.
+     - sign-off power of the slice: 14.4 mW of macros, the specified 12.6 mW and 1.8 mW of switching on the nets that the macros drive, which the analysis books to them (run route-3d45411)
    * - R9
      - About 720 wires cross a 54 um band under one macro row, which has about 755 M4 tracks free of power vias, 95% before any other net. The 680 west pins need 65 um of edge.
      - high
@@ -79,7 +79,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - At 2.84 W/mm2, scaling from the kit's measurements gives 2.31% at the top and 0.36% in the slice, 2.67% against 2.4% at virus power.
      - high
      - The budget is split 0.5% in the slice and 1.9% at the top. M8 and M9 are widened under every bump with more cuts, and M7 straps follow the slices' M6 pitch.
-     - early power-grid analysis of the top, 0.90% per rail (run ir-b19489f); slice sign-off 1.23% on the first grid (run route-29a79ce) and 0.542% on the grid of L5 (run route-33251ab); top sign-off IR (planned)
+     - early power-grid analysis of the top, 0.90% per rail (run ir-b19489f); slice sign-off 1.23% on the first grid (run route-29a79ce), 0.542% on the grid of L5 (run route-33251ab) and 0.261% VDD, 0.241% VSS with the clock buffers on strap rows (run route-3d45411); top sign-off IR (see the README)
    * - R11
      - A read in cycle r leaves the egress queue in r+2 and its credit returns in r+3, so a queue sized to the read latency passes two beats in three cycles.
      - medium
@@ -140,7 +140,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - The slice's M5 straps stood 10.8 um apart to spare the buses' tracks. The 18 nm rails between them, about 46 ohm/um, dropped 1.23% of the supply at the virus power against the slice's 0.5%, worst at the macro clock buffers.
      - high
      - M5 straps 2.7 um apart from half a pitch inside the core, and each macro clock buffer centred on a strap pair.
-     - grid trial on the routed slice, 0.26% VDD and 0.24% VSS (run route-29a79ce); slice sign-off 0.498% VDD and 0.542% VSS, worst at a clock buffer whose strap pair stops short of its row (run route-33251ab)
+     - grid trial on the routed slice, 0.26% VDD and 0.24% VSS (run route-29a79ce); slice sign-off 0.498% VDD and 0.542% VSS, worst at a clock buffer whose strap pair stops short of its row (run route-33251ab); 0.261% VDD and 0.241% VSS with each buffer on a row that its pair spans (run route-3d45411)
    * - L6
      - The slice's abstract blocks M1 to M6 over its whole area, so a top net over a slice has only M7, vertically. The strip's scan inputs and core resets run 1.2 mm north from one buffer each, and global routing of the top overflows in 14,425 cells over the slices.
      - high
