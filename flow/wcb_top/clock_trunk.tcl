@@ -103,7 +103,7 @@ set hub 3
 set ::clock_taps {}
 set tree_nets {}
 set root_net [add_net clock_root]
-add_buffer $trunk clock_root $port_net $root_net $tap_x(strip) [expr {[$core_box yMin] + [micron 1]}]
+add_buffer $trunk clock_root_buffer $port_net $root_net $tap_x(strip) [expr {[$core_box yMin] + [micron 1]}]
 
 set feed $root_net
 for {set slice 0} {$slice < $hub} {incr slice} {

@@ -123,7 +123,16 @@ export SETUP_SLACK_MARGIN     = 0
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+
+# The trunk's stages were timed on M7 wires when the taps were balanced,
+# and routed lower they ran up to 80% slower at the fast corner (run
+# top-17311c5), so clock nets route on M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M6
+
+# Slew repair after global route aims 20% inside the limits; the first
+# routed top left 211 pins over them at the slow corner.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -92,7 +92,7 @@ for {set round 0} {$round < 5} {incr round} {
     for {set k 0} {$k < $count} {incr k} {
       dict incr added $name
       set index [dict get $added $name]
-      set net [odb::dbNet_create $block ${buffer}_delay_$index]
+      set net [odb::dbNet_create $block ${buffer}_delay_${index}_net]
       $net setSigType CLOCK
       set delay [odb::dbInst_create $block $delay_master ${buffer}_delay_$index]
       [$delay findITerm A] connect $feed
