@@ -132,17 +132,17 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - A core-register access while the fabric sees the core in reset is answered with ERROR at once.
      - reset_core
    * - L4
-     - The trunk reaches the north slice's pin in about 550 ps and the slice's registers follow 256 ps later, so every tap balances at about 800 ps. A port's delays count from the top's registers, and 5% OCV on each side of 800 ps of clock takes about 80 ps from the port paths into the slices. With the top's registers 86 ps late they missed setup (598 paths, -75.5 ps); balanced, they miss hold, and hold repair stops after 8,433 buffers.
+     - The trunk reaches the north slice's pin in about 550 ps and the slice's registers follow 256 ps later, so every tap balances at about 800 ps. A port's delays count from a top register's clock, and OpenSTA gives an input delay's reference clock no credit for the path it shares with the capture clock, so 5% OCV applies to the whole insertion on both sides. The taps are balanced at the slow corner with BUFx2 chains, which run 1.94 times faster at the fast corner while the trunk's wires run 1.4 times faster, so at the fast corner the top's registers lead the slices' by 30 to 56 ps. Port inputs into the slices then miss hold, and the release port's registers have no window between setup and hold.
      - high
-     - None yet. The top's insertion must come down, by a trunk driven from the middle of the column or an H-tree on M7, and the slice's by its two root delay buffers.
-     - clock tree trials of the top, and flat clock arrivals (run top-29a79ce)
+     - Partly. The trunk is fed at slice 3's channel, each slice input's port buffer is swapped for a delay cell where hold is short (432 inputs, none left short at the tree stage), the clock nets route on M6 and M7 as the balancing assumes, and the reset synchronizers stand mid-column. Open: balancing that holds at both corners (taps of equal trunk depth, or chains whose delay scales with the trunk's), balancing from routed parasitics, and the release port's registers.
+     - clock tree trials of the top (run top-29a79ce); routed top with sign-off (runs top-17311c5 and top-c10d64d)
    * - L5
      - The slice's M5 straps stood 10.8 um apart to spare the buses' tracks. The 18 nm rails between them, about 46 ohm/um, dropped 1.23% of the supply at the virus power against the slice's 0.5%, worst at the macro clock buffers.
      - high
      - M5 straps 2.7 um apart from half a pitch inside the core, and each macro clock buffer centred on a strap pair.
      - grid trial on the routed slice, 0.26% VDD and 0.24% VSS (run route-29a79ce); slice sign-off 0.498% VDD and 0.542% VSS, worst at a clock buffer whose strap pair stops short of its row (run route-33251ab); 0.261% VDD and 0.241% VSS with each buffer on a row that its pair spans (run route-3d45411)
    * - L6
-     - The slice's abstract blocks M1 to M6 over its whole area, so a top net over a slice has only M7, vertically. The strip's scan inputs and core resets run 1.2 mm north from one buffer each, and global routing of the top overflows in 14,425 cells over the slices.
+     - The slice's abstract blocks M1 to M6 over its whole area, so a top net over a slice has only M7, vertically. 510 nets with pins on both sides of a slice crossed it where no layer runs east to west, and global routing of the top overflowed in 14,425 cells over the slices.
      - high
-     - None yet. Repeaters in the channels for the long north-south nets, and M6 left open between the slice's supply straps.
-     - global route trial of the top, total overflow 87,144 (run top-29a79ce)
+     - The slice abstract leaves M6 open between its supply straps, which it gives as pins, and the top's core M6 straps are kept off the slices while the grid is built.
+     - global route trial of the top, total overflow 87,144 (run top-29a79ce); 0 overflow and a clean detailed route in 46 minutes (run top-17311c5)

@@ -26,7 +26,7 @@ the IR reports of both levels go with them.
 View       Corners or modes             Contents
 =========  ===========================  ===============================================
 GDS        one                          full layout, with the slice and macro layouts
-LEF        one                          abstract with signal and power pins
+LEF        one                          abstract with signal and power pins; M6 open between the supply straps
 Liberty    SS, TT, FF                   timing model of the ports, from the final SPEF
 Netlist    one                          final Verilog netlist after scan stitching
 SPEF       one                          parasitics of the final layout, one RC set

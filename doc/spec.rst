@@ -343,12 +343,19 @@ The port-buffer columns hold one buffer for each top port beside the slice
 it serves, with store and probe ports on the west edge and drain and
 probe-out ports on the east edge, in slice order. The other ports are on the
 south edge. The top routes signals to M7, over the lower slices, and drops
-to the slice pins in the channels with repeaters there. The hold and
+to the slice pins in the channels with repeaters there. Over a slice, M1 to
+M5 are blocked and M6 is open between the slice's supply straps, so top
+nets run north on M7 and cross a slice east to west on M6. The hold and
 slice-end registers of each slice stand in the channel below it, and the
-mid-column stage in the channel between slices 3 and 4, so no column net
-spans more than about 600 um in one cycle. The core clock runs up a trunk in
-the column with taps in the channels, balanced to every slice clock pin. The
-fabric clock tree stays in the strip.
+mid-column stage and the core reset and BIST synchronizers in the channel
+between slices 3 and 4, so no column net spans more than about 600 um in
+one cycle. The core clock runs from its south pin up an express run of
+buffers to the channel of slice 3. From there one chain of trunk buffers
+goes north to slice 7 and one south to slice 0 and the strip, with a tap for
+each slice clock pin and for the top registers near each channel. The taps
+are balanced so that the slices' registers and the top's arrive together at
+the slow corner. The clock nets route on M6 and M7. The fabric clock tree
+stays in the strip.
 
 9.3 Routing Tracks
 ------------------
