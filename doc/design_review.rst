@@ -135,7 +135,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - The trunk reaches the north slice's pin in about 550 ps and the slice's registers follow 256 ps later, so every tap balances at about 800 ps. A port's delays count from a top register's clock, and OpenSTA gives an input delay's reference clock no credit for the path it shares with the capture clock, so 5% OCV applies to the whole insertion on both sides. The taps are balanced at the slow corner with BUFx2 chains, which run 1.94 times faster at the fast corner while the trunk's wires run 1.4 times faster, so at the fast corner the top's registers lead the slices' by 30 to 56 ps. Port inputs into the slices then miss hold, and the release port's registers have no window between setup and hold.
      - high
      - Partly. The trunk is fed at slice 3's channel, each slice input's port buffer is swapped for a delay cell where hold is short (432 inputs, none left short at the tree stage), the clock nets route on M6 and M7 as the balancing assumes, and the reset synchronizers stand mid-column. Open: balancing that holds at both corners (taps of equal trunk depth, or chains whose delay scales with the trunk's), balancing from routed parasitics, and the release port's registers.
-     - clock tree trials of the top (run top-29a79ce); routed top with sign-off (runs top-17311c5 and top-c10d64d)
+     - clock tree trials of the top (run top-29a79ce); routed top with sign-off, and flat timing and skew on the final netlists (runs top-17311c5 and top-c10d64d)
    * - L5
      - The slice's M5 straps stood 10.8 um apart to spare the buses' tracks. The 18 nm rails between them, about 46 ohm/um, dropped 1.23% of the supply at the virus power against the slice's 0.5%, worst at the macro clock buffers.
      - high

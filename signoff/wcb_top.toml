@@ -46,4 +46,55 @@ sdc  = ["constraints/wcb_top.bist.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+reason = "the slices' scan flops are swapped in and stitched by the slice flow; the top's own four chains are ports only so far"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.request", "u_register_core.acknowledge"]
+reason = "four-phase request and acknowledge between the AHB block and the core registers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.held_address", "u_ahb.held_write", "u_ahb.held_write_data"]
+reason = "held by the AHB block from its request until the acknowledge; the core side reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_core.read_data"]
+to     = ["u_ahb.ahb_hrdata"]
+reason = "held by the core registers with the acknowledge; the AHB block takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_ahb.u_reset_sync.u_sync.first_stage"]
+modes  = ["func", "bist"]
+reason = "fabric reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_ahb.u_core_reset_sync.first_stage", "u_core_reset.u_reset_sync.u_sync.first_stage"]
+modes  = ["func", "bist"]
+reason = "core reset pin, into the core domain's reset synchronizer and the fabric domain's copy"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both reset pins still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_mode"]
+to     = ["u_ahb.u_mbist_mode_sync.first_stage"]
+reason = "BIST mode pin into the fabric domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+reason = "scan data, which a flop takes only in shift, where every register runs on the shift clock"
