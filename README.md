@@ -40,8 +40,8 @@ measured and fail.
 RTL freeze is declared. The slice's synthesized cells take 3,902 um2 and
 the scan swap 516 um2 more, and its nine macros take 2,528 um2. With the
 plan's 10% growth from placement, the 53% utilization gives a core of
-89.370 by 156.060 um and a die of 90.450 by 157.140 um, which both runs
-use. Later RTL changes need a reason from a report, a review or a failing
+89.370 by 156.060 um and a die of 90.450 by 157.140 um, which every
+slice run since place-ab2e81e uses. Later RTL changes need a reason from a report, a review or a failing
 test.
 
 The targets of the requirements are held against measured results in the
@@ -142,7 +142,8 @@ Open:
   exceeds the entry count, so its low half never wraps).
 - The top's cell count, about twice the estimate of 12,000 (R12).
 - `make signoff` from a clean checkout has not been run; each level was
-  built stage by stage from the committed flow.
+  built stage by stage from the committed flow. The hand-off views
+  (`make`) have not been built.
 
 
 ## Running
