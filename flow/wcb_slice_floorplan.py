@@ -36,6 +36,14 @@ SOUTH_GAP_AFTER = 2      # the south row's gap follows its second macro
 SCAN_MASTER = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
 
+def write(path, text):
+    """Write a file only when its text changes, so the flow's stages that
+    read it are not run again."""
+    if not os.path.exists(path) or open(path).read() != text:
+        with open(path, "w") as handle:
+            handle.write(text)
+
+
 def snap_up(value, grid):
     return math.ceil(round(value / grid, 6)) * grid
 
@@ -284,11 +292,10 @@ def main():
                      f"-location {{{x:.3f} {PIN_LENGTH / 2:.3f}}} -pin_size {{{PIN_WIDTH} {PIN_LENGTH}}}")
 
     os.makedirs(args.output, exist_ok=True)
-    with open(os.path.join(args.output, "placement.tcl"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    with open(os.path.join(args.output, "outline.mk"), "w") as handle:
-        handle.write(f"export DIE_AREA  = 0 0 {die_x1:.3f} {die_y1:.3f}\n")
-        handle.write(f"export CORE_AREA = {core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f}\n")
+    write(os.path.join(args.output, "placement.tcl"), "\n".join(lines) + "\n")
+    write(os.path.join(args.output, "outline.mk"),
+          f"export DIE_AREA  = 0 0 {die_x1:.3f} {die_y1:.3f}\n"
+          f"export CORE_AREA = {core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f}\n")
 
     utilization = (placed_area + macro_area) / (core_width * core_height)
     print(f"cells {cell_area:.0f} um2, scan swap {scan_area:+.0f} um2 for {flops} flops, "

@@ -15,7 +15,8 @@ export DESIGN_NICKNAME = wcb_slice
 export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/wcb_slice.func.sdc
-export NUM_CORES       = 4
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES       = 8
 
 # The flow times scan and BIST paths in the same run as the functional ones,
 # so the SDC leaves mbist_mode free when this is set, and scan_en free for

@@ -16,7 +16,8 @@ export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/wcb_top.func.sdc
 export TOP_SDC_FILE    = $(SDC_FILE)
-export NUM_CORES       = 4
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES       = 6
 
 # The flow times scan enable and BIST paths in the same run as the
 # functional ones, so the SDC leaves scan_en and mbist_mode free when set.
