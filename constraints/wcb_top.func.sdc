@@ -30,6 +30,9 @@ if {[info exists ::env(TOP_ALL_MODES)]} {
   # Test mode changes only with the clocks stopped, and shift times its
   # paths at 10 ns, so the flow does not time them at speed.
   set_false_path -from [get_ports test_mode]
+  # scan_en changes only between shift and capture, and its setup is timed
+  # at the shift clock in shift mode. The flow checks its hold alone.
+  set_false_path -setup -from [get_ports scan_en]
   # With test mode free, the reset pins also reach the core registers
   # through the synchronizers' bypass, which exists only in test mode. The
   # flow bounds them by one shift period instead of one core period.

@@ -96,7 +96,10 @@ The per-slice ports stand beside their slice, slice 0 at the south end.
 
 The block is fully scanned with 196 chains of at most 400 flops, one clock
 domain per chain. Chain 24s+c is chain c of slice s, and chains 192 to 195
-belong to the top. Shift runs with test_mode and scan_en at 1 and both clock
+belong to the top: 192 to 194 hold core-clock flops and 195 the fabric
+clock's. The top's core flops beyond those three chains stand at the head of
+slice 0's chains, a few each, so that chains 0 to 23 are longer than the
+other slice chains by that count. Shift runs with test_mode and scan_en at 1 and both clock
 ports at 100 MHz, and capture with scan_en at 0. While test_mode is 1 the
 core ports are closed and the resets come straight from their pins.
 

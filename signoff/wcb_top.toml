@@ -46,7 +46,27 @@ sdc  = ["constraints/wcb_top.bist.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the slices' scan flops are swapped in and stitched by the slice flow; the top's own four chains are ports only so far"
+reason = "scan flops are swapped in after floorplan and the top's own four chains stitched after global placement; the slices' chains are stitched by the slice flow"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+# The bus carries the whole AHB-Lite word, but the only writable bits are
+# the control register's two (count enable and clear), and HTRANS bit 0
+# only tells NONSEQ from SEQ, which the register block treats alike.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]",
+          "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]",
+          "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]",
+          "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+          "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+          "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+          "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+          "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite inputs that no register reads: write data above bit 1, and HTRANS[0]"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -1,5 +1,5 @@
 # ============================================================================
-# channels.tcl  Mid-column stage and synchronizers between slices 3 and 4
+# channels.tcl  Mid-column stage, synchronizers and strip keep-outs
 # ============================================================================
 
 # The mid-column stage stands in the channel between slices 3 and 4, so no
@@ -47,3 +47,108 @@ if {$count != 4} {
   utl::error FLW 905 "expected the four flops of the core reset and BIST synchronizers, found $count"
 }
 utl::info FLW 906 "$count synchronizer flops of u_core_reset kept between u_slice_3 and u_slice_4"
+
+# The reset synchronizer's test-mode bypass and the BIST mode's inverter
+# drive every slice port, so they join the synchronizers. Left free, the
+# placer put them in the strip, and the path ran from the middle of the
+# column to the strip and back up to slice 7 (216 ps short, run top-c10d64d).
+proc feeds_column {instance depth} {
+  foreach terminal [$instance getITerms] {
+    if {![$terminal isOutputSignal] || [set net [$terminal getNet]] eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      set cell [$sink getInst]
+      if {$cell eq $instance || [$sink isOutputSignal]} {
+        continue
+      }
+      if {[regexp {^(u_port_\d|u_column)/} [$cell getName]]} {
+        return 1
+      }
+      if {$depth < 2 && [top_gate $cell] && [feeds_column $cell [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set ::registers {}
+foreach cell [all_registers -cells] {
+  dict set ::registers [sta::sta_to_db_inst $cell] 1
+}
+
+proc top_gate {instance} {
+  set master [$instance getMaster]
+  return [expr {![$master isBlock] && [$master getType] eq "CORE"
+                && [string first / [$instance getName]] < 0
+                && ![dict exists $::registers $instance]}]
+}
+
+set bypass {}
+foreach member [$group getInsts] {
+  if {![regexp {^u_core_reset\.} [$member getName]]} {
+    continue
+  }
+  foreach terminal [$member getITerms] {
+    if {![$terminal isOutputSignal] || [set net [$terminal getNet]] eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      set cell [$sink getInst]
+      if {[top_gate $cell] && [feeds_column $cell 1]} {
+        lappend bypass $cell
+        foreach next [$cell getITerms] {
+          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+            foreach far [[$next getNet] getITerms] {
+              if {[top_gate [$far getInst]] && [feeds_column [$far getInst] 2]} {
+                lappend bypass [$far getInst]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+}
+# Database handles sort by address, which changes from run to run.
+set names [lsort -unique [lmap cell $bypass { $cell getName }]]
+set bypass [lmap name $names { $block findInst $name }]
+foreach cell $bypass {
+  $group addInst $cell
+}
+if {[llength $bypass] < 2} {
+  utl::error FLW 907 "expected the reset bypass gates behind the synchronizers, found [llength $bypass]"
+}
+utl::info FLW 908 "[llength $bypass] gates behind the synchronizers kept with them: [lmap cell $bypass { $cell getName }]"
+
+# Strip logic
+# The release sequencer, counters, BIST control and register blocks belong
+# in the strip. Left free, global placement spread 900 of their registers
+# over the first two channels and the port-buffer columns, and their clock
+# buffers, legalized off the slices, drove wires of 150 um (clock pin slew
+# 335 ps, run top-c10d64d). A region over the strip and the first channel,
+# as wide as the slices, holds them for global placement, and
+# flow/wcb_top/post_global_place.tcl lifts it before legalization, which
+# would keep the port, repair and clock buffers out of it. A region across
+# the whole core width, port-buffer columns included, stopped global
+# placement (GPL-0302, GPL-0304); one as wide as the slices did not.
+set slice_0 [[$block findInst u_slice_0] getBBox]
+set core [$block getCoreArea]
+set strip_region [odb::dbRegion_create $block strip]
+odb::dbBox_create $strip_region [$slice_0 xMin] [$core yMin] [$slice_0 xMax] [expr {[$slice_0 yMin] - $halo}]
+$strip_region setRegionType INCLUSIVE
+set strip_group [odb::dbGroup_create $strip_region strip]
+
+set count 0
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string first / [$instance getName]] >= 0} {
+    continue
+  }
+  if {[$instance getGroup] eq "NULL"} {
+    $strip_group addInst $instance
+    incr count
+  }
+}
+utl::info FLW 909 "$count cells of the strip logic held in the strip for global placement"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_FLOW     := $(PROJECT_ROOT)/flow/wcb_top
+export TOP_FLOW := $(PROJECT_ROOT)/flow/wcb_top
 
 # ----------------------------------------------------------------------------
 # Design
@@ -79,10 +79,16 @@ export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/slices.tcl
 export FOOTPRINT_TCL        = $(FLOORPLAN_DIR)/pins.tcl
 export TOP_BUMPS_TCL        = $(FLOORPLAN_DIR)/bumps.tcl
 
+export POST_FLOORPLAN_TCL    = $(TOP_FLOW)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/channels.tcl
+# The grid's M5 straps stop at the slices' halo of 0.54 um, and a rail on
+# that line gets no via to them. With rows 0.54 um from the slices, the
+# first and last VSS rail of every channel fed its cells only from the
+# port-buffer columns, 50 um away (VSS 3.51% at a channel clock buffer, run
+# top-c10d64d), so the rows stand one row further off.
 export MACRO_PLACE_HALO     = 0.54 0.54
 export MACRO_ROWS_HALO_X    = 0.54
-export MACRO_ROWS_HALO_Y    = 0.54
+export MACRO_ROWS_HALO_Y    = 0.81
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL         = $(TOP_FLOW)/pdn_release.tcl
 
@@ -90,9 +96,16 @@ export POST_PDN_TCL         = $(TOP_FLOW)/pdn_release.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# Global placement holds the strip logic in a region (flow/wcb_top/channels.tcl).
+# In timing-driven mode it diverged there (GPL-0305), since the buffers that
+# its repair adds join no group, and routability mode was not tried with it.
+# Repair after placement buffers the column nets.
 export PLACE_DENSITY          = 0.50
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
+
+export SCAN_CHAIN_MAX         = 400
 
 # Wire estimates for the column nets
 export LAYER_PARASITICS_FILE  = $(TOP_FLOW)/parasitics.tcl
