@@ -349,13 +349,20 @@ nets run north on M7 and cross a slice east to west on M6. The hold and
 slice-end registers of each slice stand in the channel below it, and the
 mid-column stage and the core reset and BIST synchronizers in the channel
 between slices 3 and 4, so no column net spans more than about 600 um in
-one cycle. The core clock runs from its south pin up an express run of
-buffers to the channel of slice 3. From there one chain of trunk buffers
-goes north to slice 7 and one south to slice 0 and the strip, with a tap for
-each slice clock pin and for the top registers near each channel. The taps
-are balanced so that the slices' registers and the top's arrive together at
-the slow corner. The clock nets route on M6 and M7. The fabric clock tree
-stays in the strip.
+one cycle. The release sequencer, counters, BIST control and register
+blocks are held in the strip and the first channel during global placement.
+
+The core clock runs from its south pin up an express run of buffers in the
+west port-buffer column to the middle of the column. From there a tree of
+equal branches reaches a buffer in every channel: a relay stage, one branch
+at the middle of each half of the column, one at the middle of each pair of
+channels, and the channel buffer. Every channel is reached through the same
+stages and the same wire length, so the channel clocks agree at every
+corner. Each channel buffer drives a tap for its slice's clock pin and one
+for the top registers nearest to it, and channel 0's also drives the strip's
+tap. The register taps get short chains of delay buffers, so that the
+slices' registers and the top's arrive together at the slow corner. The
+clock nets route on M6 and M7. The fabric clock tree stays in the strip.
 
 9.3 Routing Tracks
 ------------------

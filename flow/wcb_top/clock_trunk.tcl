@@ -2,11 +2,11 @@
 # clock_trunk.tcl  Core clock trunk up the column with channel taps
 # ============================================================================
 
-# The core clock runs from the strip up the column, one trunk buffer in each
-# channel. Each channel has a tap for its slice's clock pin and one for the
-# top registers nearest to it, and the strip has its own tap. The tree
-# builder then builds only the register taps' nets and the fabric clock, and
-# post_cts.tcl balances the taps.
+# The core clock reaches every channel through a tree of equal branches in
+# the west port-buffer column. Each channel has a tap for its slice's clock
+# pin and one for the top registers nearest to it, and the strip has its own
+# tap. The tree builder then builds only the register taps' nets and the
+# fabric clock, and post_cts.tcl balances the taps.
 set block    [ord::get_db_block]
 set trunk    [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
 set tap      [[ord::get_db] findMaster $::env(TOP_TAP_BUFFER)]
@@ -93,56 +93,71 @@ foreach terminal $register_pins {
 # Trunk and taps
 # ----------------------------------------------------------------------------
 
-# The trunk is fed at the channel of slice 3. An express run of buffers in
-# the lower channels takes the clock there, and from it one chain goes
-# north to slice 7 and one south to slice 0 and the strip. Every tap then
-# shares the express run, so common path pessimism removal takes its
-# delay out of every path between two taps, and the south chain's path
-# (about 1.1 mm) stays within the north chain's (1.2 mm).
-set hub 3
+# An express run takes the clock from the port up the west port-buffer
+# column to the middle of the column, where a tree of equal branches fans
+# it out to the eight channels: a relay stage, two branches at the middle
+# of each half, four at the middle of each pair of channels and a channel
+# buffer in each channel. Every channel is reached through the same stages
+# and the same wire length, so the channel clocks agree at every corner.
+# The taps then differ only by what hangs below them, and the balancing
+# chains stay short. A trunk fed from one end needed chains of up to 440 ps
+# there, and their cells, slower than the trunk at the slow corner by a
+# factor that the fast corner does not share, left the slice pins 90 ps
+# apart at the fast corner (run top-c10d64d).
 set ::clock_taps {}
 set tree_nets {}
+set column_x [expr {([$core_box xMin] + [$first xMin]) / 2}]
+set middle_y [expr {($tap_y(3) + $tap_y(4)) / 2}]
+
 set root_net [add_net clock_root]
 add_buffer $trunk clock_root_buffer $port_net $root_net $tap_x(strip) [expr {[$core_box yMin] + [micron 1]}]
 
+set express_stages 3
+set start_y [expr {[$core_box yMin] + [micron 1]}]
 set feed $root_net
-for {set slice 0} {$slice < $hub} {incr slice} {
-  set express_net [add_net clock_express_$slice]
-  add_buffer $trunk clock_express_buffer_$slice $feed $express_net \
-    [expr {$tap_x($slice) - [micron 6]}] $tap_y($slice)
+for {set stage 1} {$stage <= $express_stages} {incr stage} {
+  set y [expr {$start_y + ($middle_y - $start_y) * $stage / ($express_stages + 1)}]
+  set express_net [add_net clock_express_$stage]
+  add_buffer $trunk clock_express_buffer_$stage $feed $express_net $column_x $y
   set feed $express_net
 }
+set tree_net [add_net clock_tree]
+add_buffer $trunk clock_tree_root $feed $tree_net $column_x $middle_y
 
-set trunk_order [list $hub]
-for {set slice [expr {$hub + 1}]} {$slice < 8} {incr slice} {
-  lappend trunk_order $slice
+# Branch points, from the root down. Each entry is a name, its height and
+# the branch that feeds it.
+set half_span [expr {($tap_y(4) - $tap_y(0)) / 2}]
+set points {}
+foreach side {south north} sign {-1 1} {
+  lappend points [list relay_$side [expr {$middle_y + $sign * $half_span / 2}] tree]
+  lappend points [list branch_$side [expr {$middle_y + $sign * $half_span}] relay_$side]
 }
-for {set slice [expr {$hub - 1}]} {$slice >= 0} {incr slice -1} {
-  lappend trunk_order $slice
+foreach pair {0 1 2 3} {
+  set low  [expr {2 * $pair}]
+  set high [expr {2 * $pair + 1}]
+  set half [expr {$pair < 2 ? "south" : "north"}]
+  lappend points [list branch_pair_$pair [expr {($tap_y($low) + $tap_y($high)) / 2}] branch_$half]
 }
-set hub_feed $feed
-foreach slice $trunk_order {
-  if {$slice == $hub} {
-    set feed $hub_feed
-  } elseif {$slice == $hub + 1} {
-    set feed [$block findNet clock_trunk_$hub]
-  } elseif {$slice == $hub - 1} {
-    set feed [$block findNet clock_trunk_$hub]
-  }
-  set trunk_net [add_net clock_trunk_$slice]
-  add_buffer $trunk clock_trunk_buffer_$slice $feed $trunk_net $tap_x($slice) $tap_y($slice)
-  set feed $trunk_net
+foreach entry $points {
+  lassign $entry name y parent
+  set net [add_net clock_$name]
+  add_buffer $trunk clock_${name}_buffer [$block findNet clock_$parent] $net $column_x $y
+}
+for {set slice 0} {$slice < 8} {incr slice} {
+  set channel_net [add_net clock_channel_$slice]
+  add_buffer $trunk clock_channel_buffer_$slice [$block findNet clock_branch_pair_[expr {$slice / 2}]] \
+    $channel_net [expr {$tap_x($slice) - [micron 6]}] $tap_y($slice)
 
   set slice_net [add_net clock_slice_$slice]
-  add_buffer $tap clock_slice_tap_$slice $trunk_net $slice_net \
+  add_buffer $tap clock_slice_tap_$slice $channel_net $slice_net \
     [expr {$tap_x($slice) + [micron 2]}] $tap_y($slice)
   [dict get $slice_pins u_slice_$slice] connect $slice_net
   lappend ::clock_taps [list slice_$slice clock_slice_tap_$slice [list u_slice_$slice/clk_core]]
 }
 
-# The strip's registers hang off the end of the south chain.
+# The strip's registers hang off the first channel's buffer.
 dict for {group pins} $groups {
-  set feed [$block findNet clock_trunk_[expr {$group eq "strip" ? 0 : $group}]]
+  set feed [$block findNet clock_channel_[expr {$group eq "strip" ? 0 : $group}]]
   set net [add_net clock_registers_$group]
   add_buffer $tap clock_register_tap_$group $feed $net $tap_x($group) \
     [expr {$tap_y($group) - [micron 1]}]

@@ -208,3 +208,21 @@ utl::info FLW 927 "$swapped slice input port buffers swapped for delay cells, $s
 
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing layers of the register trees
+# ----------------------------------------------------------------------------
+
+# Clock nets route on M6 and M7, as the trunk's balancing assumes. The
+# trees that the builder hangs below the register taps are dense in the
+# strip, and held to M6 and M7 the via stacks of their buffers overflowed
+# global routing there (clknet_0_clk_fabric, usage 200 against a capacity of
+# 22 in one cell), so those nets take the signal layers.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string match clknet_* [$net getName]]} {
+    $net setSigType SIGNAL
+    incr released
+  }
+}
+utl::info FLW 928 "$released register tree nets route on the signal layers"
