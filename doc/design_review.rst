@@ -19,7 +19,7 @@ section 4. A run marked planned has not been made yet.
 ==========
 
 The following table lists every finding. R1 to R13 come from the first
-review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L6 by the first routed runs.
+review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L9 by the first routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,18 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - high
      - The slice abstract leaves M6 open between its supply straps, which it gives as pins, and the top's core M6 straps are kept off the slices while the grid is built.
      - global route trial of the top, total overflow 87,144 (run top-29a79ce); 0 overflow and a clean detailed route in 46 minutes (run top-17311c5)
+   * - L7
+     - The release sequencer, counters, BIST control and register blocks belong in the strip, but global placement pulled 900 of their registers into the first two channels and the port-buffer columns beside slices 0 to 2, toward the slice ports whose events they count. Their clock buffers, legalized off the slices, drove wires of up to 150 um, so the fabric clock's pins saw 334.7 ps of slew against 60 ps, a BIST result register stood 96 ps from the port registers' mean, and the counters' reset crossed two slices in one cycle (setup -188 ps).
+     - high
+     - A region over the strip and the first channel, as wide as the slices, holds the top's own logic during global placement and is lifted before legalization. Global placement runs without its timing and routability modes, which diverged with the region.
+     - placement of run top-acb1df8: 1,122 of the 1,363 flops in the strip and the first channel, the rest in the per-slice ports and the mid-column stage
+   * - L8
+     - The top has 1,363 flops, 1,296 of them on the core clock, and four scan chains of its own. With at most 400 flops a chain and one clock a chain, the core flops need four chains and the fabric flops a fifth.
+     - medium
+     - Chains 192 to 194 take 400 core flops each and chain 195 the 67 fabric flops. The 96 core flops left over stand at the head of slice 0's 24 chains, four each, which share the core clock and have room below the limit (295 flops).
+     - scan stitch of run top-acb1df8; scan shift through the top on the final netlists
+   * - L9
+     - The grid's M5 straps stop at the slices' halo line, 0.54 um from a slice, and the cell rows started on that line. The rail on it got no via to the straps, so the first and last VSS rail of every channel fed its cells only from the port-buffer columns, about 50 um away. A clock buffer on such a rail dropped 3.51% of VSS against the top's 1.9%, while VDD, whose edge rails lay inside the halo, dropped 1.11%.
+     - high
+     - The cell rows stand 0.81 um from the slices, so every rail with cells lies inside the straps' span.
+     - top sign-off IR (run top-c10d64d, with the rails traced in the solver's current file); top sign-off IR of run top-acb1df8

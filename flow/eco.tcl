@@ -264,8 +264,35 @@ if {[dict size $changed] > 0} {
     }
   }
   utl::info FLW 966 "$rerouted nets routed again"
+  pin_access
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+  # Detailed routing can stop on a pin of an untouched net that it finds
+  # without an access point (DRT-1231). That net's wire is taken up too and
+  # the route run again.
+  set route_log $::env(REPORTS_DIR)/eco_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1}} message]
+    if {!$failed} {
+      break
+    }
+    set stream [open $route_log]
+    set text [read $stream]
+    close $stream
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt == 3 || [llength $pins] == 0} {
+      utl::error FLW 968 "detailed routing failed: $message"
+    }
+    foreach {match name} $pins {
+      set slash [string last / $name]
+      set instance [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set net [[$instance findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 969 "[$net getName] routed again, since $name had no access point"
+    }
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
