@@ -264,7 +264,6 @@ if {[dict size $changed] > 0} {
     }
   }
   utl::info FLW 966 "$rerouted nets routed again"
-  pin_access
   global_route -end_incremental
 
   # Detailed routing can stop on a pin of an untouched net that it finds
