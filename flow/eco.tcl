@@ -187,6 +187,10 @@ if {$::env(ECO_HOLD) == 1} {
   set short 0
   set skipped 0
   foreach endpoint $endpoints {
+    if {[string first / [get_full_name $endpoint]] < 0} {
+      incr skipped
+      continue
+    }
     set net [get_nets -of_objects $endpoint]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set buffer [get_cells -of_objects $driver]
@@ -223,6 +227,52 @@ if {$::env(ECO_HOLD) == 1} {
     }
   }
   utl::info FLW 964 "hold: $swapped port buffers swapped for delay cells, $short slice inputs still short, $skipped other endpoints left"
+
+  # Other endpoints short of hold get a delay cell of their own beside the
+  # pin, the first of the list that meets hold and keeps setup. An endpoint
+  # with less setup slack than the smallest cell's delay is left alone.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    if {[string first / [get_full_name $endpoint]] >= 0
+        && [get_property [get_cells -of_objects $endpoint] ref_name] ne "wcb_slice"
+        && [get_property $endpoint direction] eq "input"} {
+      lappend endpoints $endpoint
+    }
+  }
+  set inserted 0
+  set left 0
+  foreach endpoint $endpoints {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+    if {$setup < 20e-12} {
+      incr left
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getLocation] x y
+    incr inserted
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $endpoint \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_buffer_$inserted -net_name eco_hold_net_$inserted
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $endpoint] \
+                                         -filter "direction == output"]]
+    set chosen [lindex $delay_cells 0]
+    foreach cell $delay_cells {
+      replace_cell $buffer $cell
+      set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0] slack]
+      set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+      if {$setup < 0} {
+        break
+      }
+      set chosen $cell
+      if {$hold >= $margin} {
+        break
+      }
+    }
+    replace_cell $buffer $chosen
+    dict set changed [sta::sta_to_db_inst $buffer] 1
+  }
+  utl::info FLW 970 "hold: $inserted delay cells inserted at other endpoints, $left left without setup slack"
 }
 
 # ----------------------------------------------------------------------------

@@ -122,33 +122,62 @@ if {[llength $bypass] < 2} {
 }
 utl::info FLW 908 "[llength $bypass] gates behind the synchronizers kept with them: [lmap cell $bypass { $cell getName }]"
 
-# Strip logic
+# Strip logic and per-slice ports
 # The release sequencer, counters, BIST control and register blocks belong
-# in the strip. Left free, global placement spread 900 of their registers
-# over the first two channels and the port-buffer columns, and their clock
-# buffers, legalized off the slices, drove wires of 150 um (clock pin slew
-# 335 ps, run top-c10d64d). A region over the strip and the first channel,
-# as wide as the slices, holds them for global placement, and
-# flow/wcb_top/post_global_place.tcl lifts it before legalization, which
-# would keep the port, repair and clock buffers out of it. A region across
-# the whole core width, port-buffer columns included, stopped global
-# placement (GPL-0302, GPL-0304); one as wide as the slices did not.
+# in the strip, and each slice's port logic in the channel below the slice.
+# Left free, global placement spread 900 of the strip's registers over the
+# first two channels and the port-buffer columns, and their clock buffers,
+# legalized off the slices, drove wires of 150 um (clock pin slew 335 ps,
+# run top-c10d64d). Regions as wide as the slices hold them for global
+# placement, which runs without its timing mode, so the ports would drift
+# to the middle of the column as well. flow/wcb_top/post_global_place.tcl
+# lifts these regions before legalization, which would keep the port,
+# repair and clock buffers out of them. A region across the whole core
+# width, port-buffer columns included, stopped global placement (GPL-0302,
+# GPL-0304); one as wide as the slices did not.
 set slice_0 [[$block findInst u_slice_0] getBBox]
+set slice_1 [[$block findInst u_slice_1] getBBox]
+set channel [expr {[$slice_1 yMin] - [$slice_0 yMax]}]
 set core [$block getCoreArea]
-set strip_region [odb::dbRegion_create $block strip]
-odb::dbBox_create $strip_region [$slice_0 xMin] [$core yMin] [$slice_0 xMax] [expr {[$slice_0 yMin] - $halo}]
-$strip_region setRegionType INCLUSIVE
-set strip_group [odb::dbGroup_create $strip_region strip]
+set x0 [$slice_0 xMin]
+set x1 [$slice_0 xMax]
 
-set count 0
-foreach instance [$block getInsts] {
-  set master [$instance getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [string first / [$instance getName]] >= 0} {
-    continue
+proc hold_in_region {name boxes pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
   }
-  if {[$instance getGroup] eq "NULL"} {
-    $strip_group addInst $instance
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$instance getGroup] ne "NULL"
+        || ![regexp $pattern [$instance getName]]} {
+      continue
+    }
+    $group addInst $instance
     incr count
   }
+  return $count
 }
+
+set strip_top [expr {[$slice_0 yMin] - $channel}]
+set count [hold_in_region strip [list [list $x0 [$core yMin] $x1 $strip_top]] {^[^/]+$}]
 utl::info FLW 909 "$count cells of the strip logic held in the strip for global placement"
+
+for {set slice 0} {$slice < 8} {incr slice} {
+  set box [[$block findInst u_slice_$slice] getBBox]
+  set low [expr {$slice == 0 ? $strip_top : [[[$block findInst u_slice_[expr {$slice - 1}]] getBBox] yMax] + $halo}]
+  set high [expr {[$box yMin] - $halo}]
+  set boxes [list [list $x0 $low $x1 $high]]
+
+  # The mid-column stage's region stays clear.
+  if {$slice == 4} {
+    set boxes [list [list $x0 $low [expr {$middle - $half_width}] $high] \
+                    [list [expr {$middle + $half_width}] $low $x1 $high]]
+  }
+  set count [hold_in_region port_$slice $boxes "^u_port_$slice/"]
+  utl::info FLW 930 "$count cells of u_port_$slice held in the channel below u_slice_$slice"
+}

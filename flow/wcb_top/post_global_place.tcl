@@ -1,16 +1,23 @@
 # ============================================================================
-# post_global_place.tcl  Strip region lifted, scan chains stitched
+# post_global_place.tcl  Placement regions lifted, scan chains stitched
 # ============================================================================
 
-# The strip's region serves global placement only.
+# The regions of the strip and the ports serve global placement only; the
+# mid-column stage's stays.
 set block [ord::get_db_block]
-set strip [$block findRegion strip]
-if {$strip eq "NULL"} {
-  utl::error FLW 921 "the strip's region is missing"
+set lifted 0
+foreach region [$block getRegions] {
+  if {[$region getName] eq "column_stage"} {
+    continue
+  }
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr lifted
 }
-foreach group [$strip getGroups] {
-  odb::dbGroup_destroy $group
+if {$lifted != 9} {
+  utl::error FLW 931 "expected the regions of the strip and the eight ports, found $lifted"
 }
-odb::dbRegion_destroy $strip
 
 source $::env(TOP_FLOW)/scan_stitch.tcl
