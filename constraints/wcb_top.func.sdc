@@ -41,4 +41,8 @@ if {[info exists ::env(TOP_ALL_MODES)]} {
   # synchronizer, which sign-off's modes hold constant. It gets the same
   # bound from the pin as the resets.
   set_max_delay [pin_bound clk_core] -ignore_clock_latency -from [get_ports mbist_mode] -to [get_clocks clk_fabric]
+  # mbist_mode changes only between modes, and meets the core clock at its
+  # synchronizer in the middle of the column and at the port gates, so it
+  # gets the same bound there.
+  set_max_delay [pin_bound clk_core] -ignore_clock_latency -from [get_ports mbist_mode] -to [get_clocks clk_core]
 }

@@ -15,7 +15,7 @@ TOP_ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
              FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
              FLOORPLAN_DIR=$(TOP_PLAN) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-ir top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-ir top-pictures top-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -91,6 +91,18 @@ top-ir: top-floorplan
 	TOP_IR_DIR=$(TOP_WORK)/ir SLICE_SLOW_LIB=$(SLICE_VIEWS)/wcb_slice_slow.lib QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -threads 4 $(PROJECT_ROOT)/flow/wcb_top/early_ir.tcl > $(TOP_WORK)/ir.log 2>&1
 	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(TOP_WORK)/ir.log
+
+# ----------------------------------------------------------------------------
+# Picture for the documents
+# ----------------------------------------------------------------------------
+
+# The strip, the first channel and slice 0, from the final database, below
+# the bump grid
+top-pictures: top-eco
+	PICTURE_DB=$(TOP_WORK)/final.odb PICTURE_VIEW=$(PROJECT_ROOT)/flow/layout_view.tcl PICTURE_WIDTH=360 \
+	PICTURE_HIDE_LAYERS="M7 V7 M8 V8 M9 V9 Pad" \
+	PICTURE_AREA="0 0 103.68 215" PICTURE_PNG=$(PROJECT_ROOT)/doc/images/wcb_top_strip.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 4 $(PROJECT_ROOT)/flow/layout_picture.tcl
 
 top-clean:
 	rm -rf $(TOP_WORK)

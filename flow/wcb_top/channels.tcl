@@ -49,9 +49,11 @@ if {$count != 4} {
 utl::info FLW 906 "$count synchronizer flops of u_core_reset kept between u_slice_3 and u_slice_4"
 
 # The reset synchronizer's test-mode bypass and the BIST mode's inverter
-# drive every slice port, so they join the synchronizers. Left free, the
-# placer put them in the strip, and the path ran from the middle of the
-# column to the strip and back up to slice 7 (216 ps short, run top-c10d64d).
+# drive every slice port, and an inverter joins each synchronizer's stages
+# (the scan flops have only QN), so these gates join the synchronizers. Left
+# free, the placer put them in the strip, and the path ran from the middle
+# of the column to the strip and back up to slice 7 (216 ps short, run
+# top-c10d64d).
 proc feeds_column {instance depth} {
   foreach terminal [$instance getITerms] {
     if {![$terminal isOutputSignal] || [set net [$terminal getNet]] eq "NULL"} {
@@ -62,7 +64,8 @@ proc feeds_column {instance depth} {
       if {$cell eq $instance || [$sink isOutputSignal]} {
         continue
       }
-      if {[regexp {^(u_port_\d|u_column)/} [$cell getName]]} {
+      if {[regexp {^(u_port_\d|u_column)/} [$cell getName]]
+          || ([$cell getGroup] ne "NULL" && [[$cell getGroup] getName] eq "column_stage")} {
         return 1
       }
       if {$depth < 2 && [top_gate $cell] && [feeds_column $cell [expr {$depth + 1}]]} {
@@ -124,7 +127,8 @@ utl::info FLW 908 "[llength $bypass] gates behind the synchronizers kept with th
 
 # Strip logic and per-slice ports
 # The release sequencer, counters, BIST control and register blocks belong
-# in the strip, and each slice's port logic in the channel below the slice.
+# in the strip, and each slice's port registers in the channel below the
+# slice. The port gates are left to follow their pins.
 # Left free, global placement spread 900 of the strip's registers over the
 # first two channels and the port-buffer columns, and their clock buffers,
 # legalized off the slices, drove wires of 150 um (clock pin slew 335 ps,
@@ -142,7 +146,7 @@ set core [$block getCoreArea]
 set x0 [$slice_0 xMin]
 set x1 [$slice_0 xMax]
 
-proc hold_in_region {name boxes pattern} {
+proc hold_in_region {name boxes pattern {kind cells}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   foreach box $boxes {
@@ -154,7 +158,8 @@ proc hold_in_region {name boxes pattern} {
   foreach instance [$block getInsts] {
     set master [$instance getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [$instance getGroup] ne "NULL"
-        || ![regexp $pattern [$instance getName]]} {
+        || ![regexp $pattern [$instance getName]]
+        || ($kind eq "registers" && ![dict exists $::registers $instance])} {
       continue
     }
     $group addInst $instance
@@ -178,6 +183,6 @@ for {set slice 0} {$slice < 8} {incr slice} {
     set boxes [list [list $x0 $low [expr {$middle - $half_width}] $high] \
                     [list [expr {$middle + $half_width}] $low $x1 $high]]
   }
-  set count [hold_in_region port_$slice $boxes "^u_port_$slice/"]
-  utl::info FLW 930 "$count cells of u_port_$slice held in the channel below u_slice_$slice"
+  set count [hold_in_region port_$slice $boxes "^u_port_$slice/" registers]
+  utl::info FLW 930 "$count registers of u_port_$slice held in the channel below u_slice_$slice"
 }
