@@ -80,10 +80,10 @@ ci-steps: model-test function-slice function-top early-slice early-top floorplan
 # summary fails if any did.
 SIGNOFF_STATUS := $(PROJECT_ROOT)/build/signoff-status
 SIGNOFF_CHECKS  = check-layout check-scan check-scan-top check-reset-x check-flat-timing check-clock-skew
-FINAL_FILES     = SLICE_NETLIST=$(SLICE_FINAL)/6_final.v TOP_NETLIST=$(TOP_FINAL)/6_final.v \
-                  SCAN_NETLIST=$(SLICE_FINAL)/6_final.v \
-                  SLICE_FINAL_NETLIST=$(SLICE_FINAL)/6_final.v TOP_FINAL_NETLIST=$(TOP_FINAL)/6_final.v \
-                  SLICE_SPEF=$(SLICE_FINAL)/6_final.spef TOP_SPEF=$(TOP_FINAL)/6_final.spef
+FINAL_FILES     = SLICE_NETLIST=$(SLICE_RESULT)/6_final.v TOP_NETLIST=$(TOP_RESULT)/6_final.v \
+                  SCAN_NETLIST=$(SLICE_RESULT)/6_final.v \
+                  SLICE_FINAL_NETLIST=$(SLICE_RESULT)/6_final.v TOP_FINAL_NETLIST=$(TOP_RESULT)/6_final.v \
+                  SLICE_SPEF=$(SLICE_RESULT)/6_final.spef TOP_SPEF=$(TOP_RESULT)/6_final.spef
 
 record = $(1) && echo "PASS $(2)" >> $(SIGNOFF_STATUS) || echo "FAIL $(2)" >> $(SIGNOFF_STATUS)
 
@@ -97,7 +97,7 @@ signoff-slice: slice-views
 	rm -f $(SIGNOFF_STATUS)
 	$(call record,signoff run signoff/wcb_slice.toml,signoff wcb_slice)
 
-signoff-top: signoff-slice top-eco
+signoff-top: signoff-slice top-final
 	$(call record,signoff run signoff/wcb_top.toml,signoff wcb_top)
 
 signoff-checks: signoff-top
@@ -109,10 +109,10 @@ signoff-checks: signoff-top
 
 HANDOFF := $(PROJECT_ROOT)/build/handoff
 
-handoff: slice-views top-eco
+handoff: slice-views top-final
 	mkdir -p $(HANDOFF)/wcb_slice $(HANDOFF)/wcb_top
 	cp $(SLICE_VIEWS)/wcb_slice.lef $(SLICE_VIEWS)/wcb_slice_*.lib $(SLICE_VIEWS)/wcb_slice.gds \
-	   $(SLICE_VIEWS)/wcb_slice.v $(SLICE_FINAL)/6_final.spef $(HANDOFF)/wcb_slice/
+	   $(SLICE_VIEWS)/wcb_slice.v $(SLICE_RESULT)/6_final.spef $(HANDOFF)/wcb_slice/
 	cp constraints/wcb_slice.*.sdc $(HANDOFF)/wcb_slice/
-	cp $(TOP_WORK)/final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(HANDOFF)/wcb_top/
+	cp $(TOP_WORK)/final.gds $(TOP_RESULT)/6_final.v $(TOP_RESULT)/6_final.spef $(HANDOFF)/wcb_top/
 	cp constraints/wcb_top.*.sdc $(HANDOFF)/wcb_top/

@@ -67,36 +67,6 @@ slice-final: slice-route
 	cp $(SLICE_RESULT)/6_final.odb $(SLICE_WORK)/final.odb
 
 # ----------------------------------------------------------------------------
-# ECO on the routed slice
-# ----------------------------------------------------------------------------
-
-# Drivers of nets whose slew the extracted wires put over the limit are
-# swapped for stronger ones, and their nets routed again. The result is
-# finished like the flow's own, under eco/.
-SLICE_ECO   := $(SLICE_WORK)/eco
-SLICE_FINAL := $(SLICE_ECO)/results
-SLICE_ECO_ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
-                   RESULTS_DIR=$(SLICE_FINAL) LOG_DIR=$(SLICE_ECO)/logs \
-                   REPORTS_DIR=$(SLICE_ECO)/reports OBJECTS_DIR=$(SLICE_ECO)/objects \
-                   MACRO_VIEWS=$(KIT_VIEWS)
-
-.PHONY: slice-eco
-
-slice-eco: slice-final
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile $(SLICE_FINAL)/6_final.odb
-
-$(SLICE_FINAL)/6_final.odb: $(SLICE_RESULT)/6_final.odb $(SLICE_RESULT)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl
-	rm -rf $(SLICE_ECO)
-	mkdir -p $(SLICE_FINAL) $(SLICE_ECO)/logs $(SLICE_ECO)/reports $(SLICE_ECO)/objects
-	cp $(SLICE_RESULT)/6_final.odb $(SLICE_FINAL)/6_0_routed.odb
-	cp $(SLICE_RESULT)/6_final.sdc $(SLICE_FINAL)/6_0_routed.sdc
-	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(SLICE_RESULT)/6_final.spef ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=15 ECO_HOLD=0
-	cp $(SLICE_FINAL)/6_1_fill.sdc $(SLICE_FINAL)/6_final.sdc
-	$(SLICE_ECO_ORFS) do-6_report do-gds
-
-# ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
 
@@ -125,10 +95,10 @@ slice-early-views: slice-place
 	$(call slice_view_runs,$(SLICE_WORK)/placed.odb,$(SLICE_EARLY_VIEWS),placed_,)
 	$(call copy_changed,$(SLICE_EARLY_VIEWS).new,$(SLICE_EARLY_VIEWS))
 
-slice-views: slice-eco
-	$(call slice_view_runs,$(SLICE_FINAL)/6_final.odb,$(SLICE_VIEWS),,$(SLICE_FINAL)/6_final.spef)
-	cp $(SLICE_FINAL)/6_final.gds $(SLICE_VIEWS).new/wcb_slice.gds
-	cp $(SLICE_FINAL)/6_final.v $(SLICE_VIEWS).new/wcb_slice.v
+slice-views: slice-final
+	$(call slice_view_runs,$(SLICE_WORK)/final.odb,$(SLICE_VIEWS),,$(SLICE_RESULT)/6_final.spef)
+	cp $(SLICE_RESULT)/6_final.gds $(SLICE_VIEWS).new/wcb_slice.gds
+	cp $(SLICE_RESULT)/6_final.v $(SLICE_VIEWS).new/wcb_slice.v
 	$(call copy_changed,$(SLICE_VIEWS).new,$(SLICE_VIEWS))
 
 slice-clean:
@@ -140,8 +110,8 @@ slice-clean:
 
 PICTURE_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 4
 
-slice-pictures: slice-eco
-	PICTURE_DB=$(SLICE_FINAL)/6_final.odb PICTURE_VIEW=$(PROJECT_ROOT)/flow/layout_view.tcl PICTURE_WIDTH=360 \
+slice-pictures: slice-final
+	PICTURE_DB=$(SLICE_WORK)/final.odb PICTURE_VIEW=$(PROJECT_ROOT)/flow/layout_view.tcl PICTURE_WIDTH=360 \
 	PICTURE_PNG=$(PROJECT_ROOT)/doc/images/wcb_slice_routed.png $(PICTURE_GUI) $(PROJECT_ROOT)/flow/layout_picture.tcl
 	PICTURE_DB=$(SLICE_WORK)/grt.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=M4 \
 	PICTURE_REPORT=$(SLICE_WORK)/reports/congestion_picture.rpt PICTURE_WIDTH=360 \

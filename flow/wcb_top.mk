@@ -15,7 +15,7 @@ TOP_ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
              FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
              FLOORPLAN_DIR=$(TOP_PLAN) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-ir top-pictures top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-ir top-pictures top-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -53,34 +53,8 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_ORFS) finish
-
-# ----------------------------------------------------------------------------
-# ECO on the routed top
-# ----------------------------------------------------------------------------
-
-# On the extracted wires, port buffers of slice inputs short of hold become
-# delay cells, drivers of pins over the slew target grow or split their
-# loads, and the touched nets are routed again. The result is finished like
-# the flow's own, under eco/, and final.odb and final.gds are its copies.
-TOP_ECO   := $(TOP_WORK)/eco
-TOP_FINAL := $(TOP_ECO)/results
-TOP_ECO_ORFS = $(TOP_ORFS) RESULTS_DIR=$(TOP_FINAL) LOG_DIR=$(TOP_ECO)/logs \
-                 REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
-
-top-eco: top-final
-	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile $(TOP_FINAL)/6_final.odb
-	cp -p $(TOP_FINAL)/6_final.odb $(TOP_WORK)/final.odb
-	cp -p $(TOP_FINAL)/6_final.gds $(TOP_WORK)/final.gds
-
-$(TOP_FINAL)/6_final.odb: $(TOP_RESULT)/6_final.odb $(TOP_RESULT)/6_final.spef $(PROJECT_ROOT)/flow/eco.tcl
-	rm -rf $(TOP_ECO)
-	mkdir -p $(TOP_FINAL) $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
-	cp $(TOP_RESULT)/6_final.odb $(TOP_FINAL)/6_0_routed.odb
-	cp $(TOP_RESULT)/6_final.sdc $(TOP_FINAL)/6_0_routed.sdc
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(TOP_RESULT)/6_final.spef ECO_SLEW_LIMIT=320 ECO_SLEW_MARGIN=15 ECO_HOLD=1
-	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
-	$(TOP_ECO_ORFS) do-6_report do-gds
+	cp -p $(TOP_RESULT)/6_final.odb $(TOP_WORK)/final.odb
+	cp -p $(TOP_RESULT)/6_final.gds $(TOP_WORK)/final.gds
 
 # The IR maps come from the GUI's heat map, drawn off screen, from the
 # latest database given as TOP_IR_DATABASE.
@@ -98,7 +72,7 @@ top-ir: top-floorplan
 
 # The strip, the first channel and slice 0, from the final database, below
 # the bump grid
-top-pictures: top-eco
+top-pictures: top-final
 	PICTURE_DB=$(TOP_WORK)/final.odb PICTURE_VIEW=$(PROJECT_ROOT)/flow/layout_view.tcl PICTURE_WIDTH=360 \
 	PICTURE_HIDE_LAYERS="M7 V7 M8 V8 M9 V9 Pad" \
 	PICTURE_AREA="0 0 103.68 215" PICTURE_PNG=$(PROJECT_ROOT)/doc/images/wcb_top_strip.png \

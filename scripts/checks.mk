@@ -16,8 +16,8 @@ TOP_PLACED_DB   ?= $(or $(TOP_WORK),$(CHECKS_ROOT)/build/wcb_top)/placed.odb
 SCAN_NETLIST    ?= $(CHECKS_WORK)/scan_shift/wcb_slice_placed.v
 
 # Final databases, and the netlists and SPEF that sign-off writes from them
-SLICE_FINAL_DB      ?= $(CHECKS_ROOT)/build/wcb_slice/eco/results/6_final.odb
-TOP_FINAL_DB        ?= $(CHECKS_ROOT)/build/wcb_top/eco/results/6_final.odb
+SLICE_FINAL_DB      ?= $(CHECKS_ROOT)/build/wcb_slice/results/6_final.odb
+TOP_FINAL_DB        ?= $(CHECKS_ROOT)/build/wcb_top/results/asap7/wcb_top/base/6_final.odb
 SLICE_SIGNOFF_OUT   ?= $(CHECKS_ROOT)/build/signoff/wcb_slice
 TOP_SIGNOFF_OUT     ?= $(CHECKS_ROOT)/build/signoff/wcb_top
 SLICE_FINAL_NETLIST ?= $(SLICE_SIGNOFF_OUT)/layout/final.v

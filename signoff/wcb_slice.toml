@@ -6,8 +6,8 @@ design  = "designs/wcb_slice.json"
 
 [files]
 synth = "build/wcb_slice/synth.v"
-odb   = "build/wcb_slice/eco/results/6_final.odb"
-gds   = "build/wcb_slice/eco/results/6_final.gds"
+odb   = "build/wcb_slice/results/6_final.odb"
+gds   = "build/wcb_slice/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
