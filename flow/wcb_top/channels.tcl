@@ -13,8 +13,15 @@ set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
 
 # The legalizer keeps every other cell out of a region, so the region covers
 # only the middle of the channel and leaves the rest to repeaters.
-set middle [expr {([$above xMin] + [$above xMax]) / 2}]
+# The region's sides lie on the site grid. Half a site off, the legalizer
+# put a member a half site outside it (DPL-0008).
+set row [lindex [$block getRows] 0]
+set site [[$row getSite] getWidth]
+set origin [lindex [$row getOrigin] 0]
 set half_width [ord::microns_to_dbu 16.2]
+set middle [expr {([$above xMin] + [$above xMax]) / 2}]
+set middle [expr {$origin + round(double($middle - $origin) / $site) * $site}]
+set half_width [expr {($half_width / $site) * $site}]
 set region [odb::dbRegion_create $block column_stage]
 odb::dbBox_create $region [expr {$middle - $half_width}] [expr {[$below yMax] + $halo}] \
   [expr {$middle + $half_width}] [expr {[$above yMin] - $halo}]
