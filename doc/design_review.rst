@@ -134,8 +134,8 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
    * - L4
      - The trunk reaches the north slice's pin in about 550 ps and the slice's registers follow 256 ps later, so every tap balances at about 800 ps. A port's delays count from a top register's clock, and OpenSTA gives an input delay's reference clock no credit for the path it shares with the capture clock, so 5% OCV applies to the whole insertion on both sides. The taps are balanced at the slow corner with BUFx2 chains, which run 1.94 times faster at the fast corner while the trunk's wires run 1.4 times faster, so at the fast corner the top's registers lead the slices' by 30 to 56 ps. Port inputs into the slices then miss hold, and the release port's registers have no window between setup and hold.
      - high
-     - Partly. The trunk is fed at slice 3's channel, each slice input's port buffer is swapped for a delay cell where hold is short (432 inputs, none left short at the tree stage), the clock nets route on M6 and M7 as the balancing assumes, and the reset synchronizers stand mid-column. Open: balancing that holds at both corners (taps of equal trunk depth, or chains whose delay scales with the trunk's), balancing from routed parasitics, and the release port's registers.
-     - clock tree trials of the top (run top-29a79ce); routed top with sign-off, and flat timing and skew on the final netlists (runs top-17311c5 and top-c10d64d)
+     - Partly. A tree of equal branches from the middle of the column reaches every channel through the same stages and wire length, so the slice taps agree within 5 ps before balancing and only the register taps get delay chains (100 buffers, 206 before). Each slice input's port buffer is swapped for a delay cell where hold is short, the clock nets route on M6 and M7, and the reset synchronizers stand mid-column. Open: the release port's registers, whose hold needs about 92 ps of delay at the fast corner while setup leaves about 325 ps at the slow one, so hold repair on their shared input nets breaks setup.
+     - clock tree trials of the top (run top-29a79ce); routed top with sign-off, and flat timing and skew on the final netlists (runs top-17311c5, top-c10d64d and signoff-f70d5f8)
    * - L5
      - The slice's M5 straps stood 10.8 um apart to spare the buses' tracks. The 18 nm rails between them, about 46 ohm/um, dropped 1.23% of the supply at the virus power against the slice's 0.5%, worst at the macro clock buffers.
      - high
@@ -149,15 +149,15 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
    * - L7
      - The release sequencer, counters, BIST control and register blocks belong in the strip, but global placement pulled 900 of their registers into the first two channels and the port-buffer columns beside slices 0 to 2, toward the slice ports whose events they count. Their clock buffers, legalized off the slices, drove wires of up to 150 um, so the fabric clock's pins saw 334.7 ps of slew against 60 ps, a BIST result register stood 96 ps from the port registers' mean, and the counters' reset crossed two slices in one cycle (setup -188 ps).
      - high
-     - A region over the strip and the first channel, as wide as the slices, holds the top's own logic during global placement and is lifted before legalization. Global placement runs without its timing and routability modes, which diverged with the region.
-     - placement of run top-acb1df8: 1,122 of the 1,363 flops in the strip and the first channel, the rest in the per-slice ports and the mid-column stage
+     - Regions as wide as the slices hold the top's own logic in the strip and each slice's port registers in the channel below it during global placement, and are lifted before legalization. Global placement runs without its timing and routability modes, which diverged with the regions.
+     - placement of run signoff-f70d5f8, with each slice's port registers held in the channel below it
    * - L8
      - The top has 1,363 flops, 1,296 of them on the core clock, and four scan chains of its own. With at most 400 flops a chain and one clock a chain, the core flops need four chains and the fabric flops a fifth.
      - medium
      - Chains 192 to 194 take 400 core flops each and chain 195 the 67 fabric flops. The 96 core flops left over stand at the head of slice 0's 24 chains, four each, which share the core clock and have room below the limit (295 flops).
-     - scan stitch of run top-acb1df8; scan shift through the top on the final netlists
+     - scan stitch and scan shift through the top on the final netlists (run signoff-f70d5f8)
    * - L9
      - The grid's M5 straps stop at the slices' halo line, 0.54 um from a slice, and the cell rows started on that line. The rail on it got no via to the straps, so the first and last VSS rail of every channel fed its cells only from the port-buffer columns, about 50 um away. A clock buffer on such a rail dropped 3.51% of VSS against the top's 1.9%, while VDD, whose edge rails lay inside the halo, dropped 1.11%.
      - high
      - The cell rows stand 0.81 um from the slices, so every rail with cells lies inside the straps' span.
-     - top sign-off IR (run top-c10d64d, with the rails traced in the solver's current file); top sign-off IR of run top-acb1df8
+     - top sign-off IR (run top-c10d64d, with the rails traced in the solver's current file, and run signoff-f70d5f8)

@@ -349,8 +349,11 @@ nets run north on M7 and cross a slice east to west on M6. The hold and
 slice-end registers of each slice stand in the channel below it, and the
 mid-column stage and the core reset and BIST synchronizers in the channel
 between slices 3 and 4, so no column net spans more than about 600 um in
-one cycle. The release sequencer, counters, BIST control and register
-blocks are held in the strip and the first channel during global placement.
+one cycle. During global placement the release sequencer, counters, BIST
+control and register blocks are held in the strip and each slice's port
+registers in the channel below the slice. The cell rows stand 0.81 um from
+the slices, one row more than the grid's halo, so that every rail with
+cells meets the channel's M5 straps.
 
 The core clock runs from its south pin up an express run of buffers in the
 west port-buffer column to the middle of the column. From there a tree of

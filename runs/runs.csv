@@ -19,3 +19,4 @@ route-33251ab,33251ab,wcb_slice,GDS,-31.7,-0.304,,0,0,33416,,2.7 um M5 strap gri
 route-3d45411,3d45411,wcb_slice,GDS and sign-off,11.1,0,10.5,0,0,33375,5396,macro clock buffers on strap rows; repair margins 35 ps setup and 20% slew; 5764+285 hold buffers; detailed route 72 min to 0 violations; sign-off IR 0.261% VDD 0.241% VSS; 8 slew misses at SS
 top-17311c5,17311c5,wcb_top,GDS and sign-off,-163.2,-12.26,-82.3,0,0,26285,2709,slice M6 open over the slices; trunk fed at slice 3; detailed route 46 min to 0 violations; sign-off could not read the netlist (delay buffer and net shared names); hold misses at 3075 endpoints at FF
 top-c10d64d,c10d64d,wcb_top,GDS and sign-off,-216.3,-7.117,-79.5,0,0,25066,2623,synchronizers mid-column; port buffers swapped for delay cells; clock nets on M6-M7; detailed route 46 min to 0 violations; sign-off reads the netlist: drc lvs equiv gatesim power pass; IR VSS 3.51% VDD 1.11%; flat skew 161 ps SS 181 ps FF
+eco-a640967,a640967,wcb_slice,ECO route (failed),,,,,350,,,driver swaps and load splits on 3 nets; fresh-session detailed route stopped on DRT-1231 then stuck at 350 violations; stage taken out (b650b77)
