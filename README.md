@@ -12,7 +12,7 @@ The design is built in ASAP7 with OpenROAD-flow-scripts, with the core clock
 at 1.067 GHz (0.937 ns). The slice `wcb_slice` is a hardened partition
 placed eight times in the top `wcb_top`.
 
-![Routed slice (run route-3d45411), macros in two rows with the logic band between them](doc/images/wcb_slice_routed.png)
+![Routed slice (run signoff-f70d5f8), macros in two rows with the logic band between them](doc/images/wcb_slice_routed.png)
 
 The documents in doc/ are the Silene-WCB Specification, with the floorplan
 and clocking, the Interface, which gives every port and register, the Design
@@ -20,66 +20,89 @@ Review table, and the Integration Notes for the GPU top-level owner.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commits
-3d45411 (slice, run route-3d45411) and c10d64d (top, run top-c10d64d) and
-earlier runs, each named in the table. runs/ holds the run table and the
-records, and signoff/pending lists every known miss with its figure.
+The design is **not signed off**. `make signoff` has been run from a clean
+checkout (run signoff-f70d5f8): it builds both levels to GDS, runs
+`signoff run` at each level and the own checks, and its figures are those
+of commit f70d5f8 unless the table names another run. runs/ holds the run
+table and the records, and signoff/pending lists every known miss with its
+figure.
 
-Both levels are routed to GDS and have been through a full sign-off run.
-The slice's verdict is SIGNOFF OPEN: 27 checks pass, among them timing at
-every corner and mode (setup +11.1 ps, hold +10.5 ps) and IR (0.261% VDD,
-0.241% VSS), and electrical stays open on 8 slew misses. The top routes
-clean and passes its layout checks (placement, grid, routing, drc, lvs),
-equivalence, gate-level simulation and power, but its verdict is SIGNOFF
-FAIL: timing misses setup and hold (finding L4), VSS drops 3.51% against
-1.9% in the channels and its own scan chains are not inserted. The run
-also failed on six pending rows of the first run that no longer applied,
-which are now removed. Flat timing and clock skew across the hierarchy are
-measured and fail.
+The checkout was cloned at commit 013e458, where `make signoff-slice` took
+the slice from RTL to GDS and its views. `make signoff` then ran on the same
+checkout at f70d5f8, after the top's flow had changed. The slice's inputs
+had not changed, so its stages were not run again, and the top was built
+from synthesis.
+
+The slice's verdict in that run is SIGNOFF FAIL: 25 checks pass, among them
+timing at every corner and mode (setup +14.5 ps, hold +0.03 ps), IR (0.300%
+VDD, 0.276% VSS), DRC, LVS, equivalence, gate-level simulation, coverage,
+mutants and power. It fails on one router violation against a VDD strap
+and on one register's clock (clock pin slew 118.8 ps, port register skew
+62.8 ps), and one pin is 2 ps over the slew limit. Run route-3d45411, built
+from the same flow stage by stage, passed routing and clocks and left 8
+slew misses. The two placements differ by 0.6 um of HPWL in 236,765 um, and
+the clock trees then differ in one gated branch. The ECO stage that was to
+repair slew after routing failed in its own session and was taken out (run
+eco-a640967).
+
+The top of run signoff-f70d5f8 was built with the flow changes of this
+round: its own logic held in the strip during global placement (finding
+L7), the reset bypass and synchronizer inverters with the synchronizers
+mid-column, its own four scan chains stitched (finding L8), cell rows one
+row further from the slices so that every channel rail meets the straps
+(finding L9), and a clock tree of equal branches to every channel, whose
+slice taps agreed within 4.0 ps before balancing (finding L4). At global
+route it read setup -28.6 ps and hold -29.8 ps, the hold on the release
+port's registers. The sign-off run of this top was not finished when these lines were
+written, so the top's sign-off figures below are those of the earlier top
+of run top-c10d64d, which had none of these changes.
 
 RTL freeze is declared. The slice's synthesized cells take 3,902 um2 and
 the scan swap 516 um2 more, and its nine macros take 2,528 um2. With the
 plan's 10% growth from placement, the 53% utilization gives a core of
-89.370 by 156.060 um and a die of 90.450 by 157.140 um, which every
-slice run since place-ab2e81e uses. Later RTL changes need a reason from a report, a review or a failing
-test.
+89.370 by 156.060 um and a die of 90.450 by 157.140 um, which every slice
+run since place-ab2e81e uses. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+![Strip, first channel and slice 0 of the routed top (run signoff-f70d5f8)](doc/images/wcb_top_strip.png)
 
 The targets of the requirements are held against measured results in the
-following table. Figures from a placed database are at the slow corner with
-ideal clocks. Figures from sign-off are at the corners that it names.
+following table. Figures from sign-off are at the corners that it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Store rate, lowest slice | at least 98% | 100% | route-3d45411 (sign-off bench, workload) |
-| Drain rate, lowest slice | at least 98% | 100% | route-3d45411 (sign-off bench, workload) |
-| Probe latency without contention | at most 4 cycles | 3 cycles | route-3d45411 (sign-off bench, workload) |
-| Testbench runs | all pass | 12 of 12 at both levels, and 24 of 24 gate-level items of the routed slice | route-3d45411 |
-| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | route-3d45411 |
+| Store rate, lowest slice | at least 98% | 100% | signoff-f70d5f8 (sign-off bench, workload) |
+| Drain rate, lowest slice | at least 98% | 100% | signoff-f70d5f8 (sign-off bench, workload) |
+| Probe latency without contention | at most 4 cycles | 3 cycles | signoff-f70d5f8 (sign-off bench, workload) |
+| Testbench runs | all pass | 12 of 12 at both levels, and 24 of 24 gate-level items of the routed slice | signoff-f70d5f8 |
+| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff-f70d5f8 |
 | Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-c10d64d |
-| Coverage, slice | at least 90% lines and branches | 100% and 100% | route-3d45411 |
-| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,903 synthesized, 25,944 placed, 33,375 routed with the tree and 6,049 hold buffers | place-ab2e81e, route-3d45411 |
-| Top cells (estimate 12,000) | estimate | 8,544 synthesized, 25,066 routed; 191,161 logic cells at both levels (estimate 220,000) | top-c10d64d |
-| Slice utilization | 53% | 51.3% placed, 57.5% routed | place-ab2e81e, route-3d45411 |
+| Coverage, slice | at least 90% lines and branches | 100% and 100% | signoff-f70d5f8 |
+| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,903 synthesized, 25,944 placed, 33,588 routed with the tree and hold buffers | place-ab2e81e, signoff-f70d5f8 |
+| Top cells (estimate 12,000) | estimate | 8,544 synthesized, 25,066 routed | top-c10d64d |
+| Slice utilization | 53% | 51.3% placed, 57.6% routed | place-ab2e81e, signoff-f70d5f8 |
 | Channels between slices | at most 12 um | 11.34 um | top-29a79ce |
 | SLVT share | at most 32% a level | slice 8.7% (routed), top 10.5% (placed) | route-3d45411, top-29a79ce |
-| Slice setup, routed, all modes | no negative slack | +11.1 ps at SS | route-3d45411 |
-| Slice hold, routed, all modes | no negative slack | +10.5 ps at FF | route-3d45411 |
-| Skew within a slice | at most 80 ps | 74.1 ps (slice sign-off); 73.6 ps SS, 49.0 ps FF in the flat top | route-3d45411, top-c10d64d |
-| Slice slew | at most 0.32 ns | 8 pins over at SS, worst 0.342 ns | route-3d45411 |
-| Slice global-route overflow (R9, R13) | none | 0 | route-3d45411 |
-| Router violations | none | 0 at both levels | route-3d45411, top-c10d64d |
-| Slice power, virus run | estimate | 36.7 mW, of which macros 14.4 mW (12.6 specified, 1.8 of switching on their read data) | route-3d45411 |
-| Static IR drop, slice share | at most 0.5% per rail | 0.261% VDD, 0.241% VSS | route-3d45411 |
+| Slice setup, routed, all modes | no negative slack | +14.5 ps at SS (+11.1 ps in route-3d45411) | signoff-f70d5f8 |
+| Slice hold, routed, all modes | no negative slack | +0.03 ps at FF (+10.5 ps in route-3d45411) | signoff-f70d5f8 |
+| Slice clock pin slew | at most 60 ps at TT | 118.8 ps at 1 register | signoff-f70d5f8 |
+| Slice port register skew | within 46.9 ps of the mean | 62.8 ps at 1 register | signoff-f70d5f8 |
+| Skew within a slice | at most 80 ps | 74.1 ps (route-3d45411); 73.6 ps SS, 49.0 ps FF in the flat top | route-3d45411, top-c10d64d |
+| Slice slew | at most 0.32 ns | 1 pin over at SS, 0.3224 ns (8 pins, worst 0.342 ns, in route-3d45411) | signoff-f70d5f8 |
+| Slice global-route overflow (R9, R13) | none | 0 | signoff-f70d5f8 |
+| Slice router violations at sign-off | none | 1 (VDD to signal on M4); 0 in route-3d45411 | signoff-f70d5f8 |
+| Slice power, virus run | estimate | 36.95 mW, of which macros 14.4 mW (12.6 specified, 1.8 of switching on their read data) | signoff-f70d5f8 |
+| Static IR drop, slice share | at most 0.5% per rail | 0.300% VDD, 0.276% VSS | signoff-f70d5f8 |
 | Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
-| Static IR drop, top share, sign-off | at most 1.9% per rail | 1.11% VDD, 3.51% VSS (channels 1 to 5) | top-c10d64d |
+| Static IR drop, top share, sign-off | at most 1.9% per rail | 1.11% VDD, 3.51% VSS (channel edge rails, finding L9) | top-c10d64d |
 | Power, virus run, whole design | estimate 290 mW | 313.6 mW | top-c10d64d |
-| Top global-route overflow | none | 0 | top-17311c5, top-c10d64d |
-| Top setup, sign-off | no negative slack | -216 ps at SS, 135 endpoints (core reset path) | top-c10d64d |
+| Top global-route overflow | none | 0 after 1 extra iteration | signoff-f70d5f8 |
+| Top setup, sign-off | no negative slack | -216 ps at SS (core reset path) | top-c10d64d |
 | Top hold, sign-off | no negative slack | -79 ps at FF, 1,336 endpoints; -43 ps in shift | top-c10d64d |
 | Flat timing, final netlists | no negative slack | setup -216.3 ps at SS, hold -81.1 ps at FF | top-c10d64d |
 | Skew across the hierarchy | at most 100 ps | 161.2 ps at SS, 181.3 ps at FF (flat, extracted) | top-c10d64d |
-| DRC and LVS | clean | pass at both levels | route-3d45411, top-c10d64d |
-| Scan shift through the top | every chain shifts | 192 slice chains pass (56,632 flops); the top's 4 chains are not inserted | top-c10d64d |
+| DRC and LVS | clean | slice pass; top pass | signoff-f70d5f8 |
+| Scan shift through the top | every chain shifts | 192 slice chains pass; the top had no chains of its own then | top-c10d64d |
 | Scan shift, routed slice netlist | every chain shifts, at most 400 flops | 24 chains, 7,079 flops, longest 295 | route-3d45411 |
 | Four-state reset, routed slice netlist | no control output unknown | pass, 448 cycles | route-3d45411 |
 
@@ -98,37 +121,30 @@ Closed:
   twelve runs pass at both levels. RTL freeze.
 - Constraints of both levels in the modes func, shift and bist, passing the
   early sign-off run at both levels.
-- Slice flow from RTL to GDS and its sign-off (run route-3d45411): timing at
-  every mode and corner, IR of both rails, DRC, LVS, equivalence, gate-level
-  simulation, coverage, mutants and power pass.
+- `make signoff` from a clean checkout to GDS and a sign-off verdict at
+  both levels, with the own checks (run signoff-f70d5f8).
+- Slice timing at every mode and corner, IR of both rails, DRC, LVS,
+  equivalence, gate-level simulation, coverage, mutants and power (runs
+  route-3d45411 and signoff-f70d5f8).
 - ENTRIES = 30, whose placed count of 25,944 cells is the nearest to 26,000
   (run place-ab2e81e).
-- Top flow from RTL to GDS with a clean detailed route (runs top-17311c5
-  and top-c10d64d), with M6 open over the slices (finding L6), and its
-  sign-off layout, DRC, LVS, equivalence, gate-level simulation, power and
-  crossing checks.
+- Top routability with M6 open over the slices (finding L6), the top's own
+  scan chains (finding L8), the strip logic held in the strip (finding L7)
+  and a clock tree of equal branches to every channel (finding L4).
 - Own checks of SLVT share, channel widths, pin sides, scan chains, the
   four-state reset and flat timing, each seen to fail on a planted fault.
 
 Open:
 
-- The slice's 8 slew misses (worst 0.342 ns on the store tag bit written
-  into every entry), with no repair after routing, since the first ECO
-  stage broke connections and was taken out.
-- The top's timing (finding L4). Port delays count from a top register's
-  clock without credit for the shared trunk, and taps balanced at the slow
-  corner on estimated wires part at the fast corner and once routed, so the
-  port inputs into the slices and the release port's registers miss hold
-  and the skew across the hierarchy is 161 to 181 ps. The core reset's path
-  from its synchronizer to the far slice ports misses setup by 216 ps,
-  since its test-mode bypass gates stay in the strip.
-- The top's VSS drop, 3.51% against 1.9%, on the rails of channels 1 to 5;
-  VDD drops 1.11%. The cause has not been found.
-- The top's own four scan chains: its 1,363 flops are not swapped or
-  stitched. The 35 AHB inputs that no register reads are not yet listed
-  with their reason.
-- The top's clock pin slew (334.7 ps at the fabric clock's registers) and
-  175 slew misses on long nets.
+- The slice misses of the clean rebuild: one register's clock (slew
+  118.8 ps, port skew 62.8 ps), one router violation against VDD and one
+  pin 2 ps over the slew limit; no repair after routing, since the ECO stage
+  left 350 router violations in a session of its own (run eco-a640967).
+- The top's sign-off on the flow of this round, and its misses as listed
+  in signoff/pending from run top-c10d64d: hold on the release port's
+  registers, whose window between setup and hold is about 92 to 325 ps
+  (finding L4), slew on long column nets, and the levels check, which
+  needs the slice's PASS.
 - Macro power counts 14.4 mW against the 12.6 mW of R8: the Liberty copy
   gives no macro power of its own, and the rest is the switching of the
   nets that the macros drive.
@@ -141,10 +157,7 @@ Open:
   borrow across the halves of the OCC counter in wcb_counter.sv (OCC never
   exceeds the entry count, so its low half never wraps).
 - The top's cell count, about twice the estimate of 12,000 (R12).
-- `make signoff` from a clean checkout has not been run; each level was
-  built stage by stage from the committed flow. The hand-off views
-  (`make`) have not been built.
-
+- The hand-off views (`make`) have not been built.
 
 ## Running
 
