@@ -53,9 +53,16 @@ row further from the slices so that every channel rail meets the straps
 (finding L9), and a clock tree of equal branches to every channel, whose
 slice taps agreed within 4.0 ps before balancing (finding L4). At global
 route it read setup -28.6 ps and hold -29.8 ps, the hold on the release
-port's registers. The sign-off run of this top was not finished when these lines were
-written, so the top's sign-off figures below are those of the earlier top
-of run top-c10d64d, which had none of these changes.
+port's registers. Its verdict is SIGNOFF FAIL:
+17 checks pass, among them routing, LVS, gate-level simulation, power
+(317.3 mW whole design), coverage, mutants, and now IR (1.49% VDD, 1.21%
+VSS against 1.9%) and structure, with the own scan chains stitched. It
+fails on setup from the rst_core_n pin to its synchronizer (-228 ps),
+hold at the release port and slice inputs (-39.9 ps), port register skew
+(94 ps), 106 slew pins, 4 DRC markers, equivalence and rtl at the 24 slice
+scan inputs that the top's flops now feed, one scan-out crossing and the
+levels check. Scan shift through every chain of both levels passes
+(196 chains, 57,995 flops, longest 400).
 
 RTL freeze is declared. The slice's synthesized cells take 3,902 um2 and
 the scan swap 516 um2 more, and its nine macros take 2,528 um2. With the
@@ -76,13 +83,13 @@ following table. Figures from sign-off are at the corners that it names.
 | Probe latency without contention | at most 4 cycles | 3 cycles | signoff-f70d5f8 (sign-off bench, workload) |
 | Testbench runs | all pass | 12 of 12 at both levels, and 24 of 24 gate-level items of the routed slice | signoff-f70d5f8 |
 | Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff-f70d5f8 |
-| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-c10d64d |
+| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | signoff-f70d5f8 |
 | Coverage, slice | at least 90% lines and branches | 100% and 100% | signoff-f70d5f8 |
 | Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,903 synthesized, 25,944 placed, 33,588 routed with the tree and hold buffers | place-ab2e81e, signoff-f70d5f8 |
-| Top cells (estimate 12,000) | estimate | 8,544 synthesized, 25,066 routed | top-c10d64d |
+| Top cells (estimate 12,000) | estimate | 26,412 routed | signoff-f70d5f8 |
 | Slice utilization | 53% | 51.3% placed, 57.6% routed | place-ab2e81e, signoff-f70d5f8 |
-| Channels between slices | at most 12 um | 11.34 um | top-29a79ce |
-| SLVT share | at most 32% a level | slice 8.7% (routed), top 10.5% (placed) | route-3d45411, top-29a79ce |
+| Channels between slices | at most 12 um | 11.34 um | signoff-f70d5f8 |
+| SLVT share | at most 32% a level | slice 8.5%, top 20.1% (routed) | signoff-f70d5f8 |
 | Slice setup, routed, all modes | no negative slack | +14.5 ps at SS (+11.1 ps in route-3d45411) | signoff-f70d5f8 |
 | Slice hold, routed, all modes | no negative slack | +0.03 ps at FF (+10.5 ps in route-3d45411) | signoff-f70d5f8 |
 | Slice clock pin slew | at most 60 ps at TT | 118.8 ps at 1 register | signoff-f70d5f8 |
@@ -94,17 +101,17 @@ following table. Figures from sign-off are at the corners that it names.
 | Slice power, virus run | estimate | 36.95 mW, of which macros 14.4 mW (12.6 specified, 1.8 of switching on their read data) | signoff-f70d5f8 |
 | Static IR drop, slice share | at most 0.5% per rail | 0.300% VDD, 0.276% VSS | signoff-f70d5f8 |
 | Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
-| Static IR drop, top share, sign-off | at most 1.9% per rail | 1.11% VDD, 3.51% VSS (channel edge rails, finding L9) | top-c10d64d |
-| Power, virus run, whole design | estimate 290 mW | 313.6 mW | top-c10d64d |
+| Static IR drop, top share, sign-off | at most 1.9% per rail | 1.49% VDD, 1.21% VSS | signoff-f70d5f8 |
+| Power, virus run, whole design | estimate 290 mW | 317.3 mW | signoff-f70d5f8 |
 | Top global-route overflow | none | 0 after 1 extra iteration | signoff-f70d5f8 |
-| Top setup, sign-off | no negative slack | -216 ps at SS (core reset path) | top-c10d64d |
-| Top hold, sign-off | no negative slack | -79 ps at FF, 1,336 endpoints; -43 ps in shift | top-c10d64d |
-| Flat timing, final netlists | no negative slack | setup -216.3 ps at SS, hold -81.1 ps at FF | top-c10d64d |
-| Skew across the hierarchy | at most 100 ps | 161.2 ps at SS, 181.3 ps at FF (flat, extracted) | top-c10d64d |
-| DRC and LVS | clean | slice pass; top pass | signoff-f70d5f8 |
-| Scan shift through the top | every chain shifts | 192 slice chains pass; the top had no chains of its own then | top-c10d64d |
-| Scan shift, routed slice netlist | every chain shifts, at most 400 flops | 24 chains, 7,079 flops, longest 295 | route-3d45411 |
-| Four-state reset, routed slice netlist | no control output unknown | pass, 448 cycles | route-3d45411 |
+| Top setup, sign-off | no negative slack | -228 ps at SS, 407 endpoints (rst_core_n pin to its synchronizer) | signoff-f70d5f8 |
+| Top hold, sign-off | no negative slack | -39.9 ps at FF, 1,039 endpoints; -20.6 ps in shift | signoff-f70d5f8 |
+| Flat timing, final netlists | no negative slack | setup -226.1 ps at SS, hold -46.0 ps | signoff-f70d5f8 |
+| Skew across the hierarchy | at most 100 ps | 182.3 ps at SS, 152.1 ps at FF (flat, extracted) | signoff-f70d5f8 |
+| DRC and LVS | clean | slice pass; top 4 M4.S.1 markers; LVS pass | signoff-f70d5f8 |
+| Scan shift through the top | every chain shifts | 196 chains pass, 57,995 flops, longest 400 | signoff-f70d5f8 |
+| Scan shift, routed slice netlist | every chain shifts, at most 400 flops | 24 chains, 7,079 flops, longest 295 | signoff-f70d5f8 |
+| Four-state reset, final netlists | no control output unknown | pass at both levels, 448 cycles | signoff-f70d5f8 |
 
 ![Global-route congestion of the slice (run route-3d45411)](doc/images/wcb_slice_congestion.png)
 
@@ -138,13 +145,16 @@ Open:
 
 - The slice misses of the clean rebuild: one register's clock (slew
   118.8 ps, port skew 62.8 ps), one router violation against VDD and one
-  pin 2 ps over the slew limit; no repair after routing, since the ECO stage
-  left 350 router violations in a session of its own (run eco-a640967).
-- The top's sign-off on the flow of this round, and its misses as listed
-  in signoff/pending from run top-c10d64d: hold on the release port's
-  registers, whose window between setup and hold is about 92 to 325 ps
-  (finding L4), slew on long column nets, and the levels check, which
-  needs the slice's PASS.
+  pin 2 ps over the slew limit. There is no repair after routing, since the
+  ECO stage left 350 router violations in a session of its own (run
+  eco-a640967); an ECO inside the route stage was not tried.
+- The top's misses of run signoff-f70d5f8, listed in signoff/pending: setup
+  from the rst_core_n pin to its mid-column synchronizer, hold at the
+  release port's registers, whose window between setup and hold is about
+  92 to 325 ps (finding L4), port register skew, slew on column nets, the
+  DRC markers, equivalence and rtl at the slice scan inputs fed by the
+  top's flops, the scan-out crossing of the fabric chain and the levels
+  check. Flat timing and skew across the hierarchy (182 ps) fail.
 - Macro power counts 14.4 mW against the 12.6 mW of R8: the Liberty copy
   gives no macro power of its own, and the rest is the switching of the
   nets that the macros drive.
