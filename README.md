@@ -129,7 +129,9 @@ Closed:
 - Constraints of both levels in the modes func, shift and bist, passing the
   early sign-off run at both levels.
 - `make signoff` from a clean checkout to GDS and a sign-off verdict at
-  both levels, with the own checks (run signoff-f70d5f8).
+  both levels, with the own checks (run signoff-f70d5f8), and the hand-off
+  views (`make handoff` on the same checkout: GDS, LEF, Liberty at three
+  corners, netlists, SPEF and SDC of both levels).
 - Slice timing at every mode and corner, IR of both rails, DRC, LVS,
   equivalence, gate-level simulation, coverage, mutants and power (runs
   route-3d45411 and signoff-f70d5f8).
@@ -167,7 +169,6 @@ Open:
   borrow across the halves of the OCC counter in wcb_counter.sv (OCC never
   exceeds the entry count, so its low half never wraps).
 - The top's cell count, about twice the estimate of 12,000 (R12).
-- The hand-off views (`make`) have not been built.
 
 ## Running
 
