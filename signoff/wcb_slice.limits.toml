@@ -36,3 +36,9 @@ min = 98.0
 [[goal]]
 figure = "bench_probe_latency_cycles"
 max = 4.0
+
+# Outline frozen at RTL freeze: die 90.450 by 157.140 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14213.0
+max = 14213.6
