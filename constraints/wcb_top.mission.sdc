@@ -82,8 +82,19 @@ set_output_delay {*}$core -min 0   $release_outputs
 # clk_core: south edge, reset, test and BIST
 # ----------------------------------------------------------------------------
 
-set test_inputs  [get_ports {rst_core_n test_mode scan_en scan_in* mbist_mode}]
-set test_outputs [get_ports {scan_out* mbist_done mbist_fail*}]
+# Chain 196 holds the fabric flops, and its ports sit with the fabric's.
+set test_inputs  [get_ports {rst_core_n test_mode scan_en mbist_mode}]
+set test_outputs [get_ports {mbist_done mbist_fail*}]
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_full_name $port] in {scan_in[196] scan_out[196]}} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    lappend test_inputs $port
+  } else {
+    lappend test_outputs $port
+  }
+}
 
 set_input_delay  {*}$core -max 450 $test_inputs
 set_input_delay  {*}$core -min 0   $test_inputs
@@ -92,16 +103,19 @@ set_output_delay {*}$core -min 0   $test_outputs
 
 # The scan outputs come from chain ends in the slices, up to 1 mm north, and
 # matter only in shift, which times them at 10 ns. At speed the chain ends
-# are functional flops and these ports are not read.
+# are functional flops and these ports are not read (Integration Notes,
+# scan). No proof stands behind this; the chip must not read them at speed.
 set_false_path -to [get_ports scan_out*]
 
 # The scan inputs feed chain heads in the slices, up to 1.2 mm north, and
 # reach a flop only through its scan input, which captures only in shift.
 # Shift times their setup at 10 ns, and their hold stays checked here.
+# Checked by scan_en_low_at_speed (tb/wcb_exception_checks.sv); that scan_in
+# reaches only scan inputs is not proved.
 set_false_path -setup -from [get_ports scan_in*]
 
 # ----------------------------------------------------------------------------
-# clk_fabric: south edge, AHB-Lite and fabric reset
+# clk_fabric: south edge, AHB-Lite, fabric reset and fabric scan chain
 # ----------------------------------------------------------------------------
 
 set ahb_inputs  [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}]
@@ -112,8 +126,10 @@ set_input_delay  {*}$fabric -min 0    $ahb_inputs
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 
-set_input_delay  {*}$fabric -max 450 [get_ports rst_fabric_n]
-set_input_delay  {*}$fabric -min 0   [get_ports rst_fabric_n]
+set_input_delay  {*}$fabric -max 450 [get_ports {rst_fabric_n scan_in\[196\]}]
+set_input_delay  {*}$fabric -min 0   [get_ports {rst_fabric_n scan_in\[196\]}]
+set_output_delay {*}$fabric -max 380 [get_ports {scan_out\[196\]}]
+set_output_delay {*}$fabric -min 0   [get_ports {scan_out\[196\]}]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
@@ -142,6 +158,9 @@ proc pin_bound {clock} {
   }
   return [expr {937 + [sta::time_sta_ui $latest]}]
 }
+# Proved by reset_pin_first_stage_only (formal/wcb_reset_sync.sby) and by
+# core_reset_pin_first_stage_only and hold_from_synchronizers
+# (formal/wcb_core_reset.sby).
 set_max_delay [pin_bound clk_core]   -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay [pin_bound clk_fabric] -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

@@ -45,9 +45,21 @@ set fabric [at_mean_arrival clk_fabric]
 # ----------------------------------------------------------------------------
 
 set core_inputs  [get_ports -filter "direction == input" {store_* probe_in_* drain_* probe_out_* release_*
-                                                          rst_core_n test_mode scan_en scan_in* mbist_mode}]
+                                                          rst_core_n test_mode scan_en mbist_mode}]
 set core_outputs [get_ports -filter "direction == output" {store_* probe_in_* drain_* probe_out_* release_*
-                                                           scan_out* mbist_*}]
+                                                           mbist_*}]
+
+# Chain 196 holds the fabric flops, and its ports sit with the fabric's.
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_full_name $port] in {scan_in[196] scan_out[196]}} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    lappend core_inputs $port
+  } else {
+    lappend core_outputs $port
+  }
+}
 
 set_input_delay  {*}$core -max 3000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
@@ -65,8 +77,8 @@ for {set slice 0} {$slice < 8} {incr slice} {
 # clk_fabric: AHB-Lite and fabric reset
 # ----------------------------------------------------------------------------
 
-set fabric_inputs  [get_ports -filter "direction == input" {ahb_* rst_fabric_n}]
-set fabric_outputs [get_ports -filter "direction == output" {ahb_*}]
+set fabric_inputs  [get_ports -filter "direction == input" {ahb_* rst_fabric_n scan_in\[196\]}]
+set fabric_outputs [get_ports -filter "direction == output" {ahb_* scan_out\[196\]}]
 
 set_input_delay  {*}$fabric -max 3000 $fabric_inputs
 set_input_delay  {*}$fabric -min 0    $fabric_inputs

@@ -115,8 +115,8 @@ ahb_hresp          out  1      clk_fabric  1.1 ns    1 for ERROR
 ahb_hrdata         out  32     clk_fabric  1.1 ns    read data
 test_mode          in   1      static      450 ps    1 in shift mode, closes every core port
 scan_en            in   1      static      450 ps    scan shift enable, clock-gate test enable
-scan_in            in   196    shift       3.0 ns    bit 24s+c to slice s chain c, 192 to 195 top
-scan_out           out  196    shift       3.0 ns    as scan_in
+scan_in            in   197    shift       3.0 ns    bit 24s+c to slice s chain c, 192 to 195 top core, 196 fabric
+scan_out           out  197    shift       3.0 ns    as scan_in
 mbist_mode         in   1      async       450 ps    1 for memory BIST, synchronized to clk_core
 mbist_done         out  1      clk_core    380 ps    BIST finished on every slice
 mbist_fail         out  72     clk_core    380 ps    bit 9s+k for slice s macro k, sticky

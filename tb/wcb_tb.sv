@@ -81,8 +81,8 @@ module wcb_tb;
   wire  [31:0]         ahb_hrdata;
   logic                test_mode       = 1'b0;
   logic                scan_en         = 1'b0;
-  logic [195:0]        scan_in         = '0;
-  wire  [195:0]        scan_out;
+  logic [196:0]        scan_in         = '0;
+  wire  [196:0]        scan_out;
   logic                mbist_mode      = 1'b0;
   wire                 mbist_done;
   wire  [71:0]         mbist_fail;
@@ -139,6 +139,17 @@ module wcb_tb;
     .mbist_mode        (mbist_mode),
     .mbist_done        (mbist_done),
     .mbist_fail        (mbist_fail)
+  );
+
+  // Test input assertions behind the timing exceptions
+  wcb_exception_checks u_exception_checks (
+    .clk_core     (clk_core),
+    .clk_fabric   (clk_fabric),
+    .rst_core_n   (rst_core_n),
+    .rst_fabric_n (rst_fabric_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .mbist_mode   (mbist_mode)
   );
 
   // ==========================================================================

@@ -61,65 +61,16 @@ while {[tcl::mathop::+ {*}[dict values $share]] < [llength $ports]} {
   }
   dict incr share $longest
 }
+
 proc centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Core flops beyond the top's own chains
-# The top has four chains of its own, and its core flops can fill more
-# than the three that the fabric domain leaves (1,296 in run top-c10d64d).
-# The rest, nearest first, go ahead of the first slice's chains, which share
-# the core clock and have room below the chain limit. Their length comes from
-# the slice's netlist.
-set spill {}
 set needed [tcl::mathop::+ {*}[dict values $share]]
 if {$needed > [llength $ports]} {
-  set others [expr {$needed - [dict get $share clk_core]}]
-  set core_chains [expr {[llength $ports] - $others}]
-  set core [dict get $domains clk_core]
-  set excess [expr {[llength $core] - $core_chains * $chain_max}]
-  if {$core_chains < 1 || $excess <= 0} {
-    utl::error FLW 913 "the domains need $needed chains, [llength $ports] ports are left"
-  }
-
-  set slice [$block findInst u_slice_0]
-  set slice_pins {}
-  foreach terminal [$slice getITerms] {
-    if {[regexp {^scan_in\[(\d+)\]$} [[$terminal getMTerm] getName] -> index]} {
-      lappend slice_pins [list $index $terminal]
-    }
-  }
-  set slice_pins [lsort -integer -index 0 $slice_pins]
-  set stream [open $::env(SLICE_VIEWS)/wcb_slice.v]
-  set slice_flops [regexp -all -line {^\s*SDFH\w+\s} [read $stream]]
-  close $stream
-  set slice_length [expr {($slice_flops + [llength $slice_pins] - 1) / [llength $slice_pins]}]
-  set per_chain [expr {($excess + [llength $slice_pins] - 1) / [llength $slice_pins]}]
-  if {$slice_flops == 0 || $slice_length + $per_chain > $chain_max} {
-    utl::error FLW 922 "the slice's chains of $slice_length flops have no room for $per_chain more"
-  }
-
-  # Nearest to the slice's scan inputs first
-  lassign [centre [lindex $slice_pins 0 1]] pin_x pin_y
-  set by_distance [lsort -integer -index 1 [lmap flop $core {
-    lassign [centre $flop] x y
-    list $flop [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-  }]]
-  set spilled [lmap entry [lrange $by_distance 0 [expr {$excess - 1}]] { lindex $entry 0 }]
-  dict set domains clk_core [lmap entry [lrange $by_distance $excess end] { lindex $entry 0 }]
-  dict set share clk_core $core_chains
-  for {set chain 0} {$chain < [llength $slice_pins]} {incr chain} {
-    set part [lrange $spilled [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    if {[llength $part]} {
-      lappend spill [list [lindex $slice_pins $chain 1] [lsort -integer -index 1 \
-        [lmap flop $part { list $flop {*}[centre $flop] }]]]
-    }
-  }
-  utl::info FLW 923 "$excess core flops go ahead of [llength $spill] chains of u_slice_0, $per_chain each,\
-    on chains of $slice_length"
+  utl::error FLW 913 "the domains need $needed chains, [llength $ports] ports are left"
 }
-
 
 # Synthesis ties each constant port through a buffer from one tie cell.
 # The port leaves that net; the buffer goes, and the tie cell once nothing
@@ -183,6 +134,12 @@ dict for {clock members} $domains {
 foreach port_index $ports entry $orders {
   lassign $entry clock order
 
+  # The SDCs time the last scan port pair on the fabric clock.
+  if {($clock eq "clk_fabric") != ($port_index == [lindex $ports end])} {
+    utl::error FLW 944 "scan chain $port_index holds flops of $clock, but the SDCs time\
+      only scan port [lindex $ports end] on clk_fabric"
+  }
+
   # Scan-in port to the first flop, through a buffer beside the pin
   set port_in  [$block findBTerm "scan_in\[$port_index\]"]
   set in_net   [$port_in getNet]
@@ -232,29 +189,4 @@ foreach port_index $ports entry $orders {
   $tail setPlacementStatus PLACED
 
   utl::info FLW 916 "scan chain $port_index: [llength $order] flops of $clock, ending at [$last getName]"
-}
-
-# Spilled core flops ahead of the slice's chains
-foreach entry $spill {
-  lassign $entry terminal flops
-  set order [lmap item $flops { lindex $item 0 }]
-  set feed [$terminal getNet]
-  $terminal disconnect
-  [[lindex $order 0] findITerm SI] connect $feed
-  for {set index 1} {$index < [llength $order]} {incr index} {
-    set previous [lindex $order [expr {$index - 1}]]
-    set net [[$previous findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$previous getName]_scan"]
-      [$previous findITerm QN] connect $net
-    }
-    [[lindex $order $index] findITerm SI] connect $net
-  }
-  set last [lindex $order end]
-  set net [[$last findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$last getName]_scan"]
-    [$last findITerm QN] connect $net
-  }
-  $terminal connect $net
 }

@@ -60,8 +60,8 @@ module wcb_top (
   // Test
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [195:0]  scan_in,
-  output logic [195:0]  scan_out,
+  input  logic [196:0]  scan_in,
+  output logic [196:0]  scan_out,
   input  logic          mbist_mode,
   output logic          mbist_done,
   output logic [71:0]   mbist_fail
@@ -481,8 +481,9 @@ module wcb_top (
     .scan_out        (scan_out[191:168])
   );
 
-  // Chains 192 to 195 are stitched through the strip by the flow.
-  assign scan_out[195:192] = 4'd0;
+  // Chains 192 to 195 hold core flops and 196 fabric flops, stitched
+  // through the strip by the flow.
+  assign scan_out[196:192] = 5'd0;
 
   // --------------------------------------------------------------------------
   // Per-slice hold, gates and channel registers
