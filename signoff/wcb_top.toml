@@ -103,18 +103,6 @@ reason = "core reset pin, into the core domain's reset synchronizer and the fabr
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_core_n", "rst_fabric_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both reset pins still while it shifts"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["mbist_mode"]
-to     = ["u_ahb.u_mbist_mode_sync.first_stage"]
-reason = "BIST mode pin into the fabric domain's two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
 from   = ["scan_in"]
 to     = ["u_slice_*.scan_in"]
 reason = "scan data, which a flop takes only in shift, where every register runs on the shift clock"
