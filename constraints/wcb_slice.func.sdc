@@ -34,6 +34,8 @@ set_timing_derate -late  1.10 -cell_check $register_file
 if {[info exists ::env(SLICE_ALL_MODES)]} {
   # scan_en changes only between shift and capture, and its setup is timed at
   # the shift clock in shift mode. The flow checks its hold alone.
+  # Checked by scan_en_low_at_speed and scan_en_moves_in_test_mode
+  # (tb/wcb_exception_checks.sv).
   set_false_path -setup -from [get_ports scan_en]
 } else {
   # Scan enable is low outside shift

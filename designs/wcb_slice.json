@@ -22,6 +22,7 @@
     "files": [
       "rtl/top/*.sv",
       "tb/wcb_tb_pkg.sv",
+      "tb/wcb_exception_checks.sv",
       "tb/wcb_tb.sv"
     ],
     "inc": [],

@@ -34,6 +34,7 @@
     "top": "wcb_tb",
     "files": [
       "tb/wcb_tb_pkg.sv",
+      "tb/wcb_exception_checks.sv",
       "tb/wcb_tb.sv"
     ],
     "inc": [],
