@@ -21,6 +21,8 @@ all: handoff
 include flow/wcb_slice.mk
 include flow/wcb_top.mk
 -include scripts/checks.mk
+-include scripts/ir.mk
+-include formal/formal.mk
 -include murphi/model.mk
 
 # ----------------------------------------------------------------------------
@@ -35,10 +37,10 @@ model-test:
 # ----------------------------------------------------------------------------
 
 function-slice:
-	signoff run signoff/wcb_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/slice-function
+	signoff run signoff/wcb_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice-function
 
 function-top:
-	signoff run signoff/wcb_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top-function
+	signoff run signoff/wcb_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top-function
 
 early-slice: slice-place
 	signoff run signoff/wcb_slice.toml --early $(SLICE_WORK)/placed.odb --out $(SIGNOFF_OUT)/slice-early
@@ -68,7 +70,7 @@ ci:
 	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=placed ci-steps
 
 ci-steps: model-test function-slice function-top early-slice early-top floorplan-selftest check-selftest \
-          check-layout-selftest-slice
+          check-layout-selftest-slice ir-selftest formal-exceptions exception-checks-selftest
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -90,6 +92,8 @@ record = $(1) && echo "PASS $(2)" >> $(SIGNOFF_STATUS) || echo "FAIL $(2)" >> $(
 .PHONY: signoff signoff-slice signoff-top signoff-checks handoff
 
 signoff: signoff-checks
+	@$(call record,$(MAKE) --no-print-directory ir-report,ir-report)
+	@$(call record,$(MAKE) --no-print-directory ir-maps,ir-maps)
 	@cat $(SIGNOFF_STATUS)
 	@! grep -q '^FAIL' $(SIGNOFF_STATUS)
 
@@ -116,3 +120,5 @@ handoff: slice-views top-final
 	cp constraints/wcb_slice.*.sdc $(HANDOFF)/wcb_slice/
 	cp $(TOP_WORK)/final.gds $(TOP_RESULT)/6_final.v $(TOP_RESULT)/6_final.spef $(HANDOFF)/wcb_top/
 	cp constraints/wcb_top.*.sdc $(HANDOFF)/wcb_top/
+	$(MAKE) --no-print-directory handoff-extras
+	$(MAKE) --no-print-directory handoff-manifest

@@ -9,11 +9,24 @@ Silene-WCB Integration Notes
 1 Design
 ========
 
-Silene-WCB is delivered as one hard block, wcb_top, a column of about 102 by
-1,210 um between the GPU crossbar on its west edge and the eight L2 banks on
-its east edge. It contains eight hardened slices, wcb_slice, with nine
-fakeregfile_128x64 macros each. Its ports and registers are given in the
-interface description, and its sizes and budgets in the specification.
+Silene-WCB is delivered as one hard block, wcb_top, a column between the GPU
+crossbar on its west edge and the eight L2 banks on its east edge. It holds
+eight hardened slices, wcb_slice, with nine fakeregfile_128x64 macros each,
+slice 0 at the south end. The interface description gives its ports and
+registers, and the specification its sizes and budgets. Every measured
+figure below is from run signoff-f70d5f8 unless another run is named.
+
+The outline is given in the following table.
+
+==============  =================================================  ===============
+Item            Value                                              Run
+==============  =================================================  ===============
+Top die         103.680 by 1,378.080 um                            signoff-f70d5f8
+Top core        102.816 by 1,373.760 um                            signoff-f70d5f8
+Slice die       90.450 by 157.140 um                               signoff-f70d5f8
+Slice origins   x = 6.48 um, y = 38.88 + 168.48 s um, all R0       signoff-f70d5f8
+Routing layers  M2 to M7 for signals, M8 and M9 for the supply     signoff-f70d5f8
+==============  =================================================  ===============
 
 2 Hand-off Views
 ================
@@ -33,49 +46,99 @@ SPEF       one                          parasitics of the final layout, one RC s
 SDC        func, shift, bist            the constraints that the block was closed with
 =========  ===========================  ===============================================
 
-3 Clocks and Resets
-===================
+3 Pin Map
+=========
 
-The block needs the clocks and resets of the following table.
+All 11,462 signal pins are on three edges, as the following table shows.
+Per-slice ports stand beside their slice in slice order, so the pins of
+each slice lie within its own height.
 
-============  =====================================================================
-Port          Requirement
-============  =====================================================================
-clk_core      1.067 GHz (0.937 ns) in func and bist, 100 MHz in shift
-clk_fabric    400 MHz (2.5 ns), asynchronous to clk_core, 100 MHz in shift
-rst_core_n    active low, may be asserted and released asynchronously
-rst_fabric_n  active low, may be asserted and released asynchronously
-============  =====================================================================
+========================================  =====  =====  ========  =====================  ===============
+Ports                                     Pins   Edge   Layer     Span along the edge    Run
+========================================  =====  =====  ========  =====================  ===============
+store_*, probe_in_*                       5,440  west   M4        y 84.9 to 1,329.4 um   signoff-f70d5f8
+drain_*, probe_out_*                      5,440  east   M4        y 84.9 to 1,329.4 um   signoff-f70d5f8
+scan_in                                   196    south  M5, M7    x 3.0 to 35.8 um       signoff-f70d5f8
+test_mode, scan_en, mbist_mode            3      south  M5, M7    x 36.0 to 36.3 um      signoff-f70d5f8
+rst_core_n, clk_core                      2      south  M5, M7    x 36.5 to 36.6 um      signoff-f70d5f8
+release_*, release_ack_*                  24     south  M5, M7    x 36.8 to 40.7 um      signoff-f70d5f8
+clk_fabric, rst_fabric_n                  2      south  M5, M7    x 40.8 to 41.0 um      signoff-f70d5f8
+ahb_*                                     86     south  M5, M7    x 41.2 to 55.5 um      signoff-f70d5f8
+mbist_done, mbist_fail                    73     south  M5, M7    x 55.6 to 67.7 um      signoff-f70d5f8
+scan_out                                  196    south  M5, M7    x 67.9 to 100.6 um     signoff-f70d5f8
+========================================  =====  =====  ========  =====================  ===============
 
-Either domain may be reset alone, with its clock running. A core reset
-discards every store not yet drained, every held probe and every outstanding
+The north edge has no pins. The slice's own pins follow the specification,
+section 9.1.
+
+4 Clocks
+========
+
+The block needs the clocks of the following table.
+
+==========  ====================================  ======================================
+Port        func and bist                         shift
+==========  ====================================  ======================================
+clk_core    1.067 GHz (0.937 ns)                  100 MHz (10 ns)
+clk_fabric  400 MHz (2.5 ns), asynchronous        100 MHz (10 ns)
+==========  ====================================  ======================================
+
+The core clock runs up a tree of equal branches in the west port-buffer
+column to a buffer in every channel, and the fabric clock's tree stays in
+the strip. The measured insertion and skew are given in the following
+table. Insertion is the mean clock arrival at the registers from the pin.
+
+======================================  ===========  ===========  ===========  ===============
+Figure                                  SS           TT           FF           Run
+======================================  ===========  ===========  ===========  ===============
+clk_core insertion, top registers       942.8 ps     768.4 ps     665.0 ps     signoff-f70d5f8
+clk_fabric insertion                    64.9 ps      48.0 ps      38.4 ps      signoff-f70d5f8
+clk_core insertion inside a slice       279.3 ps     206.5 ps     165.1 ps     signoff-f70d5f8
+Top port register skew, clk_core        94.1 ps      87.0 ps      83.1 ps      signoff-f70d5f8
+Top port register skew, clk_fabric      1.2 ps       1.1 ps       1.0 ps       signoff-f70d5f8
+Skew across the hierarchy, flat         182.3 ps                  152.1 ps     signoff-f70d5f8
+Skew within a slice, flat               95.0 ps                                signoff-f70d5f8
+Clock pin slew, top                                  39.5 ps                   signoff-f70d5f8
+======================================  ===========  ===========  ===========  ===============
+
+The skew limits are 80 ps within a slice and 100 ps across the hierarchy
+(specification, section 2), and a port register may stand 46.9 ps from the
+mean. The clock figures of this table are therefore open (section 10).
+
+5 Resets
+========
+
+Both resets are active low and may be asserted and released
+asynchronously. Each is taken through two flops at both edges, and either
+domain may be reset alone with its clock running. A core reset discards
+every store not yet drained, every held probe and every outstanding
 release, which is never acknowledged (interface description, section 8).
 
-4 Supply and Bumps
-==================
+The following order is the one the testbench uses and the one the block
+was verified with.
 
-The block has one supply, VDD at the ASAP7 nominal 0.7 V, and VSS, fed by
-C4 bumps on a 50 um pitch over the whole block that alternate VDD and VSS.
-The following table gives the planned figures.
+#. Start both clocks, and hold rst_core_n, rst_fabric_n, test_mode,
+   scan_en and mbist_mode low.
+#. Keep both resets low for at least 24 clk_core cycles.
+#. Release rst_fabric_n.
+#. Release rst_core_n at least two clk_core cycles later. The release port
+   is ready after the third clk_core edge with rst_core_n high, and the
+   slice ports after the fifth.
+#. Before the first access to a core register, read STATUS until bit 0 is 0.
 
-===============================  ================  ============================
-Item                             Planned           Note
-===============================  ================  ============================
-Bump sites                       48                2 columns by 24 rows
-Virus power                      290 mW            estimate, 35 mW per slice
-Supply current at virus power    about 0.41 A      290 mW at 0.7 V
-Static IR drop inside the block  2.4%              at virus power, both levels
-===============================  ================  ============================
+Each pin is bounded by one core period plus the clock insertion from the
+pin to its first synchronizer stage, and has no hold check. While test_mode
+is 1 the synchronizers are bypassed, and both reset pins must then be held
+still.
 
-The IR figures take every bump as an ideal source, so drop in the package
-and the bumps is outside the block's budget.
-
-5 Port Timing
+6 Port Timing
 =============
 
-Each port budget is the delay outside the block, counted from the clock
+Each port budget is the delay outside the block, counted from the mean clock
 arrival at the block's registers. The budgets assume a BUFx4_ASAP7_75t_L
-driver and a 5 fF load on every port, as the following table shows.
+driver and a 5 fF load on every port. The flow places 10,796 port buffers
+beside the pins (run signoff-f70d5f8). The budgets are given in the
+following table.
 
 ======================================  ===========  ============  ========
 Ports                                   Clock        Budget        Edge
@@ -84,35 +147,144 @@ store_*, probe_in_*                     clk_core     450 ps        west
 drain_*, probe_out_*                    clk_core     380 ps        east
 release_*, release_ack_*                clk_core     500 ps        south
 ahb_*                                   clk_fabric   1.1 ns        south
-mbist_mode, test_mode, scan_en          static       450 ps        south
+rst_fabric_n                            clk_fabric   450 ps        south
+rst_core_n, mbist_mode, test_mode       clk_core     450 ps        south
+scan_en                                 clk_core     450 ps        south
 mbist_done, mbist_fail                  clk_core     380 ps        south
 scan_in, scan_out                       shift        3.0 ns        south
 ======================================  ===========  ============  ========
 
-The per-slice ports stand beside their slice, slice 0 at the south end.
+A drain beat is line aligned, so drain_addr bits 5:0 of every slice are tied
+to 0, and store_addr bits 5:0 are not read. The sign-off slack at the
+ports is open (section 10).
 
-6 Scan and BIST
+7 Supply, Bumps and IR Drop
+===========================
+
+The block has one supply, VDD at the ASAP7 nominal 0.7 V, and VSS. The C4
+bumps of the following table stand over the whole block on a 50 um pitch
+and alternate VDD and VSS along both axes.
+
+===============================  ==============================  ===============
+Item                             Value                           Run
+===============================  ==============================  ===============
+Bump sites                       54, 2 columns by 27 rows        signoff-f70d5f8
+VDD and VSS bumps                27 each                         signoff-f70d5f8
+Bump columns                     x = 26.84 and 76.84 um          signoff-f70d5f8
+Bump rows                        y = 39.04 to 1,339.04 um        signoff-f70d5f8
+Bump at x 26.84, y 39.04 um      VDD                             signoff-f70d5f8
+Supply straps under each bump    three pairs on M8 and M9        signoff-f70d5f8
+===============================  ==============================  ===============
+
+The static IR drop is split between the levels, and the drops add. The
+measured shares at the workload run's power are given in the following
+table. The IR figures take every bump as an ideal source, so the drop in
+the package and the bumps is outside the block's budget.
+
+=================================  ============  ============  ========  ===============
+Item                               VDD           VSS           Limit     Run
+=================================  ============  ============  ========  ===============
+Slice share                        0.300%        0.276%        0.5%      signoff-f70d5f8
+Top share                          1.49%         1.21%         1.9%      signoff-f70d5f8
+Sum of both levels                 1.79%         1.49%         2.4%      signoff-f70d5f8
+Power, workload, whole block       317.3 mW                              signoff-f70d5f8
+Power, workload, one slice         36.95 mW                              signoff-f70d5f8
+Supply current                     about 0.45 A                          signoff-f70d5f8
+=================================  ============  ============  ========  ===============
+
+The top's worst drop is at clock buffers of the core clock's tree in the
+west column, on VDD at (4.05, 454.41) um and on VSS at (4.05, 286.20) um.
+
+8 Scan and BIST
 ===============
 
 The block is fully scanned with 196 chains of at most 400 flops, one clock
-domain per chain. Chain 24s+c is chain c of slice s, and chains 192 to 195
-belong to the top: 192 to 194 hold core-clock flops and 195 the fabric
-clock's. The top's core flops beyond those three chains stand at the head of
-slice 0's chains, a few each, so that chains 0 to 23 are longer than the
-other slice chains by that count. Shift runs with test_mode and scan_en at 1 and both clock
-ports at 100 MHz, and capture with scan_en at 0. While test_mode is 1 the
-core ports are closed and the resets come straight from their pins.
+domain per chain, 57,995 flops in all (run signoff-f70d5f8). Chain 24s+c
+is chain c of slice s, and chains 192 to 195 belong to the top. Each slice
+has 7,079 flops on its 24 chains, the longest of 295. The following table
+gives the chains.
+
+===============  ======  ==========  ==========================================  ===============
+Chains           Count   Clock       Flops                                       Run
+===============  ======  ==========  ==========================================  ===============
+0 to 23          24      clk_core    slice 0's, each led by 4 top flops          signoff-f70d5f8
+24 to 191        168     clk_core    slices 1 to 7                               signoff-f70d5f8
+192 to 194       3       clk_core    400 top flops each                          signoff-f70d5f8
+195              1       clk_fabric  67 top flops                                signoff-f70d5f8
+===============  ======  ==========  ==========================================  ===============
+
+Shift runs with test_mode and scan_en at 1 and both clock ports at 100
+MHz, and capture with scan_en at 0 on the functional clocks. While
+test_mode is 1 the core ports are closed and the resets come straight from
+their pins. The timing of the block rests on the following conditions at
+the tester and in the GPU.
+
+* test_mode and scan_en are 0 in function and in BIST.
+* test_mode changes only with the clocks stopped, or while every core valid
+  and ready input is 0 and both reset pins have held still for two cycles.
+* scan_en changes only while test_mode is 1.
+* scan_out is not read at speed.
 
 For memory BIST, raise mbist_mode with clk_core running and hold it. Any
 traffic buffered in the block is discarded. The block starts the March C-
 test on all 72 macros by itself and raises mbist_done when every slice has
-finished, after about 800 clk_core cycles. mbist_fail then gives one bit per
-macro, bit 9s+k for slice s macro k, and the same results can be read from
-the MBIST registers. Drop mbist_mode to return to function. The results stay
-until the next BIST or a core reset.
+finished, about 800 clk_core cycles after the ports close. mbist_fail then
+gives one bit per macro, bit 9s+k for slice s macro k, and the same results
+can be read from the MBIST registers. Drop mbist_mode to return to function.
+The results stay until the next BIST or a core reset.
 
-7 What the Views Leave Out
-==========================
+9 Size
+======
+
+The instance counts of the final databases are given in the following
+table. They are counted by scripts/cell_census.py.
+
+===================  ===========  ===========  ===============
+Class                One slice    Top          Run
+===================  ===========  ===========  ===============
+Logic                22,905       8,539        signoff-f70d5f8
+Port buffers         1,420        10,796       signoff-f70d5f8
+Repeaters            1,661        1,586        signoff-f70d5f8
+Clock tree           1,348        361          signoff-f70d5f8
+Hold buffers         6,254        5,130        signoff-f70d5f8
+Cells                33,588       26,412       signoff-f70d5f8
+Macros               9            8 slices     signoff-f70d5f8
+===================  ===========  ===========  ===============
+
+10 Open Items
+=============
+
+The block is not signed off. The following table lists what run
+signoff-f70d5f8 leaves open.
+
+=================================  ==========================================================
+Item                               State in run signoff-f70d5f8
+=================================  ==========================================================
+Top setup                          -228 ps at SS, 407 endpoints, from rst_core_n to its
+                                   synchronizer's first stage
+Top hold                           -39.9 ps at FF, 1,039 endpoints at the release port's
+                                   registers and slice inputs; -20.6 ps in shift
+Top port register skew             94.1 ps at SS against 46.9 ps, 12 of 151 registers
+Skew across the hierarchy          182.3 ps at SS and 152.1 ps at FF against 100 ps
+Skew within a slice                95.0 ps at SS in u_slice_7 against 80 ps
+Top slew                           106 pins over 0.32 ns at SS, worst 0.615 ns, and 8 output
+                                   port buffers over their capacitance limit
+Top DRC                            4 M4.S.1 markers near x = 76 um, y = 321 and 489 um
+Top equivalence                    24 scan inputs of u_slice_0 differ from the synthesized
+                                   netlist, and 65 registers' next states from the RTL
+Scan-out crossing                  the fabric chain ends at scan_out[195], timed on clk_core
+Unbounded path                     clk_core to the scan input of the fabric reset
+                                   synchronizer's first stage
+Slice clocks                       clock pin slew 118.8 ps at TT against 60 ps, port register
+                                   skew 62.8 ps against 46.9 ps, one register each
+Slice routing                      one M4 spacing violation against VDD
+Slice slew                         one pin at 0.3224 ns against 0.32 ns
+test_mode at speed                 the testbench's random run moves test_mode with traffic
+                                   offered, which the timing does not cover
+=================================  ==========================================================
+
+11 What the Views Leave Out
+===========================
 
 The kit's fakeregfile_128x64 has a typical timing view only, derated by 10%
 at the slow and fast corners. Every figure of a path through a macro,
