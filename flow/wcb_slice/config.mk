@@ -95,6 +95,13 @@ export LAYER_PARASITICS_FILE  = $(SLICE_FLOW)/parasitics.tcl
 
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Leaf clusters of at most 10 registers within 20 um. With the builder's
+# own choice of 50 um, one gated store-ingress buffer drove 10 registers
+# spread over 46 by 29 um, and their clock pins saw 118.8 ps of slew at TT
+# (run signoff-f70d5f8).
+export CTS_CLUSTER_SIZE       = 10
+export CTS_CLUSTER_DIAMETER   = 20
 export PRE_CTS_TCL            = $(SLICE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
@@ -112,8 +119,14 @@ export SLICE_SETUP_MARGIN     = 35
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
-export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/pre_global_route.tcl
+
+# Hold, slew and load left after routing are repaired on extracted wires
+# in the routing stage. Hold inside the slice reads 4 to 6 ps worse in flat
+# timing than alone, so its margin is 10 ps.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
+export ECO_HOLD_MARGIN       = 10
+export ECO_SETUP_MARGIN      = 10
 
 # Slew and load repair after global route aims 20% inside the limits,
 # which 13 pins of run route-33251ab broke on extracted wires.

@@ -93,7 +93,7 @@ foreach terminal $register_pins {
 # Trunk and taps
 # ----------------------------------------------------------------------------
 
-# An express run takes the clock from the port up the west port-buffer
+# An express run takes the clock from the port up the east port-buffer
 # column to the middle of the column, where a tree of equal branches fans
 # it out to the eight channels: a relay stage, two branches at the middle
 # of each half, four at the middle of each pair of channels and a channel
@@ -103,11 +103,15 @@ foreach terminal $register_pins {
 # chains stay short. A trunk fed from one end needed chains of up to 440 ps
 # there, and their cells, slower than the trunk at the slow corner by a
 # factor that the fast corner does not share, left the slice pins 90 ps
-# apart at the fast corner (run top-c10d64d).
+# apart at the fast corner (run top-c10d64d). The express run shares no
+# column with the tree: beside the south half's branches, it left them up to
+# 50 ps a stage slower than the north half's after routing, and the south
+# slices 115 ps late (run signoff-f70d5f8).
 set ::clock_taps {}
 set tree_nets {}
-set column_x [expr {([$core_box xMin] + [$first xMin]) / 2}]
-set middle_y [expr {($tap_y(3) + $tap_y(4)) / 2}]
+set column_x  [expr {([$core_box xMin] + [$first xMin]) / 2}]
+set express_x [expr {([$first xMax] + [$core_box xMax]) / 2}]
+set middle_y  [expr {($tap_y(3) + $tap_y(4)) / 2}]
 
 set root_net [add_net clock_root]
 add_buffer $trunk clock_root_buffer $port_net $root_net $tap_x(strip) [expr {[$core_box yMin] + [micron 1]}]
@@ -118,7 +122,7 @@ set feed $root_net
 for {set stage 1} {$stage <= $express_stages} {incr stage} {
   set y [expr {$start_y + ($middle_y - $start_y) * $stage / ($express_stages + 1)}]
   set express_net [add_net clock_express_$stage]
-  add_buffer $trunk clock_express_buffer_$stage $feed $express_net $column_x $y
+  add_buffer $trunk clock_express_buffer_$stage $feed $express_net $express_x $y
   set feed $express_net
 }
 set tree_net [add_net clock_tree]
@@ -170,6 +174,18 @@ dict for {group pins} $groups {
   lappend ::clock_taps [list registers_$group clock_register_tap_$group $names]
   utl::info FLW 912 "[llength $pins] registers on the core clock tap at $group"
 }
+
+# Trunk wires keep a free track on each side, so that no neighbour's
+# coupling slows one branch more than another.
+create_ndr -name clock_trunk -spacing {M6 0.096 M7 0.096} -width {M6 0.032 M7 0.032}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^clock_(root|express_\d+|tree|relay_\w+|branch_\w+|channel_\d+)$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 943 "$trunk_nets trunk nets with double spacing"
 
 # ----------------------------------------------------------------------------
 # Tree builder settings

@@ -141,7 +141,14 @@ export MAX_ROUTING_LAYER     = M7
 # The trunk's stages were timed on M7 wires when the taps were balanced,
 # and routed lower they ran up to 80% slower at the fast corner (run
 # top-17311c5), so clock nets route on M6 and M7.
-export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
+
+# Hold, slew and load left after routing are repaired on extracted wires
+# in the routing stage, 8 ps above zero hold and 10 ps above zero setup,
+# the margins that a rebuild needs.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
+export ECO_HOLD_MARGIN       = 8
+export ECO_SETUP_MARGIN      = 10
 
 # Slew repair after global route aims 20% inside the limits; the first
 # routed top left 211 pins over them at the slow corner.
