@@ -19,7 +19,7 @@ section 4. A run marked planned has not been made yet.
 ==========
 
 The following table lists every finding. R1 to R13 come from the first
-review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L9 by the first routed runs.
+review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L11 by the routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +154,63 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
    * - L8
      - The top has 1,363 flops, 1,296 of them on the core clock, and four scan chains of its own. With at most 400 flops a chain and one clock a chain, the core flops need four chains and the fabric flops a fifth.
      - medium
-     - Chains 192 to 194 take 400 core flops each and chain 195 the 67 fabric flops. The 96 core flops left over stand at the head of slice 0's 24 chains, four each, which share the core clock and have room below the limit (295 flops).
-     - scan stitch and scan shift through the top on the final netlists (run signoff-f70d5f8)
+     - First fix: chains 192 to 194 took 400 core flops each and chain 195 the 67 fabric flops, and the 96 core flops left over stood at the head of slice 0's 24 chains. That changed nets that the synthesized netlist joins port to pin, so equivalence and rtl failed at u_slice_0's 24 scan inputs, and the fabric chain ended on a port timed on the core clock. Fix: a fifth scan port pair. Chains 192 to 195 take 324 core flops each and chain 196, timed on clk_fabric, the 67 fabric flops.
+     - scan stitch and scan shift through the top on the final netlists (run signoff-f70d5f8 for the first fix); equiv, rtl and crossings of the top (run top-6dd6d19)
    * - L9
      - The grid's M5 straps stop at the slices' halo line, 0.54 um from a slice, and the cell rows started on that line. The rail on it got no via to the straps, so the first and last VSS rail of every channel fed its cells only from the port-buffer columns, about 50 um away. A clock buffer on such a rail dropped 3.51% of VSS against the top's 1.9%, while VDD, whose edge rails lay inside the halo, dropped 1.11%.
      - high
      - The cell rows stand 0.81 um from the slices, so every rail with cells lies inside the straps' span.
      - top sign-off IR (run top-c10d64d, with the rails traced in the solver's current file, and run signoff-f70d5f8)
+   * - L10
+     - After routing, the trunk's south stages ran 20 to 50 ps slower each than the north ones, so the south slices' registers arrived 115 ps after the north ones at the slow corner and skew across the hierarchy read 182.3 ps. The flow's MIN_CLK_ROUTING_LAYER is not read by this flow version, so the trunk's long runs took M5, and the express run shared the west column with the south branches.
+     - high
+     - The express run stands in the east column, the trunk nets keep a free track on each side, and global routing takes clock nets on M6 and M7 only.
+     - skew across the hierarchy at SS and FF, and the trunk's stage delays at sign-off (runs signoff-f70d5f8 and top-6dd6d19)
+   * - L11
+     - The flow bounded every path from rst_core_n by one shift period, because with test_mode free the pin also reaches every core register through its synchronizer's bypass. That bound also covered the path from the pin to the synchronizer mid-column, which sign-off bounds by one core period, so the flow never repaired it and sign-off found it 228 ps short.
+     - high
+     - Only the paths through the bypass (core_reset_sync) get the shift period in the flow. The pin's paths to the synchronizers and port gates keep the sign-off bound.
+     - top setup at SS (runs signoff-f70d5f8 and top-6dd6d19)
+
+3 Clock Plan Review
+===================
+
+The new clock plan of the specification, sections 9.2 and 9.3, was given
+with the requirements to a reviewer who had no part in it. The following
+table lists the faults that were shown, with their failing cases worked
+from run signoff-f70d5f8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan takes the slice's own spread as 60 ps, which is its fast-corner figure. At the slow corner every slice measures 95.0 to 95.7 ps in flat timing, with store_ready 61.9 ps and u_mbist.mismatch_stage[4] 60.3 ps after the slice's mean. That fails 80 ps within a slice, and across the hierarchy 61.9 + 10 (channels) + 14.7 (a register tap left early) + 9.3 (the strip tree's early tail) + 5.8 (routing) = 101.7 ps fails 100 ps.
+     - high
+     - Open. The slice's clock leaves now hold at most 10 registers within 20 um, and the late registers are to be taken into the body of the slice tree, which gives about 70 ps within a slice and about 77 ps across at the slow corner.
+     - flat skew at SS, TT and FF; slice port skew (planned with the next slice run on these views)
+   * - C2
+     - Sign-off gives an input delay's reference clock no credit for the path it shares with the capture clock. release_id[6] to u_release.id_queue[1][6] at FF: the reference register arrives at 626.7 ps and the capture register at 720.6 ps, although 65.1 ps of that gap lies on shared cells, and the data's 67.3 ps against 107.2 ps needed gives -39.9 ps. The same inputs have -2.7 to -6.0 ps of setup at SS, so delay for hold breaks setup.
+     - high
+     - Open. Port paths get their own figure in the plan: 5% of both full insertions, about 85 ps at SS and 60 ps at FF. The planned fix captures each release input in a register with nothing in front of it and moves the sequencer's logic behind it, which adds one cycle of release latency and changes the RTL and the specification, section 7.
+     - top hold and setup at the release_* endpoints; flat timing
+   * - C3
+     - The plan's 330 ps from the tree root to a channel buffer averages the slow south half and the fast north half of run signoff-f70d5f8. The north half gives about 265 ps, so the insertion is about 850 ps. The hold needs were worked from slow-corner delays alone.
+     - low
+     - The figures of section 9.3 are corrected to about 265 and 850 ps, with the hold need given for each direction and corner.
+     - flat timing, hold at SS and FF on the column paths
+   * - C4
+     - The register taps are balanced only to within one delay buffer on the early side. post_cts.tcl adds floor(deficit / step) buffers, so a tap 17.3 ps short with a 17.4 ps step gets none, and registers_0 stayed 14.7 ps early.
+     - medium
+     - The number of buffers is rounded to the nearest, which bounds a tap within half a buffer, about 9 ps, either way.
+     - the tap spread (FLW-0925) at the clock tree stage; flat skew
+   * - C5
+     - Global routing turns the register tree nets that post_cts.tcl marks as signal nets back into clock nets, so with the clock range of M6 and M7 their inner nets route on M6 and M7 only, and the scripts' comments are wrong. No overflow followed in the trial.
+     - low
+     - The comments say what happens. The inner tree nets are estimated on M7 anyway.
+     - global route of the top, overflow and the layers of clknet_0_* (run top-6dd6d19)

@@ -356,18 +356,74 @@ the slices, one row more than the grid's halo, so that every rail with
 cells meets the channel's M5 straps.
 
 The core clock runs from its south pin up an express run of buffers in the
-west port-buffer column to the middle of the column. From there a tree of
-equal branches reaches a buffer in every channel: a relay stage, one branch
-at the middle of each half of the column, one at the middle of each pair of
-channels, and the channel buffer. Every channel is reached through the same
-stages and the same wire length, so the channel clocks agree at every
-corner. Each channel buffer drives a tap for its slice's clock pin and one
-for the top registers nearest to it, and channel 0's also drives the strip's
-tap. The register taps get short chains of delay buffers, so that the
-slices' registers and the top's arrive together at the slow corner. The
-clock nets route on M6 and M7. The fabric clock tree stays in the strip.
+east port-buffer column to the middle of the column, and across to the west
+column. From there a tree of equal branches reaches a buffer in every
+channel: a relay stage, one branch at the middle of each half of the column,
+one at the middle of each pair of channels, and the channel buffer. Every
+channel is reached through the same cells and the same wire length, so the
+channel clocks agree at every corner. The express run keeps to the other
+column, because wires beside the tree's branches slow them unequally. The
+trunk routes on M6 and M7 with a free track on each side. Each channel
+buffer drives a tap for its slice's clock pin and one for the top registers
+nearest to it, and channel 0's also drives the strip's tap. The register
+taps get short chains of delay buffers, so that the slices' registers and
+the top's arrive together at the slow corner. The fabric clock tree stays in
+the strip.
 
-9.3 Routing Tracks
+9.3 Clock Insertion and Skew
+----------------------------
+
+The core clock's insertion delay at the slow corner is given in the
+following table, as estimated at global routing of run top-6dd6d19 with the
+final slice views.
+
+=================================  ============  ==========================================
+Segment                            Slow corner   Note
+=================================  ============  ==========================================
+Port to tree root output           373 ps        express run, shared by every sink
+Tree root to channel buffer        294 ps        four equal stages, shared within a channel
+Channel buffer to slice registers  about 285 ps  slice tap (30 ps) and the slice's own tree
+Channel buffer to top registers    about 285 ps  delay chain, tap and the register tree
+Insertion at a register            about 950 ps  the same for the slices and the top
+=================================  ============  ==========================================
+
+The slice's own tree gives a mean arrival of 254 ps at the slow corner and
+155 ps at the fast corner from its pin. Its ratio of fast to slow delay,
+0.61, is that of its buffers. The delay chain of a register tap is built of
+small buffers (BUFx2) with ratio 0.56, so at the fast corner a top register
+arrives about 13 ps earlier than a slice register that is balanced with it
+at the slow corner. The taps are balanced to within half a delay buffer,
+about 9 ps, at the slow corner.
+
+On-chip variation is 5% early and late on cells and nets. Between two
+registers the timer removes it on the shared part of their clock paths.
+Between a top register and a slice register below the same channel buffer,
+285 ps of each path is apart, which costs 0.05 x 570 = 29 ps of setup at
+the slow corner and about 17 ps of hold at the fast corner. Between the
+strip and a far channel the paths part at the tree root, about 580 ps
+apart on each side at the slow corner, which costs about 58 ps of setup,
+and about 37 ps of hold at the fast corner, where the 13 ps lead and 8 ps
+of uncertainty come on top.
+
+A port path gets no such credit, since its input or output delay counts
+from the mean arrival of the port's clock and the timer does not share that
+reference with the register's clock path. Variation then acts on both full
+insertions, about 0.10 x 950 = 95 ps at the slow corner and about 65 ps at
+the fast corner. A release input needs that much data delay for hold at its
+first register, while its 500 ps budget leaves about 300 ps for the rest of
+the cycle.
+
+Skew is held to 80 ps within a slice and 100 ps across the hierarchy. At
+the slow corner, the binding one, the across figure is the slice's latest
+register over its mean, the spread of the channel buffers (under 10 ps by
+construction), the balance of the register taps (within 9 ps either way)
+and the early tail of the strip's register tree (about 9 ps). With the
+slice's spread of 95 ps in run signoff-f70d5f8, whose latest registers
+stand 62 ps after its mean, that is about 90 ps; the within-slice limit
+needs the slice's own spread cut to below 80 ps (Design Review, finding
+C1).
+
+9.4 Routing Tracks
 ------------------
 
 The slice routes signals on M2 to M5, and M2 and M4 are its horizontal

@@ -60,8 +60,9 @@ proc measure_taps {insertion} {
 
 # Early taps get a chain of delay buffers ahead of the tap buffer, sized in
 # rounds from the measured delay of one buffer. The target is the latest tap
-# before balancing. The first step is set above the buffer's delay, so that
-# no tap overshoots it, since an overshoot would move every other tap too.
+# before balancing. Counts are rounded to the nearest, so every tap ends
+# within half a buffer of the target either way; rounded down, one tap was
+# left 14.7 ps early (run signoff-f70d5f8).
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
 set step 22.0
@@ -80,7 +81,7 @@ for {set round 0} {$round < 5} {incr round} {
   foreach entry $::clock_taps {
     lassign $entry name buffer pins
     set deficit [expr {$target - [dict get $latencies $name]}]
-    set count [expr {int(floor($deficit / $step))}]
+    set count [expr {int(round($deficit / $step))}]
     if {$count < 1} {
       continue
     }
@@ -129,6 +130,12 @@ set spread [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - [tcl::mathf
 utl::info FLW 925 [format "core clock taps within %.1f ps, %d delay buffers" $spread \
   [tcl::mathop::+ 0 {*}[dict values $added]]]
 detailed_placement
+
+# Legalization moves the chains' buffers off their tap, so the taps are
+# measured once more.
+set latencies [measure_taps $insertion]
+set spread [expr {[tcl::mathfunc::max {*}[dict values $latencies]] - [tcl::mathfunc::min {*}[dict values $latencies]]}]
+utl::info FLW 929 [format "core clock taps within %.1f ps after legalization" $spread]
 
 # ----------------------------------------------------------------------------
 # Port budgets and repair
@@ -217,7 +224,9 @@ check_placement -verbose
 # trees that the builder hangs below the register taps are dense in the
 # strip, and held to M6 and M7 the via stacks of their buffers overflowed
 # global routing there (clknet_0_clk_fabric, usage 200 against a capacity of
-# 22 in one cell), so those nets take the signal layers.
+# 22 in one cell), so those nets are marked as signal nets. Global routing
+# takes them as clock nets again all the same, and their inner nets route
+# on M6 and M7, without overflow in run top-6dd6d19.
 set released 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [string match clknet_* [$net getName]]} {
