@@ -21,3 +21,4 @@ top-17311c5,17311c5,wcb_top,GDS and sign-off,-163.2,-12.26,-82.3,0,0,26285,2709,
 top-c10d64d,c10d64d,wcb_top,GDS and sign-off,-216.3,-7.117,-79.5,0,0,25066,2623,synchronizers mid-column; port buffers swapped for delay cells; clock nets on M6-M7; detailed route 46 min to 0 violations; sign-off reads the netlist: drc lvs equiv gatesim power pass; IR VSS 3.51% VDD 1.11%; flat skew 161 ps SS 181 ps FF
 eco-a640967,a640967,wcb_slice,ECO route (failed),,,,,350,,,driver swaps and load splits on 3 nets; fresh-session detailed route stopped on DRT-1231 then stuck at 350 violations; stage taken out (b650b77)
 signoff-f70d5f8,f70d5f8,both,GDS and sign-off,-228.2,-6.342,-39.9,0,4,26412,2980,make signoff on a clean checkout; slice FAIL (routing 1, clocks 1 register, 1 slew pin); top FAIL; IR top 1.49/1.21%; own scan chains pass; flat skew 182 ps
+repro-579911d,579911d,wcb_slice,global route (compared),,,,0,,,,two builds of one commit identical by content through global route; route-3d45411 placed before c42b737 (no repair margins at placement resize); access point ids differ on one master at global route

@@ -128,7 +128,8 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
 export ECO_HOLD_MARGIN       = 10
 export ECO_SETUP_MARGIN      = 10
 
-# Slew and load repair after global route aims 20% inside the limits,
-# which 13 pins of run route-33251ab broke on extracted wires.
+# Slew and load repair aims 20% inside the limits, which 13 pins of run
+# route-33251ab broke on extracted wires. The placement's repair reads
+# these margins too, so a change here needs the slice placed again.
 export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 20
