@@ -540,17 +540,30 @@ latency alone would cap the drain at two thirds of a beat per cycle.
 11.4 Cell Estimates
 -------------------
 
-The planned cell counts are given in the following table. Placed counts
-include port and hold buffers.
+The planned cell counts and the counts of the routed databases of run
+signoff-f70d5f8 are given in the following table. The measured counts are
+written by scripts/cell_census.py, which sorts every instance into one
+class by its master and by the name that the flow gives it. Fill, decap and
+tap cells are counted apart from the cells.
 
-================================  =========  ================================================
-Item                              Planned    Note
-================================  =========  ================================================
-Cells per slice                   26,000     sets ENTRIES after the first placement
-SRAM hold buffers per slice       3,900      1,296 macro inputs, about 27 ps each at FF
-Cells at the top                  12,000     corrected from the first placement
-Top port bits                     11,462     one buffer each
-================================  =========  ================================================
+================================  =========  ========  ================================================
+Item                              Planned    Measured  Note
+================================  =========  ========  ================================================
+Cells per slice                   26,000     33,588    sets ENTRIES after the first placement
+Slice logic                                  22,905    synthesized cells with the scan flops
+Slice port buffers                           1,420     1,372 at the pins and 48 at the scan ports
+Slice repeaters                              1,661
+Slice clock tree                             1,348     with the nine macro clock buffers
+SRAM hold buffers per slice       3,900      6,254     every hold buffer of the slice
+Slice fill, decap and tap cells              46,478    18,992 fill, 23,999 decap, 3,487 tap
+Cells at the top                  12,000     26,412    corrected from the first placement
+Top logic                                    8,539     synthesized cells with the scan flops
+Top port bits                     11,462     10,796    port buffers, 5,087 input, 5,701 output, 8 scan
+Top repeaters                                1,586
+Top clock tree                               361       trunk, taps, delay chains and register trees
+Top hold buffers                             5,130
+Top fill, decap and tap cells                117,630   19,873 fill, 77,373 decap, 20,384 tap
+================================  =========  ========  ================================================
 
 SRAM hold is planned with early macro clocks and the kit's HB delay cells
 allowed for hold repair. The sign-off limits bound the synthesized cells at
