@@ -22,6 +22,7 @@ include flow/wcb_slice.mk
 include flow/wcb_top.mk
 -include scripts/checks.mk
 -include scripts/ir.mk
+-include scripts/final_sim.mk
 -include formal/formal.mk
 -include murphi/model.mk
 
@@ -81,7 +82,8 @@ ci-steps: model-test function-slice function-top early-slice early-top floorplan
 # the own checks. Every step runs even when one before it fails, and the
 # summary fails if any did.
 SIGNOFF_STATUS := $(PROJECT_ROOT)/build/signoff-status
-SIGNOFF_CHECKS  = check-layout check-scan check-scan-top check-reset-x check-flat-timing check-clock-skew
+SIGNOFF_CHECKS  = check-layout check-scan check-scan-top check-reset-x check-flat-timing check-clock-skew \
+                  check-final-sim
 FINAL_FILES     = SLICE_NETLIST=$(SLICE_RESULT)/6_final.v TOP_NETLIST=$(TOP_RESULT)/6_final.v \
                   SCAN_NETLIST=$(SLICE_RESULT)/6_final.v \
                   SLICE_FINAL_NETLIST=$(SLICE_RESULT)/6_final.v TOP_FINAL_NETLIST=$(TOP_RESULT)/6_final.v \
