@@ -126,10 +126,10 @@ set_input_delay  {*}$fabric -min 0    $ahb_inputs
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 
-set_input_delay  {*}$fabric -max 450 [get_ports {rst_fabric_n scan_in\[196\]}]
-set_input_delay  {*}$fabric -min 0   [get_ports {rst_fabric_n scan_in\[196\]}]
-set_output_delay {*}$fabric -max 380 [get_ports {scan_out\[196\]}]
-set_output_delay {*}$fabric -min 0   [get_ports {scan_out\[196\]}]
+set_input_delay  {*}$fabric -max 450 [get_ports "rst_fabric_n scan_in\[196\]"]
+set_input_delay  {*}$fabric -min 0   [get_ports "rst_fabric_n scan_in\[196\]"]
+set_output_delay {*}$fabric -max 380 [get_ports "scan_out\[196\]"]
+set_output_delay {*}$fabric -min 0   [get_ports "scan_out\[196\]"]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -77,8 +77,8 @@ for {set slice 0} {$slice < 8} {incr slice} {
 # clk_fabric: AHB-Lite and fabric reset
 # ----------------------------------------------------------------------------
 
-set fabric_inputs  [get_ports -filter "direction == input" {ahb_* rst_fabric_n scan_in\[196\]}]
-set fabric_outputs [get_ports -filter "direction == output" {ahb_* scan_out\[196\]}]
+set fabric_inputs  [get_ports -filter "direction == input" "ahb_* rst_fabric_n scan_in\[196\]"]
+set fabric_outputs [get_ports -filter "direction == output" "ahb_* scan_out\[196\]"]
 
 set_input_delay  {*}$fabric -max 3000 $fabric_inputs
 set_input_delay  {*}$fabric -min 0    $fabric_inputs
