@@ -14,8 +14,16 @@
 # The routed database without the repair stays, for comparison.
 write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
+# Extraction fills the database; the timer reads it only from a SPEF, and
+# without one it fell back to wire-load models (EST-0027) and saw no slew
+# misses at all (run top-6dd6d19).
+proc eco_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_parasitics 5_2_route_before_eco
 
 proc eco_report {label} {
   utl::info FLW 951 [format "%s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance" $label \
@@ -87,5 +95,5 @@ detailed_route {*}$::all_args
 # Result
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_parasitics 5_2_route_after_eco
 eco_report "after repair"
