@@ -22,3 +22,5 @@ top-c10d64d,c10d64d,wcb_top,GDS and sign-off,-216.3,-7.117,-79.5,0,0,25066,2623,
 eco-a640967,a640967,wcb_slice,ECO route (failed),,,,,350,,,driver swaps and load splits on 3 nets; fresh-session detailed route stopped on DRT-1231 then stuck at 350 violations; stage taken out (b650b77)
 signoff-f70d5f8,f70d5f8,both,GDS and sign-off,-228.2,-6.342,-39.9,0,4,26412,2980,make signoff on a clean checkout; slice FAIL (routing 1, clocks 1 register, 1 slew pin); top FAIL; IR top 1.49/1.21%; own scan chains pass; flat skew 182 ps
 repro-579911d,579911d,wcb_slice,global route (compared),,,,0,,,,two builds of one commit identical by content through global route; route-3d45411 placed before c42b737 (no repair margins at placement resize); access point ids differ on one master at global route
+route-6dd6d19,6dd6d19,wcb_slice,GDS and sign-off,10.5,0,11.4,0,0,32977,5361,from the placed database of signoff-f70d5f8; clock leaves of 10 registers within 20 um; route-stage repair crashed on wire-load models and was skipped; SIGNOFF PASS; skew 67.2 ps; port skew 34.2 ps; IR 0.299/0.273%
+top-6dd6d19,6dd6d19,wcb_top,GDS and sign-off,-126.9,-1.012,-7.5,0,4,26945,3012,on the slice views of signoff-f70d5f8; five own scan chains; trunk on M6-M7 with the express run in the east column; route-stage repair stopped on GRT-0116 and was skipped; equiv rtl crossings clocks constrained pass; flat skew across 95.0 ps SS; power and IR without slice power
