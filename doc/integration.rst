@@ -49,7 +49,7 @@ SDC        func, shift, bist            the constraints that the block was close
 3 Pin Map
 =========
 
-All 11,462 signal pins are on three edges, as the following table shows.
+All 11,464 signal pins are on three edges, as the following table shows.
 Per-slice ports stand beside their slice in slice order, so the pins of
 each slice lie within its own height.
 
@@ -58,14 +58,14 @@ Ports                                     Pins   Edge   Layer     Span along the
 ========================================  =====  =====  ========  =====================  ===============
 store_*, probe_in_*                       5,440  west   M4        y 84.9 to 1,329.4 um   signoff-f70d5f8
 drain_*, probe_out_*                      5,440  east   M4        y 84.9 to 1,329.4 um   signoff-f70d5f8
-scan_in                                   196    south  M5, M7    x 3.0 to 35.8 um       signoff-f70d5f8
+scan_in                                   197    south  M5, M7    x 2.8 to 35.8 um       top-6dd6d19
 test_mode, scan_en, mbist_mode            3      south  M5, M7    x 36.0 to 36.3 um      signoff-f70d5f8
 rst_core_n, clk_core                      2      south  M5, M7    x 36.5 to 36.6 um      signoff-f70d5f8
 release_*, release_ack_*                  24     south  M5, M7    x 36.8 to 40.7 um      signoff-f70d5f8
 clk_fabric, rst_fabric_n                  2      south  M5, M7    x 40.8 to 41.0 um      signoff-f70d5f8
 ahb_*                                     86     south  M5, M7    x 41.2 to 55.5 um      signoff-f70d5f8
 mbist_done, mbist_fail                    73     south  M5, M7    x 55.6 to 67.7 um      signoff-f70d5f8
-scan_out                                  196    south  M5, M7    x 67.9 to 100.6 um     signoff-f70d5f8
+scan_out                                  197    south  M5, M7    x 67.8 to 100.8 um     top-6dd6d19
 ========================================  =====  =====  ========  =====================  ===============
 
 The north edge has no pins. The slice's own pins follow the specification,
@@ -83,27 +83,31 @@ clk_core    1.067 GHz (0.937 ns)                  100 MHz (10 ns)
 clk_fabric  400 MHz (2.5 ns), asynchronous        100 MHz (10 ns)
 ==========  ====================================  ======================================
 
-The core clock runs up a tree of equal branches in the west port-buffer
-column to a buffer in every channel, and the fabric clock's tree stays in
-the strip. The measured insertion and skew are given in the following
-table. Insertion is the mean clock arrival at the registers from the pin.
+The core clock runs up an express run in the east port-buffer column and a
+tree of equal branches in the west column to a buffer in every channel,
+and the fabric clock's tree stays in the strip. The measured insertion and
+skew are given in the following table. Insertion is the mean clock arrival
+at the registers from the pin.
 
 ======================================  ===========  ===========  ===========  ===============
 Figure                                  SS           TT           FF           Run
 ======================================  ===========  ===========  ===========  ===============
-clk_core insertion, top registers       942.8 ps     768.4 ps     665.0 ps     signoff-f70d5f8
-clk_fabric insertion                    64.9 ps      48.0 ps      38.4 ps      signoff-f70d5f8
-clk_core insertion inside a slice       279.3 ps     206.5 ps     165.1 ps     signoff-f70d5f8
-Top port register skew, clk_core        94.1 ps      87.0 ps      83.1 ps      signoff-f70d5f8
-Top port register skew, clk_fabric      1.2 ps       1.1 ps       1.0 ps       signoff-f70d5f8
-Skew across the hierarchy, flat         182.3 ps                  152.1 ps     signoff-f70d5f8
-Skew within a slice, flat               95.0 ps                                signoff-f70d5f8
-Clock pin slew, top                                  39.5 ps                   signoff-f70d5f8
+clk_core insertion, top registers       876.1 ps     700.7 ps     596.9 ps     top-6dd6d19
+clk_fabric insertion                    64.3 ps      47.8 ps      38.3 ps      top-6dd6d19
+clk_core insertion inside a slice       272.4 ps     201.2 ps     160.8 ps     route-6dd6d19
+Top port register skew, clk_core        21.0 ps      19.6 ps      19.3 ps      top-6dd6d19
+Top port register skew, clk_fabric      0.8 ps       0.7 ps       0.7 ps       top-6dd6d19
+Skew across the hierarchy, flat         95.0 ps      81.2 ps      75.7 ps      top-6dd6d19
+Skew within a slice, alone              67.2 ps                                route-6dd6d19
+Skew within a slice, flat               95.7 ps                                top-6dd6d19
+Clock pin slew, top                                  30.8 ps                   top-6dd6d19
 ======================================  ===========  ===========  ===========  ===============
 
 The skew limits are 80 ps within a slice and 100 ps across the hierarchy
 (specification, section 2), and a port register may stand 46.9 ps from the
-mean. The clock figures of this table are therefore open (section 10).
+mean. The flat figures of run top-6dd6d19 use the slice of run
+signoff-f70d5f8, whose own spread is 95 ps, so skew within a slice is open
+(section 10).
 
 5 Resets
 ========
@@ -198,19 +202,18 @@ west column, on VDD at (4.05, 454.41) um and on VSS at (4.05, 286.20) um.
 8 Scan and BIST
 ===============
 
-The block is fully scanned with 196 chains of at most 400 flops, one clock
-domain per chain, 57,995 flops in all (run signoff-f70d5f8). Chain 24s+c
-is chain c of slice s, and chains 192 to 195 belong to the top. Each slice
-has 7,079 flops on its 24 chains, the longest of 295. The following table
-gives the chains.
+The block is fully scanned with 197 chains of at most 400 flops, one clock
+domain per chain, 57,995 flops in all (run top-6dd6d19). Chain 24s+c is
+chain c of slice s, and chains 192 to 196 belong to the top. Each slice has
+7,079 flops on its 24 chains, the longest of 295. The following table gives
+the chains.
 
 ===============  ======  ==========  ==========================================  ===============
 Chains           Count   Clock       Flops                                       Run
 ===============  ======  ==========  ==========================================  ===============
-0 to 23          24      clk_core    slice 0's, each led by 4 top flops          signoff-f70d5f8
-24 to 191        168     clk_core    slices 1 to 7                               signoff-f70d5f8
-192 to 194       3       clk_core    400 top flops each                          signoff-f70d5f8
-195              1       clk_fabric  67 top flops                                signoff-f70d5f8
+0 to 191         192     clk_core    slices 0 to 7                               top-6dd6d19
+192 to 195       4       clk_core    324 top flops each                          top-6dd6d19
+196              1       clk_fabric  67 top flops                                top-6dd6d19
 ===============  ======  ==========  ==========================================  ===============
 
 Shift runs with test_mode and scan_en at 1 and both clock ports at 100
@@ -254,34 +257,33 @@ Macros               9            8 slices     signoff-f70d5f8
 10 Open Items
 =============
 
-The block is not signed off. The following table lists what run
-signoff-f70d5f8 leaves open.
+The block is not signed off. The slice passes sign-off in run
+route-6dd6d19, and the following table lists what the top's run
+top-6dd6d19 leaves open. The top of that run stands on the slice views of
+run signoff-f70d5f8.
 
 =================================  ==========================================================
-Item                               State in run signoff-f70d5f8
+Item                               State in run top-6dd6d19
 =================================  ==========================================================
-Top setup                          -228 ps at SS, 407 endpoints, from rst_core_n to its
-                                   synchronizer's first stage
-Top hold                           -39.9 ps at FF, 1,039 endpoints at the release port's
-                                   registers and slice inputs; -20.6 ps in shift
-Top port register skew             94.1 ps at SS against 46.9 ps, 12 of 151 registers
-Skew across the hierarchy          182.3 ps at SS and 152.1 ps at FF against 100 ps
-Skew within a slice                95.0 ps at SS in u_slice_7 against 80 ps
-Top slew                           106 pins over 0.32 ns at SS, worst 0.615 ns, and 8 output
+Top setup                          -126.9 ps at SS, 88 endpoints, on column nets, and -39.5 ps
+                                   from rst_core_n to its synchronizer's first stage
+Top hold                           -7.5 ps at FF, 3 endpoints at scan_in[196]
+Skew within a slice                95.7 ps at SS in flat timing against 80 ps, on the slice
+                                   of run signoff-f70d5f8 (67.2 ps alone in route-6dd6d19)
+Top slew                           113 pins over 0.32 ns at SS, worst 0.466 ns, and 5 output
                                    port buffers over their capacitance limit
 Top DRC                            4 M4.S.1 markers near x = 76 um, y = 321 and 489 um
-Top equivalence                    24 scan inputs of u_slice_0 differ from the synthesized
-                                   netlist, and 65 registers' next states from the RTL
-Scan-out crossing                  the fabric chain ends at scan_out[195], timed on clk_core
-Unbounded path                     clk_core to the scan input of the fabric reset
-                                   synchronizer's first stage
-Slice clocks                       clock pin slew 118.8 ps at TT against 60 ps, port register
-                                   skew 62.8 ps against 46.9 ps, one register each
-Slice routing                      one M4 spacing violation against VDD
-Slice slew                         one pin at 0.3224 ns against 0.32 ns
+Top power and IR                   this run counted no slice power; the valid figures are
+                                   those of run signoff-f70d5f8
+Release port                       an input's reference clock gets no credit for the path it
+                                   shares with the capture clock (Design Review, C2)
 test_mode at speed                 the testbench's random run moves test_mode with traffic
                                    offered, which the timing does not cover
 =================================  ==========================================================
+
+Skew across the hierarchy is 95.0 ps at SS, 81.2 ps at TT and 75.7 ps at
+FF in run top-6dd6d19, within 100 ps, and the top's port register skew is
+21.0 ps.
 
 11 What the Views Leave Out
 ===========================

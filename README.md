@@ -20,56 +20,51 @@ Review table, and the Integration Notes for the GPU top-level owner.
 
 ## Status
 
-The design is **not signed off**. `make signoff` has been run from a clean
-checkout (run signoff-f70d5f8): it builds both levels to GDS, runs
-`signoff run` at each level and the own checks, and its figures are those
-of commit f70d5f8 unless the table names another run. runs/ holds the run
-table and the records, and signoff/pending lists every known miss with its
-figure.
+The design is **not signed off**. The slice has a SIGNOFF PASS, from run
+route-6dd6d19, which ran stage by stage from the placement of the clean
+rebuild signoff-f70d5f8 with the flow of commit 6dd6d19. The top is SIGNOFF
+FAIL in run top-6dd6d19, built from synthesis on the slice views of run
+signoff-f70d5f8 with the flow of the same commit, and signed off at commit
+867896a. No single `make signoff` from a clean checkout has been run on the
+current flow. Figures below come from those runs, or from the run that the
+table names. runs/ holds the run table and the records, and signoff/pending
+lists every known miss with its figure.
 
-The checkout was cloned at commit 013e458, where `make signoff-slice` took
-the slice from RTL to GDS and its views. `make signoff` then ran on the same
-checkout at f70d5f8, after the top's flow had changed. The slice's inputs
-had not changed, so its stages were not run again, and the top was built
-from synthesis.
+The slice now meets every sign-off check and every margin that a rebuild
+needs: setup +10.5 ps at SS, hold +11.4 ps at FF, clock pin slew 46.6 ps,
+skew 67.2 ps, port register skew 34.2 ps, worst slew at 90% of its limit,
+no router violation, IR 0.299% VDD and 0.273% VSS. Its clock leaves hold at
+most 10 registers within 20 um, which removed the gated store-ingress
+branch of 118.8 ps of slew. Two builds of one commit give the same slice
+at every stage through global route (run repro-579911d); run route-3d45411
+had differed because its placement predated the repair margins.
 
-The slice's verdict in that run is SIGNOFF FAIL: 25 checks pass, among them
-timing at every corner and mode (setup +14.5 ps, hold +0.03 ps), IR (0.300%
-VDD, 0.276% VSS), DRC, LVS, equivalence, gate-level simulation, coverage,
-mutants and power. It fails on one router violation against a VDD strap
-and on one register's clock (clock pin slew 118.8 ps, port register skew
-62.8 ps), and one pin is 2 ps over the slew limit. Run route-3d45411, built
-from the same flow stage by stage, passed routing and clocks and left 8
-slew misses. The two placements differ by 0.6 um of HPWL in 236,765 um, and
-the clock trees then differ in one gated branch. The ECO stage that was to
-repair slew after routing failed in its own session and was taken out (run
-eco-a640967).
+The top's equivalence, rtl, crossings, clocks and constrained checks pass
+now, with a fifth scan port pair for its own chains, so that no top flop
+stands ahead of a slice's chain (finding L8). The trunk's halves are equal
+after routing, with the express run in the east column and the clock nets
+on M6 and M7 (finding L10), and skew across the hierarchy is 95.0 ps at SS,
+81.2 ps at TT and 75.7 ps at FF, within 100 ps. The top still fails on
+setup (-126.9 ps on slew-degraded column nets, -39.5 ps from rst_core_n to
+its synchronizer), hold at the fabric chain's head (-7.5 ps), 113 slew and
+5 capacitance misses, 4 DRC markers, the levels check and the record of
+power. Its power and IR figures leave out the slices, because the slice
+views that it used had been written again after their own run, so the valid
+top IR figures remain those of run signoff-f70d5f8.
 
-The top of run signoff-f70d5f8 was built with the flow changes of this
-round: its own logic held in the strip during global placement (finding
-L7), the reset bypass and synchronizer inverters with the synchronizers
-mid-column, its own four scan chains stitched (finding L8), cell rows one
-row further from the slices so that every channel rail meets the straps
-(finding L9), and a clock tree of equal branches to every channel, whose
-slice taps agreed within 4.0 ps before balancing (finding L4). At global
-route it read setup -28.6 ps and hold -29.8 ps, the hold on the release
-port's registers. Its verdict is SIGNOFF FAIL:
-17 checks pass, among them routing, LVS, gate-level simulation, power
-(317.3 mW whole design), coverage, mutants, and now IR (1.49% VDD, 1.21%
-VSS against 1.9%) and structure, with the own scan chains stitched. It
-fails on setup from the rst_core_n pin to its synchronizer (-228 ps),
-hold at the release port and slice inputs (-39.9 ps), port register skew
-(94 ps), 106 slew pins, 4 DRC markers, equivalence and rtl at the 24 slice
-scan inputs that the top's flops now feed, one scan-out crossing and the
-levels check. Scan shift through every chain of both levels passes
-(196 chains, 57,995 flops, longest 400).
+The repair after detailed routing, in the routing stage's own session
+(flow/route_eco.tcl), did not yet serve either level. In both runs its
+timer had only wire-load models, since the timer reads extracted wires from
+a SPEF, and it stopped on incremental global routing at the top and
+crashed during hold repair in the slice. Both levels were finished from
+the routed database as it stood before the repair. The SPEF and the
+routing fault are mended, and a rerun of the top's routing stage with them
+had not finished at this commit.
 
-RTL freeze is declared. The slice's synthesized cells take 3,902 um2 and
-the scan swap 516 um2 more, and its nine macros take 2,528 um2. With the
-plan's 10% growth from placement, the 53% utilization gives a core of
-89.370 by 156.060 um and a die of 90.450 by 157.140 um, which every slice
-run since place-ab2e81e uses. Later RTL changes need a reason from a
-report, a review or a failing test.
+RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
+the locked limits. Since the freeze the RTL changed once: the top's scan
+ports grew from 196 to 197 pairs, because equivalence and rtl failed at
+slice 0's scan inputs (run signoff-f70d5f8).
 
 ![Strip, first channel and slice 0 of the routed top (run signoff-f70d5f8)](doc/images/wcb_top_strip.png)
 
@@ -78,39 +73,40 @@ following table. Figures from sign-off are at the corners that it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Store rate, lowest slice | at least 98% | 100% | signoff-f70d5f8 (sign-off bench, workload) |
-| Drain rate, lowest slice | at least 98% | 100% | signoff-f70d5f8 (sign-off bench, workload) |
-| Probe latency without contention | at most 4 cycles | 3 cycles | signoff-f70d5f8 (sign-off bench, workload) |
-| Testbench runs | all pass | 12 of 12 at both levels, and 24 of 24 gate-level items of the routed slice | signoff-f70d5f8 |
-| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff-f70d5f8 |
-| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | signoff-f70d5f8 |
-| Coverage, slice | at least 90% lines and branches | 100% and 100% | signoff-f70d5f8 |
-| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 24,903 synthesized, 25,944 placed, 33,588 routed with the tree and hold buffers | place-ab2e81e, signoff-f70d5f8 |
-| Top cells (estimate 12,000) | estimate | 26,412 routed | signoff-f70d5f8 |
-| Slice utilization | 53% | 51.3% placed, 57.6% routed | place-ab2e81e, signoff-f70d5f8 |
-| Channels between slices | at most 12 um | 11.34 um | signoff-f70d5f8 |
-| SLVT share | at most 32% a level | slice 8.5%, top 20.1% (routed) | signoff-f70d5f8 |
-| Slice setup, routed, all modes | no negative slack | +14.5 ps at SS (+11.1 ps in route-3d45411) | signoff-f70d5f8 |
-| Slice hold, routed, all modes | no negative slack | +0.03 ps at FF (+10.5 ps in route-3d45411) | signoff-f70d5f8 |
-| Slice clock pin slew | at most 60 ps at TT | 118.8 ps at 1 register | signoff-f70d5f8 |
-| Slice port register skew | within 46.9 ps of the mean | 62.8 ps at 1 register | signoff-f70d5f8 |
-| Skew within a slice | at most 80 ps | 74.1 ps (route-3d45411); 73.6 ps SS, 49.0 ps FF in the flat top | route-3d45411, top-c10d64d |
-| Slice slew | at most 0.32 ns | 1 pin over at SS, 0.3224 ns (8 pins, worst 0.342 ns, in route-3d45411) | signoff-f70d5f8 |
-| Slice global-route overflow (R9, R13) | none | 0 | signoff-f70d5f8 |
-| Slice router violations at sign-off | none | 1 (VDD to signal on M4); 0 in route-3d45411 | signoff-f70d5f8 |
-| Slice power, virus run | estimate | 36.95 mW, of which macros 14.4 mW (12.6 specified, 1.8 of switching on their read data) | signoff-f70d5f8 |
-| Static IR drop, slice share | at most 0.5% per rail | 0.300% VDD, 0.276% VSS | signoff-f70d5f8 |
-| Static IR drop, top share, early (35 mW per slice) | at most 1.9% per rail | 0.90% VDD, 0.90% VSS | ir-b19489f |
-| Static IR drop, top share, sign-off | at most 1.9% per rail | 1.49% VDD, 1.21% VSS | signoff-f70d5f8 |
+| Store rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 (sign-off bench, workload) |
+| Drain rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 |
+| Probe latency without contention | at most 4 cycles | 3 cycles, also on the final netlists of both levels | route-6dd6d19, top-6dd6d19 (final-netlist simulation) |
+| Release acknowledgment in order, final netlists | every release | 434 of 434 in the workload, 35 of 35 in release_order | top-6dd6d19 (final-netlist simulation) |
+| Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-6dd6d19 (final-netlist simulation) |
+| Testbench runs | all pass | 12 of 12 at both levels, gate-level items pass at both levels | route-6dd6d19, top-6dd6d19 |
+| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | route-6dd6d19 |
+| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-6dd6d19 |
+| Coverage, slice | at least 90% lines and branches | 100% and 100% | route-6dd6d19 |
+| Coverage, top | at least 90% lines and branches | 99.7% and 99.6% | top-6dd6d19 |
+| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 25,944 placed, 32,977 routed with the tree and hold buffers | place-ab2e81e, route-6dd6d19 |
+| Top cells (estimate 12,000) | estimate | 26,945 routed | top-6dd6d19 |
+| Slice utilization | 53% | 51.3% placed, 57.3% routed | place-ab2e81e, route-6dd6d19 |
+| Channels between slices | at most 12 um | 11.34 um | top-6dd6d19 |
+| SLVT share | at most 32% a level | slice 8.5% (signoff-f70d5f8), top 10.8% (routed) | top-6dd6d19 |
+| Slice setup, all modes | no negative slack, +10 ps margin | +10.5 ps at SS | route-6dd6d19 |
+| Slice hold, all modes | no negative slack, +6 ps margin | +11.4 ps at FF | route-6dd6d19 |
+| Slice clock pin slew | at most 60 ps at TT | 46.6 ps | route-6dd6d19 |
+| Slice port register skew | within 46.9 ps of the mean | 34.2 ps | route-6dd6d19 |
+| Skew within a slice | at most 80 ps | 67.2 ps alone; 95.7 ps at SS in the flat top, on the slice of run signoff-f70d5f8 | route-6dd6d19, top-6dd6d19 |
+| Skew across the hierarchy | at most 100 ps | 95.0 ps at SS, 81.2 ps at TT, 75.7 ps at FF (flat, extracted) | top-6dd6d19 |
+| Slice slew | at most 0.32 ns | 0.2886 ns worst | route-6dd6d19 |
+| Slice router violations at sign-off | none | 0 | route-6dd6d19 |
+| Slice power, virus run | estimate | 36.58 mW, of which macros 14.4 mW (12.6 specified, 1.8 of switching on their read data) | route-6dd6d19 |
+| Static IR drop, slice share | at most 0.5% per rail | 0.299% VDD, 0.273% VSS | route-6dd6d19 |
+| Static IR drop, top share | at most 1.9% per rail | 1.49% VDD, 1.21% VSS | signoff-f70d5f8 |
+| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.24% VDD, 1.86% VSS (scripts/ir_report.py) | signoff-f70d5f8 |
 | Power, virus run, whole design | estimate 290 mW | 317.3 mW | signoff-f70d5f8 |
-| Top global-route overflow | none | 0 after 1 extra iteration | signoff-f70d5f8 |
-| Top setup, sign-off | no negative slack | -228 ps at SS, 407 endpoints (rst_core_n pin to its synchronizer) | signoff-f70d5f8 |
-| Top hold, sign-off | no negative slack | -39.9 ps at FF, 1,039 endpoints; -20.6 ps in shift | signoff-f70d5f8 |
-| Flat timing, final netlists | no negative slack | setup -226.1 ps at SS, hold -46.0 ps | signoff-f70d5f8 |
-| Skew across the hierarchy | at most 100 ps | 182.3 ps at SS, 152.1 ps at FF (flat, extracted) | signoff-f70d5f8 |
-| DRC and LVS | clean | slice pass; top 4 M4.S.1 markers; LVS pass | signoff-f70d5f8 |
-| Scan shift through the top | every chain shifts | 196 chains pass, 57,995 flops, longest 400 | signoff-f70d5f8 |
-| Scan shift, routed slice netlist | every chain shifts, at most 400 flops | 24 chains, 7,079 flops, longest 295 | signoff-f70d5f8 |
+| Top setup, sign-off | no negative slack | -126.9 ps at SS, 88 endpoints (column nets) | top-6dd6d19 |
+| Top hold, sign-off | no negative slack | -7.5 ps at FF, 3 endpoints (scan_in[196]) | top-6dd6d19 |
+| Top port register skew | within 46.9 ps of the mean | 21.0 ps | top-6dd6d19 |
+| Flat timing, final netlists | no negative slack | setup -126.9 ps at SS, hold -7.5 ps at FF | top-6dd6d19 |
+| DRC and LVS | clean | slice pass; top 4 M4.S.1 markers; LVS pass at both levels | route-6dd6d19, top-6dd6d19 |
+| Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 57,995 flops, longest 324 | top-6dd6d19 |
 | Four-state reset, final netlists | no control output unknown | pass at both levels, 448 cycles | signoff-f70d5f8 |
 
 ![Global-route congestion of the slice (run route-3d45411)](doc/images/wcb_slice_congestion.png)
@@ -119,44 +115,55 @@ Closed and open items are listed below.
 
 Closed:
 
-- Specification, interface, integration notes and review table in doc/.
+- Specification, interface, integration notes and review table in doc/,
+  with the top's clock plan (specification, section 9.3) and its review,
+  findings C1 to C5.
 - Murphi models of the ordering rules, both passing, with 14 planted faults
   found (run murphi-0e82362).
-- Python reference model with directed tests of the review findings; its
-  release latency is the specified three cycles.
+- Python reference model with directed tests of the review findings.
 - RTL of both levels at full size, and the self-checking testbench, whose
   twelve runs pass at both levels. RTL freeze.
-- Constraints of both levels in the modes func, shift and bist, passing the
-  early sign-off run at both levels.
-- `make signoff` from a clean checkout to GDS and a sign-off verdict at
-  both levels, with the own checks (run signoff-f70d5f8), and the hand-off
-  views (`make handoff` on the same checkout: GDS, LEF, Liberty at three
-  corners, netlists, SPEF and SDC of both levels).
-- Slice timing at every mode and corner, IR of both rails, DRC, LVS,
-  equivalence, gate-level simulation, coverage, mutants and power (runs
-  route-3d45411 and signoff-f70d5f8).
-- ENTRIES = 30, whose placed count of 25,944 cells is the nearest to 26,000
-  (run place-ab2e81e).
-- Top routability with M6 open over the slices (finding L6), the top's own
-  scan chains (finding L8), the strip logic held in the strip (finding L7)
-  and a clock tree of equal branches to every channel (finding L4).
+- Constraints of both levels in the modes func, shift and bist. Every
+  exception inside one clock names its proof (SymbiYosys, `make
+  formal-exceptions`) or a bench assertion (tb/wcb_exception_checks.sv).
+- The slice: SIGNOFF PASS with every margin (run route-6dd6d19).
+- The top's equivalence, rtl, crossings, clocks and constrained checks, its
+  five scan chains, and skew across the hierarchy within 100 ps at every
+  corner (run top-6dd6d19).
+- The IR report and maps of both levels (`make ir-report ir-maps`), the
+  final-netlist simulation (`make check-final-sim`), the cell census and
+  the hand-off manifest, each seen to fail on a bad input.
 - Own checks of SLVT share, channel widths, pin sides, scan chains, the
   four-state reset and flat timing, each seen to fail on a planted fault.
 
 Open:
 
-- The slice misses of the clean rebuild: one register's clock (slew
-  118.8 ps, port skew 62.8 ps), one router violation against VDD and one
-  pin 2 ps over the slew limit. There is no repair after routing, since the
-  ECO stage left 350 router violations in a session of its own (run
-  eco-a640967); an ECO inside the route stage was not tried.
-- The top's misses of run signoff-f70d5f8, listed in signoff/pending: setup
-  from the rst_core_n pin to its mid-column synchronizer, hold at the
-  release port's registers, whose window between setup and hold is about
-  92 to 325 ps (finding L4), port register skew, slew on column nets, the
-  DRC markers, equivalence and rtl at the slice scan inputs fed by the
-  top's flops, the scan-out crossing of the fabric chain and the levels
-  check. Flat timing and skew across the hierarchy (182 ps) fail.
+- One `make signoff` from a clean checkout on the current flow, in which
+  the top is built on the slice views of the same run. Until then the top's
+  levels check and its power and IR figures stay open.
+- The top's setup on column nets and from rst_core_n, its 113 slew and 5
+  capacitance misses (scan port buffers stand far from their south pins),
+  and the hold at scan_in[196], which the flow did not time; the repair
+  after routing is to take them, and has not yet run on extracted wires.
+- Skew within a slice in flat timing, 95.7 ps on the slice of run
+  signoff-f70d5f8, whose latest registers stand 62 ps after its mean
+  (finding C1); the slice of run route-6dd6d19 measures 67.2 ps alone.
+- The release port (finding C2): an input delay's reference clock gets no
+  credit for the path it shares with the capture clock, so the port's
+  registers have little room between hold and setup. The planned fix
+  captures each release input in a register with nothing in front of it,
+  which changes the RTL and the release latency.
+- The 4 DRC markers of the top at x = 76 um, in the same places in two
+  runs, cause not traced.
+- The bench's random run moves test_mode under traffic, so the assertion
+  test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
+  and is kept out of the bench; the flow's false path from test_mode rests
+  on the proofs alone.
+- The rtl check, given one differing point, reported 65 registers of the
+  top as differing that were proved equal once the point was mended (the
+  AHB state machine recoded to one-hot and the done counts packed by the
+  memory pass had no partner); it passes now, and synthesis keeps those
+  structures as they were.
 - Macro power counts 14.4 mW against the 12.6 mW of R8: the Liberty copy
   gives no macro power of its own, and the rest is the switching of the
   nets that the macros drive.
@@ -164,10 +171,8 @@ Open:
   stuck at 0 in the write pattern) changes the pattern only in the read-only
   element, whose write data is never written, so no test can show it. Two
   survivors of the top have no input within the runs' length that shows
-  them: the BIST settle counter of wcb_mbist_control.sv (the start comes
-  three cycles earlier, inside the specified "about ten cycles") and the
-  borrow across the halves of the OCC counter in wcb_counter.sv (OCC never
-  exceeds the entry count, so its low half never wraps).
+  them: the BIST settle counter of wcb_mbist_control.sv and the borrow
+  across the halves of the OCC counter in wcb_counter.sv.
 - The top's cell count, about twice the estimate of 12,000 (R12).
 
 ## Running
@@ -180,7 +185,7 @@ the design. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff --only lock,design,bench,mutants` at both levels, slice synthesis to global and detailed placement, `signoff --early` at both levels, the floorplan and scan check and the self-tests of the own scripts |
+| `make ci` | the test command: reference model tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, slice synthesis to global and detailed placement, `signoff --early` at both levels, the floorplan and scan check, the exception proofs and the self-tests of the own scripts |
 | `make model` | the Murphi models and their planted-fault self-test (outside CI, about 7 minutes) |
 | `make slice-place`, `make top-place` | each level through placement, a database after every stage under build/ |
 | `make slice-final`, `make top-final` | each level to GDS |
@@ -190,6 +195,9 @@ the design. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `make slice-pictures` | the layout and congestion pictures of doc/images |
 | `make top-ir` | the early static IR analysis of the floorplanned top |
 | `make check-reset-x`, `make check-scan` | the four-state reset simulation and the scan shift simulation |
+| `make check-final-sim` | the final-netlist simulation of the whole design (workload, release order, BIST) |
+| `make ir-report`, `make ir-maps` | the IR report of both levels and the drop maps, from sign-off's output |
+| `make formal-exceptions` | the proofs behind the timing exceptions, each with a mutant that must fail |
 
 `.ci/run` installs pytest when it is missing and runs `make ci`.
 build/ holds every generated file and is never committed.
