@@ -108,3 +108,7 @@ halves equal, and skew within a slice still fails on that slice's own 95 ps.
 The final-netlist simulation (scripts/final_sim, 16 runs) passes: probe
 latency 3 cycles, 434 of 434 releases acknowledged in order in the
 workload, BIST passing on all 72 macros and the planted faults found.
+Scan shift through all 197 chains passes (57,995 flops, longest 324), and
+the layout checks pass: SLVT 10.8% of 26,945 cells, channels of 11.34 um,
+11,464 signal pins on their sides in slice order. The four-state reset
+simulation was not run on this netlist.
