@@ -22,6 +22,16 @@ proc eco_parasitics {name} {
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
+# The stage's own SDC is the one written at global routing. A level that
+# names ECO_SDC_FILE has its constraints read again, so that a constraint
+# mended since then counts.
+if {[info exists ::env(ECO_SDC_FILE)]} {
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  source $::env(ECO_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 define_process_corner -ext_model_index 0 X
 eco_parasitics 5_2_route_before_eco
 

@@ -149,6 +149,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
 export ECO_HOLD_MARGIN       = 8
 export ECO_SETUP_MARGIN      = 10
+export ECO_SDC_FILE          = $(TOP_SDC_FILE)
 
 # Slew repair after global route aims 20% inside the limits; the first
 # routed top left 211 pins over them at the slow corner.
