@@ -12,7 +12,7 @@ The design is built in ASAP7 with OpenROAD-flow-scripts, with the core clock
 at 1.067 GHz (0.937 ns). The slice `wcb_slice` is a hardened partition
 placed eight times in the top `wcb_top`.
 
-![Routed slice (run signoff-f70d5f8), macros in two rows with the logic band between them](doc/images/wcb_slice_routed.png)
+![Routed slice (run route-6dd6d19), macros in two rows with the logic band between them](doc/images/wcb_slice_routed.png)
 
 The documents in doc/ are the Silene-WCB Specification, with the floorplan
 and clocking, the Interface, which gives every port and register, the Design
@@ -110,6 +110,8 @@ following table. Figures from sign-off are at the corners that it names.
 | Four-state reset, final netlists | no control output unknown | pass at both levels, 448 cycles | signoff-f70d5f8 |
 
 ![Global-route congestion of the slice (run route-3d45411)](doc/images/wcb_slice_congestion.png)
+
+The static drop maps of both rails, drawn by scripts/ir_map.py from sign-off's voltage files, are in doc/images: the slice's from run route-6dd6d19 (wcb_slice_vdd_ir.png, wcb_slice_vss_ir.png) and the top's from run signoff-f70d5f8, with the bumps and slice outlines (wcb_top_vdd_ir.png, wcb_top_vss_ir.png).
 
 Closed and open items are listed below.
 
