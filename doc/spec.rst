@@ -478,6 +478,83 @@ internal-power tables removed. Sign-off adds 1.4 mW to each instance, so that
 figure stands alone. The kit's tables alone would give about 5.7 mW per macro
 at this clock. The virus activity is that of the workload run (section 12.3).
 
+10.1 IR Hot Spots
+-----------------
+
+Three hot spots exceeded a level's share of the IR budget on a routed
+database, two in the slice and one at the top. Each was cleared by a change
+of the grid or of the placement beside it, and the run that measured each
+state is named with its figures. All drops are sign-off's static drops at
+the virus power, in percent of the 0.7 V supply.
+
+The following table gives each hot spot, its cause and its fix.
+
+====  =====  ==================================================  ==================================================
+No.   Level  Hot spot and cause                                  Fix
+====  =====  ==================================================  ==================================================
+1     slice  The M5 straps stood 10.8 um apart to spare the      M5 straps 2.7 um apart from half a pitch inside
+             buses' tracks, and the 18 nm rails between them     the core, and each macro clock buffer centred on
+             have about 46 ohm/um. The macro clock buffers at    a VDD and VSS strap pair (finding L5).
+             the core edge were worst.
+2     slice  Bank 8's macro clock buffer stood on a strap pair   Each macro clock buffer takes the nearest free row
+             whose straps stop short of its row, and             under a strap pair that spans that row, and is
+             legalization moved it 1.5 um off the pair.          held firm through legalization.
+3     top    The grid's M5 straps stopped at the slices' halo    The cell rows stand 0.81 um from the slices, so
+             line and the cell rows started on it. The rail on   every rail with cells lies inside the straps'
+             that line got no via to the straps, so the first    span (finding L9).
+             and last VSS rail of each channel was fed only
+             from the port-buffer columns, about 50 um away.
+====  =====  ==================================================  ==================================================
+
+The following table gives the drop before and after each fix, with its run.
+The slice's share is 0.5% and the top's 1.9%.
+
+====  ===============================================  ===============================================
+No.   Before                                           After
+====  ===============================================  ===============================================
+1     VDD 1.21%, 8.49 mV at a region-table register    VDD 0.498%, VSS 0.542% (run route-33251ab).
+      at (38.313, 19.71) um. VSS 1.23%, 8.6 mV at      A grid trial on the routed database of run
+      bank 4's clock buffer at (8.586, 156.6) um       route-29a79ce gave 0.26% VDD and 0.24% VSS.
+      (run route-29a79ce).
+2     VSS 0.542%, 3.8 mV at bank 8's clock buffer at   VDD 0.261%, VSS 0.241%, worst in the logic band
+      (44.334, 156.6) um. VDD 0.498% (run              at a clock buffer of the merge path's data stage
+      route-33251ab).                                  and at an ingress register (run route-3d45411).
+3     VSS 3.51% on the M1 rails of channels 1 to 5,    VDD 1.49%, VSS 1.21% (run signoff-f70d5f8).
+      339 nodes, worst at a clock buffer of tap 3.
+      VDD 1.11% (run top-c10d64d).
+====  ===============================================  ===============================================
+
+The timing of the same databases is given in the following table. Each
+round changed more than the grid, so the timing moved for other reasons
+too: the repair margins in run route-3d45411, and the placement regions,
+the clock tree and the scan chains of the top in run signoff-f70d5f8
+(findings L4, L7 and L8).
+
+====  ===============  =================================  ==================================
+No.   Check            Before                             After
+====  ===============  =================================  ==================================
+1     Setup, SS        -21.0 ps, 10 endpoints             -31.7 ps, 42 endpoints
+                       (run route-29a79ce)                (run route-33251ab)
+1     Hold, FF         +7.4 ps (run route-29a79ce)        +10.5 ps (run route-33251ab)
+2     Setup, SS        -31.7 ps, 42 endpoints             +11.1 ps (run route-3d45411)
+                       (run route-33251ab)
+2     Hold, FF         +10.5 ps (run route-33251ab)       +10.5 ps (run route-3d45411)
+3     Setup, SS        -216 ps, 135 endpoints             -228 ps, at the core reset's
+                       (run top-c10d64d)                  synchronizer (run signoff-f70d5f8)
+3     Hold, FF         -79 ps, 1,336 endpoints            -39.9 ps, 1,039 endpoints
+                       (run top-c10d64d)                  (run signoff-f70d5f8)
+====  ===============  =================================  ==================================
+
+The slice of run signoff-f70d5f8, rebuilt from a clean checkout with the
+flow of run route-3d45411, dropped 0.300% of VDD and 0.276% of VSS, with
+setup +14.5 ps at SS and hold +0.03 ps at FF. Before any routed database,
+review finding R10 had estimated 2.31% at the top and 0.36% in the slice
+from the kit's measurements, and the early analysis of the floorplanned
+top with 35 mW per slice gave 0.90% on each rail (run ir-b19489f). The top's
+VDD drop rose from 1.11% in run top-c10d64d to 1.49% in run
+signoff-f70d5f8; the records give no cause for that rise. The slice of run route-6dd6d19 dropped 0.299% of VDD and 0.273% of VSS
+with setup +10.5 ps at SS and hold +11.4 ps at FF.
+
 11 Derived Sizes and Margins
 ============================
 
