@@ -19,7 +19,7 @@ section 4. A run marked planned has not been made yet.
 ==========
 
 The following table lists every finding. R1 to R13 come from the first
-review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L11 by the routed runs.
+review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L13 by the routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +171,16 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - high
      - Only the paths through the bypass (core_reset_sync) get the shift period in the flow. The pin's paths to the synchronizers and port gates keep the sign-off bound.
      - top setup at SS (runs signoff-f70d5f8 and top-6dd6d19)
+   * - L12
+     - The top's rtl check reported 65 registers (u_ahb.address_q and others) whose next states differed from the RTL. The synthesized netlist alone passes the check; the 65 appeared only once the scan stitch rewired u_slice_0's 24 scan inputs. With that point differing, the check no longer paired the AHB state register, which synthesis had recoded to one-hot, nor the release sequencer's done counts, which the memory pass had packed into two 12-bit words, and reported every register that they feed.
+     - medium
+     - The fifth scan port pair (L8) leaves the slice scan inputs as synthesized, and the check passes. Synthesis keeps recoding and packing, which the check pairs when nothing else differs.
+     - rtl check on each stage's database of run signoff-f70d5f8 and on a netlist with only the 24 pins put back; the top's rtl check (run top-6dd6d19)
+   * - L13
+     - Run route-3d45411 and the clean rebuild of run signoff-f70d5f8 came from one slice flow, but their placements differed by 0.6 um of HPWL and their hold by 10 ps. The placement of run route-3d45411 had been built before the repair margins were set, and the flow's makefile does not see a change of settings, so the later stages ran on the older placement. The placement resize reads the margins too, and inserted two buffers at a scan chain's end in the rebuild, after which legalization moved 13,808 cells.
+     - medium
+     - The settings' comment says that the margins need the slice placed again. Two builds of one commit give the same database, by content, at every stage through global route.
+     - run repro-579911d
 
 3 Clock Plan Review
 ===================
