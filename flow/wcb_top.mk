@@ -70,12 +70,15 @@ top-ir: top-floorplan
 # Picture for the documents
 # ----------------------------------------------------------------------------
 
-# The strip, the first channel and slice 0, from the final database, below
-# the bump grid
+# The strip, the first channel and slice 0, and the whole column, from the
+# final database, below the bump grid
 top-pictures: top-final
 	PICTURE_DB=$(TOP_WORK)/final.odb PICTURE_VIEW=$(PROJECT_ROOT)/flow/layout_view.tcl PICTURE_WIDTH=360 \
 	PICTURE_HIDE_LAYERS="M7 V7 M8 V8 M9 V9 Pad" \
 	PICTURE_AREA="0 0 103.68 215" PICTURE_PNG=$(PROJECT_ROOT)/doc/images/wcb_top_strip.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 4 $(PROJECT_ROOT)/flow/layout_picture.tcl
+	PICTURE_DB=$(TOP_WORK)/final.odb PICTURE_VIEW=$(PROJECT_ROOT)/flow/layout_view.tcl PICTURE_WIDTH=110 \
+	PICTURE_HIDE_LAYERS="M8 V8 M9 V9 Pad" PICTURE_PNG=$(PROJECT_ROOT)/doc/images/wcb_top_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 4 $(PROJECT_ROOT)/flow/layout_picture.tcl
 
 top-clean:

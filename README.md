@@ -68,6 +68,8 @@ slice 0's scan inputs (run signoff-f70d5f8).
 
 ![Strip, first channel and slice 0 of the routed top (run signoff-f70d5f8)](doc/images/wcb_top_strip.png)
 
+The whole routed top of run top-6dd6d19, the column of slices with the strip at the south end and the channels between them, is doc/images/wcb_top_routed.png.
+
 The targets of the requirements are held against measured results in the
 following table. Figures from sign-off are at the corners that it names.
 
