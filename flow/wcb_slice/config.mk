@@ -121,10 +121,15 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/pre_global_route.tcl
 
-# Hold, slew and load left after routing are repaired on extracted wires
+# Hold, slew and load left after routing can be repaired on extracted wires
 # in the routing stage. Hold inside the slice reads 4 to 6 ps worse in flat
 # timing than alone, so its margin is 10 ps.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
+# The repair is off unless ROUTE_ECO = 1. Its resizer estimated the wires
+# it changed from wire-load models (EST-0027), and after the reroute the
+# top's extracted setup, hold, slew and load were worse than before it
+# (run eco-635a708).
+ROUTE_ECO                   ?= 0
+export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flow/route_eco.tcl)
 export ECO_HOLD_MARGIN       = 10
 export ECO_SETUP_MARGIN      = 10
 

@@ -143,10 +143,15 @@ export MAX_ROUTING_LAYER     = M7
 # top-17311c5), so clock nets route on M6 and M7.
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
 
-# Hold, slew and load left after routing are repaired on extracted wires
+# Hold, slew and load left after routing can be repaired on extracted wires
 # in the routing stage, 8 ps above zero hold and 10 ps above zero setup,
 # the margins that a rebuild needs.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
+# The repair is off unless ROUTE_ECO = 1. Its resizer estimated the wires
+# it changed from wire-load models (EST-0027), and after the reroute the
+# top's extracted setup, hold, slew and load were worse than before it
+# (run eco-635a708).
+ROUTE_ECO                   ?= 0
+export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flow/route_eco.tcl)
 export ECO_HOLD_MARGIN       = 8
 export ECO_SETUP_MARGIN      = 10
 export ECO_SDC_FILE          = $(TOP_SDC_FILE)

@@ -53,13 +53,13 @@ views that it used had been written again after their own run, so the valid
 top IR figures remain those of run signoff-f70d5f8.
 
 The repair after detailed routing, in the routing stage's own session
-(flow/route_eco.tcl), did not yet serve either level. In both runs its
-timer had only wire-load models, since the timer reads extracted wires from
-a SPEF, and it stopped on incremental global routing at the top and
-crashed during hold repair in the slice. Both levels were finished from
-the routed database as it stood before the repair. The SPEF and the
-routing fault are mended, and a rerun of the top's routing stage with them
-had not finished at this commit.
+(flow/route_eco.tcl), does not yet serve. Its first try at both levels had
+only wire-load models in the timer and stopped (top) or crashed (slice).
+With the extracted wires read through a SPEF it ran through at the top and
+routed the 945 touched nets clean, but its resizer still estimated the nets
+that it changed from wire-load models, and every figure came out worse (run
+eco-635a708). It is off by default (ROUTE_ECO = 0), and both levels'
+results are those without it.
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed once: the top's scan
@@ -147,8 +147,8 @@ Open:
   levels check and its power and IR figures stay open.
 - The top's setup on column nets and from rst_core_n, its 113 slew and 5
   capacitance misses (scan port buffers stand far from their south pins),
-  and the hold at scan_in[196], which the flow did not time; the repair
-  after routing is to take them, and has not yet run on extracted wires.
+  and the hold at scan_in[196], which the flow did not time. The repair
+  after routing that was to take them made them worse (run eco-635a708).
 - Skew within a slice in flat timing, 95.7 ps on the slice of run
   signoff-f70d5f8, whose latest registers stand 62 ps after its mean
   (finding C1); the slice of run route-6dd6d19 measures 67.2 ps alone.
