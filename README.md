@@ -109,7 +109,7 @@ following table. Figures from sign-off are at the corners that it names.
 | Flat timing, final netlists | no negative slack | setup -126.9 ps at SS, hold -7.5 ps at FF | top-6dd6d19 |
 | DRC and LVS | clean | slice pass; top 4 M4.S.1 markers; LVS pass at both levels | route-6dd6d19, top-6dd6d19 |
 | Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 57,995 flops, longest 324 | top-6dd6d19 |
-| Four-state reset, final netlists | no control output unknown | pass at both levels, 448 cycles | signoff-f70d5f8 |
+| Four-state reset, final netlists | no control output unknown | pass, 448 cycles, top of top-6dd6d19 with the slice of signoff-f70d5f8 | top-6dd6d19 |
 
 ![Global-route congestion of the slice (run route-3d45411)](doc/images/wcb_slice_congestion.png)
 
