@@ -17,7 +17,7 @@ export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/wcb_top.func.sdc
 export TOP_SDC_FILE    = $(SDC_FILE)
 # Runs repeat exactly only at a fixed thread count.
-export NUM_CORES       = 6
+export NUM_CORES       = 8
 
 # The flow times scan enable and BIST paths in the same run as the
 # functional ones, so the SDC leaves scan_en and mbist_mode free when set.
@@ -128,8 +128,11 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_TAP_BUFFER         = BUFx12_ASAP7_75t_L
 export TOP_DELAY_BUFFER       = BUFx2_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 0
+# Extracted setup read 60 ps worse than the global route's estimate (run
+# top-6dd6d19), so repair aims 40 ps above zero; hold aims at the margin
+# that a rebuild needs at sign-off.
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 40
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -156,9 +159,12 @@ export ECO_HOLD_MARGIN       = 8
 export ECO_SETUP_MARGIN      = 10
 export ECO_SDC_FILE          = $(TOP_SDC_FILE)
 
-# Slew repair after global route aims 20% inside the limits; the first
-# routed top left 211 pins over them at the slow corner.
-export SLEW_MARGIN           = 20
+# Slew repair aims at half the limit. The column nets run side by side on
+# M7, where the extraction rules give about 0.28 fF/um for a wire with
+# neighbours at minimum spacing against the 0.147 fF/um of the estimate, so
+# the estimate reads their slew up to half too low: run top-6dd6d19 left
+# 113 pins over the limit (0.466 ns worst) after a repair 20% inside it.
+export SLEW_MARGIN           = 50
 export CAP_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
