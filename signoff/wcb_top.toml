@@ -46,7 +46,7 @@ sdc  = ["constraints/wcb_top.bist.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after floorplan and the top's own four chains stitched after global placement; the slices' chains are stitched by the slice flow"
+reason = "scan flops are swapped in after floorplan and the top's own five chains stitched after global placement; the slices' chains are stitched by the slice flow"
 
 # ----------------------------------------------------------------------------
 # Unread inputs
