@@ -17,7 +17,7 @@ export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/wcb_top.func.sdc
 export TOP_SDC_FILE    = $(SDC_FILE)
 # Runs repeat exactly only at a fixed thread count.
-export NUM_CORES       = 8
+export NUM_CORES       = 12
 
 # The flow times scan enable and BIST paths in the same run as the
 # functional ones, so the SDC leaves scan_en and mbist_mode free when set.
