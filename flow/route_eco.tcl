@@ -16,11 +16,18 @@ write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
 # Extraction fills the database; the timer reads it only from a SPEF, and
 # without one it fell back to wire-load models (EST-0027) and saw no slew
-# misses at all (run top-6dd6d19).
+# misses at all (run top-6dd6d19). A SPEF read without -corner served only
+# one of the two corners, so the SPEF is read for each. The estimate from
+# the global routes comes first, so that the resizer estimates the nets
+# that it changes. On every other net the SPEF replaces it, and the timer
+# then gave sign-off's own setup and hold on the slice (run probe-dd154e7).
 proc eco_parasitics {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
 }
 # The stage's own SDC is the one written at global routing. A level that
 # names ECO_SDC_FILE has its constraints read again, so that a constraint

@@ -25,3 +25,4 @@ repro-579911d,579911d,wcb_slice,global route (compared),,,,0,,,,two builds of on
 route-6dd6d19,6dd6d19,wcb_slice,GDS and sign-off,10.5,0,11.4,0,0,32977,5361,from the placed database of signoff-f70d5f8; clock leaves of 10 registers within 20 um; route-stage repair crashed on wire-load models and was skipped; SIGNOFF PASS; skew 67.2 ps; port skew 34.2 ps; IR 0.299/0.273%
 top-6dd6d19,6dd6d19,wcb_top,GDS and sign-off,-126.9,-1.012,-7.5,0,4,26945,3012,on the slice views of signoff-f70d5f8; five own scan chains; trunk on M6-M7 with the express run in the east column; route-stage repair stopped on GRT-0116 and was skipped; equiv rtl crossings clocks constrained pass; flat skew across 95.0 ps SS; power and IR without slice power
 eco-635a708,635a708,wcb_top,detailed route with repair (failed),,,,0,0,,,route-stage repair on wire-load estimates; 26 cells added 477 resized 945 nets rerouted to 0 violations in 45 min; extracted setup -483 to -497 ps, hold -8.0 to -14.5 ps, slew 113 to 126, cap 5 to 18 (flow SDC); repair turned off by default
+probe-dd154e7,dd154e7,wcb_slice,routed database timed (probe),10.5,,11.4,,,,,SPEF read without -corner reaches one corner only (hold 10.5 against 11.4); read for each corner the timer gives sign-off's setup and hold; an estimate made first is replaced by the SPEF; global-route estimate 25.5 ps optimistic in setup
