@@ -18,6 +18,11 @@ endif
 
 all: handoff
 
+# The flow's own makefile writes a stage's database and SDC in one rule, and
+# under parallel jobs it stopped on the SDC of the top's floorplan, so every
+# level runs one job at a time.
+.NOTPARALLEL:
+
 include flow/wcb_slice.mk
 include flow/wcb_top.mk
 -include scripts/checks.mk

@@ -10,7 +10,7 @@ SLICE_RESULT := $(SLICE_WORK)/results
 KIT_VIEWS    ?= $(PROJECT_ROOT)/build/kit
 MACRO_POWER  := $(KIT_VIEWS)/fakeregfile_128x64_nopower.lib
 
-SLICE_ORFS = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_ORFS = cd $(PROJECT_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
                RESULTS_DIR=$(SLICE_RESULT) LOG_DIR=$(SLICE_WORK)/logs \
                REPORTS_DIR=$(SLICE_WORK)/reports OBJECTS_DIR=$(SLICE_WORK)/objects \
