@@ -19,7 +19,7 @@ section 4. A run marked planned has not been made yet.
 ==========
 
 The following table lists every finding. R1 to R13 come from the first
-review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L13 by the routed runs.
+review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L15 by the routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,16 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - medium
      - The settings' comment says that the margins need the slice placed again. Two builds of one commit give the same database, by content, at every stage through global route.
      - run repro-579911d
+   * - L14
+     - The top's south scan ports serve chains that start and end in the northern slices. Global placement pulled each port's buffer towards the far end of its net, up to 775 um from its pin, so an output buffer drove the whole wire to its pin over its load limit. The column nets beside them run side by side on M7, where the extraction rules give about 0.28 fF/um for a wire with neighbours at minimum spacing, against 0.147 fF/um in the estimate that repair used, so repair 20% inside the slew limit left 113 pins over it after extraction.
+     - medium
+     - Each port buffer that stands more than 12 um from its pin moves to it after global placement, and repair buffers the net inside. Slew repair at the top aims at half the limit, setup repair 40 ps above zero.
+     - port buffer distances after placement (all within 12.8 um, run signoff-dd154e7); the top's slew and load at sign-off, not yet measured with the fix
+   * - L15
+     - The clean rebuild of the slice routed to no violation, but its detailed routing took 3 h 5 min against 69 to 82 min before, because four of its late passes kept 21 violations for 10 to 16 minutes each on one thread. They lay in one 7 by 7 um spot of the region table's tag compare, at 63% cell area against 57% over the slice, among XNOR2, OAI22 and OR4 cells, six entry clock gates and their leaf nets.
+     - low
+     - None yet. The result does not change, only the time of a rebuild; the spot's density is the next thing to lower.
+     - detailed route of run signoff-dd154e7
 
 3 Clock Plan Review
 ===================

@@ -26,3 +26,4 @@ route-6dd6d19,6dd6d19,wcb_slice,GDS and sign-off,10.5,0,11.4,0,0,32977,5361,from
 top-6dd6d19,6dd6d19,wcb_top,GDS and sign-off,-126.9,-1.012,-7.5,0,4,26945,3012,on the slice views of signoff-f70d5f8; five own scan chains; trunk on M6-M7 with the express run in the east column; route-stage repair stopped on GRT-0116 and was skipped; equiv rtl crossings clocks constrained pass; flat skew across 95.0 ps SS; power and IR without slice power
 eco-635a708,635a708,wcb_top,detailed route with repair (failed),,,,0,0,,,route-stage repair on wire-load estimates; 26 cells added 477 resized 945 nets rerouted to 0 violations in 45 min; extracted setup -483 to -497 ps, hold -8.0 to -14.5 ps, slew 113 to 126, cap 5 to 18 (flow SDC); repair turned off by default
 probe-dd154e7,dd154e7,wcb_slice,routed database timed (probe),10.5,,11.4,,,,,SPEF read without -corner reaches one corner only (hold 10.5 against 11.4); read for each corner the timer gives sign-off's setup and hold; an estimate made first is replaced by the SPEF; global-route estimate 25.5 ps optimistic in setup
+signoff-dd154e7,dd154e7,both,slice GDS and sign-off; top global route (running),10.5,0,11.4,0,0,32977,5361,clean clone on a new machine; slice built at ad64590 (slice inputs unchanged at dd154e7); slice SIGNOFF PASS with figures equal to route-6dd6d19; slice detailed route 3 h 5 min (21 violations held four passes in the tag compare); make -j2 stopped on the top floorplan SDC; top rerun with one job; 459 port buffers moved to their pins

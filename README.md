@@ -20,24 +20,36 @@ Review table, and the Integration Notes for the GPU top-level owner.
 
 ## Status
 
-The design is **not signed off**. The slice has a SIGNOFF PASS, from run
-route-6dd6d19, which ran stage by stage from the placement of the clean
-rebuild signoff-f70d5f8 with the flow of commit 6dd6d19. The top is SIGNOFF
-FAIL in run top-6dd6d19, built from synthesis on the slice views of run
-signoff-f70d5f8 with the flow of the same commit, and signed off at commit
-867896a. No single `make signoff` from a clean checkout has been run on the
-current flow. Figures below come from those runs, or from the run that the
-table names. runs/ holds the run table and the records, and signoff/pending
-lists every known miss with its figure.
+The design is **not signed off**. The slice has a SIGNOFF PASS from a
+clean rebuild: run signoff-dd154e7 built it from a clean clone with build/
+empty, on a machine with no earlier results, and its sign-off figures match
+those of run route-6dd6d19 to the last digit. The top of that run was built
+on the views of that slice with the flow of commit dd154e7 and had reached
+global routing when this status was written; its sign-off and the own
+checks had not run, so the top's latest sign-off verdict is still the
+SIGNOFF FAIL of run top-6dd6d19. Figures below come from those runs, or
+from the run that the table names. runs/ holds the run table and the
+records, and signoff/pending lists every known miss with its figure.
 
-The slice now meets every sign-off check and every margin that a rebuild
+The slice meets every sign-off check and every margin that a rebuild
 needs: setup +10.5 ps at SS, hold +11.4 ps at FF, clock pin slew 46.6 ps,
 skew 67.2 ps, port register skew 34.2 ps, worst slew at 90% of its limit,
 no router violation, IR 0.299% VDD and 0.273% VSS. Its clock leaves hold at
 most 10 registers within 20 um, which removed the gated store-ingress
-branch of 118.8 ps of slew. Two builds of one commit give the same slice
-at every stage through global route (run repro-579911d); run route-3d45411
-had differed because its placement predated the repair margins.
+branch of 118.8 ps of slew. Two clones of one commit placed it byte for
+byte alike, and its detailed routing on the new machine took 3 h 5 min,
+because one dense spot of the region table's tag compare kept 21
+violations through four late passes before it cleared (finding L15).
+
+For the top, every port buffer now stands beside its pin (all within
+12.8 um after legalization; the south scan ports' buffers had stood up to
+775 um away), and its repair aims at half the slew limit and 40 ps of
+setup, since dense M7 column nets extract at about twice the estimate's
+capacitance (finding L14). The four DRC markers of runs signoff-f70d5f8
+and top-6dd6d19 lie at x = 76 um and y = 321 and 489 um, which in the
+coordinates of u_slice_1 and u_slice_2 (origins 6.48, 207.36 and 6.48,
+375.84 um) is the slice's own M4 marker at (69.52, 113.65) um of those
+runs' slice, which the slice of run route-6dd6d19 no longer has.
 
 The top's equivalence, rtl, crossings, clocks and constrained checks pass
 now, with a fifth scan port pair for its own chains, so that no top flop
@@ -58,8 +70,12 @@ only wire-load models in the timer and stopped (top) or crashed (slice).
 With the extracted wires read through a SPEF it ran through at the top and
 routed the 945 touched nets clean, but its resizer still estimated the nets
 that it changed from wire-load models, and every figure came out worse (run
-eco-635a708). It is off by default (ROUTE_ECO = 0), and both levels'
-results are those without it.
+eco-635a708). The cause was found in run probe-dd154e7: a SPEF read
+without -corner reaches only one of the two corners. Read for each corner,
+after a global-route estimate for the nets that the resizer changes, the
+timer gives the slice's sign-off setup and hold exactly. The repair reads
+it so now, but it is still off by default (ROUTE_ECO = 0) until a run shows
+it to help, and both levels' results are those without it.
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed once: the top's scan
@@ -81,25 +97,25 @@ following table. Figures from sign-off are at the corners that it names.
 | Release acknowledgment in order, final netlists | every release | 434 of 434 in the workload, 35 of 35 in release_order | top-6dd6d19 (final-netlist simulation) |
 | Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-6dd6d19 (final-netlist simulation) |
 | Testbench runs | all pass | 12 of 12 at both levels, gate-level items pass at both levels | route-6dd6d19, top-6dd6d19 |
-| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | route-6dd6d19 |
+| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | route-6dd6d19, signoff-dd154e7 |
 | Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-6dd6d19 |
-| Coverage, slice | at least 90% lines and branches | 100% and 100% | route-6dd6d19 |
+| Coverage, slice | at least 90% lines and branches | 100% and 100% | route-6dd6d19, signoff-dd154e7 |
 | Coverage, top | at least 90% lines and branches | 99.7% and 99.6% | top-6dd6d19 |
 | Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 25,944 placed, 32,977 routed with the tree and hold buffers | place-ab2e81e, route-6dd6d19 |
 | Top cells (estimate 12,000) | estimate | 26,945 routed | top-6dd6d19 |
 | Slice utilization | 53% | 51.3% placed, 57.3% routed | place-ab2e81e, route-6dd6d19 |
 | Channels between slices | at most 12 um | 11.34 um | top-6dd6d19 |
 | SLVT share | at most 32% a level | slice 8.5% (signoff-f70d5f8), top 10.8% (routed) | top-6dd6d19 |
-| Slice setup, all modes | no negative slack, +10 ps margin | +10.5 ps at SS | route-6dd6d19 |
-| Slice hold, all modes | no negative slack, +6 ps margin | +11.4 ps at FF | route-6dd6d19 |
-| Slice clock pin slew | at most 60 ps at TT | 46.6 ps | route-6dd6d19 |
-| Slice port register skew | within 46.9 ps of the mean | 34.2 ps | route-6dd6d19 |
+| Slice setup, all modes | no negative slack, +10 ps margin | +10.5 ps at SS | route-6dd6d19, signoff-dd154e7 |
+| Slice hold, all modes | no negative slack, +6 ps margin | +11.4 ps at FF | route-6dd6d19, signoff-dd154e7 |
+| Slice clock pin slew | at most 60 ps at TT | 46.6 ps | route-6dd6d19, signoff-dd154e7 |
+| Slice port register skew | within 46.9 ps of the mean | 34.2 ps | route-6dd6d19, signoff-dd154e7 |
 | Skew within a slice | at most 80 ps | 67.2 ps alone; 95.7 ps at SS in the flat top, on the slice of run signoff-f70d5f8 | route-6dd6d19, top-6dd6d19 |
 | Skew across the hierarchy | at most 100 ps | 95.0 ps at SS, 81.2 ps at TT, 75.7 ps at FF (flat, extracted) | top-6dd6d19 |
-| Slice slew | at most 0.32 ns | 0.2886 ns worst | route-6dd6d19 |
-| Slice router violations at sign-off | none | 0 | route-6dd6d19 |
-| Slice power, virus run | estimate | 36.58 mW, of which macros 14.4 mW (12.6 specified, 1.8 of switching on their read data) | route-6dd6d19 |
-| Static IR drop, slice share | at most 0.5% per rail | 0.299% VDD, 0.273% VSS | route-6dd6d19 |
+| Slice slew | at most 0.32 ns | 0.2886 ns worst | route-6dd6d19, signoff-dd154e7 |
+| Slice router violations at sign-off | none | 0 | route-6dd6d19, signoff-dd154e7 |
+| Slice power, virus run | estimate | 36.58 mW, of which macros 14.4 mW (12.6 specified, 1.8 of switching on their read data) | route-6dd6d19, signoff-dd154e7 |
+| Static IR drop, slice share | at most 0.5% per rail | 0.299% VDD, 0.273% VSS | route-6dd6d19, signoff-dd154e7 |
 | Static IR drop, top share | at most 1.9% per rail | 1.49% VDD, 1.21% VSS | signoff-f70d5f8 |
 | Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.24% VDD, 1.86% VSS (scripts/ir_report.py) | signoff-f70d5f8 |
 | Power, virus run, whole design | estimate 290 mW | 317.3 mW | signoff-f70d5f8 |
@@ -142,9 +158,9 @@ Closed:
 
 Open:
 
-- One `make signoff` from a clean checkout on the current flow, in which
-  the top is built on the slice views of the same run. Until then the top's
-  levels check and its power and IR figures stay open.
+- The top's sign-off and the own checks of run signoff-dd154e7, whose
+  slice passed from a clean rebuild. Until they run, the top's levels
+  check and its power and IR figures stay open.
 - The top's setup on column nets and from rst_core_n, its 113 slew and 5
   capacitance misses (scan port buffers stand far from their south pins),
   and the hold at scan_in[196], which the flow did not time. The repair
@@ -157,8 +173,9 @@ Open:
   registers have little room between hold and setup. The planned fix
   captures each release input in a register with nothing in front of it,
   which changes the RTL and the release latency.
-- The 4 DRC markers of the top at x = 76 um, in the same places in two
-  runs, cause not traced.
+- The 4 DRC markers of the top at x = 76 um come from the earlier slice's
+  own M4 marker in u_slice_1 and u_slice_2; the top built on the slice of
+  run signoff-dd154e7 has not yet been checked for them.
 - The bench's random run moves test_mode under traffic, so the assertion
   test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
   and is kept out of the bench; the flow's false path from test_mode rests
