@@ -104,6 +104,8 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
+# Repeaters of the core reset and BIST mode chains (flow/wcb_top/reset_trunk.tcl)
+export TOP_RESET_BUFFER       = BUFx12f_ASAP7_75t_L
 
 export SCAN_CHAIN_MAX         = 400
 

@@ -65,4 +65,5 @@ foreach port [$block getBTerms] {
 utl::info FLW 945 [format "%d port buffers moved to their pins, the farthest was %.1f um away" \
   $moved [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
 
+source $::env(TOP_FLOW)/reset_trunk.tcl
 source $::env(TOP_FLOW)/scan_stitch.tcl
