@@ -168,7 +168,6 @@ module wcb_tb;
   bit     bist_done_seen  = 1'b0;
   longint bist_cycles     = 0;
   int     test_edges      = 0;
-  int     room_edges      = 0;
   int     fabric_hold_edges = 0;
   bit     core_judged     = 1'b0;
   bit     fabric_judged   = 1'b0;
@@ -197,6 +196,8 @@ module wcb_tb;
   longint ack_latency_max      = 0;
   bit     ack_held             = 1'b0;
   bit [7:0] ack_held_id        = '0;
+  int     ready_outstanding    = 0;
+  bit     ready_offered        = 1'b0;
 
   // Measurement windows
   bit     window_on = 1'b0;
@@ -307,8 +308,10 @@ module wcb_tb;
     bit                       ack_handshake;
     bit                       release_handshake;
     wcb_tb_pkg::outstanding_t oldest;
-    ack_handshake     = release_ack_valid && release_ack_ready;
-    release_handshake = release_valid && release_ready;
+    int                       outstanding_before;
+    ack_handshake      = release_ack_valid && release_ack_ready;
+    release_handshake  = release_valid && release_ready;
+    outstanding_before = outstanding.size();
 
     for (int s = 0; s < SLICES; s++) begin
       board[s].begin_cycle(cycle);
@@ -325,8 +328,12 @@ module wcb_tb;
 
     if (release_handshake && outstanding.size() - int'(ack_handshake) >= RELEASES_MAX)
       fail($sformatf("cycle %0d: release accepted with %0d outstanding", cycle, outstanding.size()));
-    if (core_open_edges > 16 && room_edges >= 2 && !release_ready)
-      fail($sformatf("cycle %0d: release_ready low with %0d releases outstanding", cycle, outstanding.size()));
+
+    // release_ready follows the count of the cycle before, in which an
+    // offer of release_ready counts as a release taken
+    if (core_open_edges > 16 && release_ready != (ready_outstanding + int'(ready_offered) < RELEASES_MAX))
+      fail($sformatf("cycle %0d: release_ready %b with %0d releases outstanding and release_ready %b a cycle earlier",
+                     cycle, release_ready, ready_outstanding, ready_offered));
 
     // Acknowledgments, probes out, drain beats
     if (ack_handshake) begin
@@ -385,7 +392,8 @@ module wcb_tb;
       release_presenting = 1'b0;
     end
 
-    room_edges = outstanding.size() < RELEASES_MAX ? room_edges + 1 : 0;
+    ready_outstanding = outstanding_before;
+    ready_offered     = release_ready;
 
     // Drain throughput watch
     if (drain_watch_on)
@@ -404,7 +412,8 @@ module wcb_tb;
       board[s].flush();
     outstanding.delete();
     ack_held = 1'b0;
-    room_edges = 0;
+    ready_outstanding = 0;
+    ready_offered = 1'b0;
   endfunction
 
   // Ports reopen in steps after R1, the first edge with the pins released
@@ -2077,9 +2086,9 @@ module wcb_tb;
       end
       tick(12);
 
-      last_beat = cycle + 7;
+      last_beat = cycle + RELEASE_LATENCY + 4;
       for (int s = 0; s < SLICES; s++) begin
-        drain_policy[s].low_until = cycle + 4;
+        drain_policy[s].low_until = last_beat - (LINES - 1);
         probes_before[s] = board[s].probes_out;
         push_probe(s, {tag, 8'($urandom)}, 16'(offset + 3), last_beat + offset);
       end

@@ -25,7 +25,7 @@ package wcb_tb_pkg;
   localparam int ENTRIES_MAX         = 32;
   localparam int RELEASES_MAX        = 4;
   localparam int RESET_ENTRY_EDGES   = 3;
-  localparam int RELEASE_LATENCY     = 3;
+  localparam int RELEASE_LATENCY     = 4;
   localparam int MARCH_CYCLES        = 774;
   localparam int PROBE_LATENCY_LIMIT = 4;
   localparam int ERROR_PRINT_LIMIT   = 24;

@@ -26,9 +26,16 @@ module wcb_release_sequencer #(
 
   localparam int DEPTH = 4;
 
+  logic              valid_q;
+  logic [3:0]        scope_q;
+  logic [7:0]        id_q;
+  logic              ack_ready_q;
+  logic              ready_shown_q;
+  logic              ack_shown_q;
   logic              ready_q;
   logic [2:0]        outstanding;
   logic [2:0]        outstanding_next;
+  logic [2:0]        outstanding_offered;
   logic [7:0]        id_queue [DEPTH];
   logic [1:0]        write_pointer;
   logic [1:0]        complete_pointer;
@@ -41,15 +48,43 @@ module wcb_release_sequencer #(
   logic              complete;
 
   // --------------------------------------------------------------------------
+  // Port capture
+  // --------------------------------------------------------------------------
+
+  // Every release input meets its first register with no logic in front of
+  // it. Sign-off gives an input delay no credit for the clock path that it
+  // shares with the capture register, which leaves no room for logic between
+  // the hold and setup limits of these paths.
+  always_ff @(posedge clk) begin
+    valid_q     <= release_valid;
+    scope_q     <= release_scope;
+    id_q        <= release_id;
+    ack_ready_q <= release_ack_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_shown_q <= 1'b0;
+      ack_shown_q   <= 1'b0;
+    end else begin
+      ready_shown_q <= release_ready;
+      ack_shown_q   <= release_ack_valid;
+    end
+  end
+
+  // Handshakes of the previous cycle
+  assign accept       = valid_q & ready_shown_q;
+  assign acknowledged = ack_ready_q & ack_shown_q;
+
+  // --------------------------------------------------------------------------
   // Port gates
   // --------------------------------------------------------------------------
 
+  // An acknowledgment taken in the previous cycle is still in ack_valid_q,
+  // so it is masked for that cycle.
   assign release_ready     = ready_q & open;
-  assign release_ack_valid = ack_valid_q & open;
+  assign release_ack_valid = ack_valid_q & open & ~acknowledged;
   assign release_ack_id    = ack_id_q;
-
-  assign accept       = release_valid & ready_q & open;
-  assign acknowledged = ack_valid_q & release_ack_ready & open;
 
   // --------------------------------------------------------------------------
   // Outstanding count
@@ -65,13 +100,18 @@ module wcb_release_sequencer #(
     end
   end
 
+  // A handshake is seen one cycle after it, so while release_ready is 1 a
+  // release is counted as taken in that cycle. This keeps the count within
+  // DEPTH and costs one cycle of release_ready at DEPTH - 1 outstanding.
+  assign outstanding_offered = outstanding_next + 3'(release_ready);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= 3'd0;
       ready_q     <= 1'b1;
     end else begin
       outstanding <= outstanding_next;
-      ready_q     <= outstanding_next != 3'(DEPTH);
+      ready_q     <= outstanding_offered < 3'(DEPTH);
     end
   end
 
@@ -86,7 +126,7 @@ module wcb_release_sequencer #(
     end else begin
       broadcast_valid <= accept;
       if (accept) begin
-        broadcast_scope <= release_scope;
+        broadcast_scope <= scope_q;
       end
     end
   end
@@ -103,7 +143,7 @@ module wcb_release_sequencer #(
       end
     end else if (accept) begin
       write_pointer           <= write_pointer + 2'd1;
-      id_queue[write_pointer] <= release_id;
+      id_queue[write_pointer] <= id_q;
     end
   end
 
@@ -127,10 +167,10 @@ module wcb_release_sequencer #(
     end
   end
 
-  // A release completes only into an empty acknowledgment register, so
-  // release_ack_ready reaches few flops. Acknowledgments can then issue every
-  // other cycle, far above the rate at which releases drain.
-  assign complete = (&slice_pending) & ~ack_valid_q;
+  // A release completes into an empty acknowledgment register or into one
+  // whose acknowledgment was taken in the previous cycle, so acknowledgments
+  // can issue every other cycle.
+  assign complete = (&slice_pending) & (~ack_valid_q | acknowledged);
 
   // --------------------------------------------------------------------------
   // Acknowledgment
