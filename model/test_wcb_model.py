@@ -184,7 +184,7 @@ class Bench:
 
     def idle(self):
         return (not any(self.store_requests) and not any(self.probe_requests)
-                and not self.release_requests and not self.top.outstanding)
+                and not self.release_requests and not self.top.releases_in_flight())
 
     def flush(self, scopes, limit=2000):
         self.run_until(lambda: not any(self.store_requests), limit)
@@ -307,7 +307,7 @@ def test_probe_and_release_wait_for_fourth_beat_under_stalls():
 
 # L_REL of the Specification, section 7, written out here so that the
 # model's own constant is checked rather than trusted
-SPEC_RELEASE_LATENCY = 3
+SPEC_RELEASE_LATENCY = 4
 
 
 def release_snapshot_delays():
@@ -349,12 +349,86 @@ def test_release_covers_stores_to_its_broadcast():
 
 
 def test_release_checks_fail_on_a_short_broadcast(monkeypatch):
-    case = runpy.run_path(str(CASES / "model_release_latency_two.py"))
+    case = runpy.run_path(str(CASES / "model_release_latency_three.py"))
     monkeypatch.setattr(wcb_model, "RELEASE_LATENCY", case["RELEASE_LATENCY"])
     with pytest.raises(AssertionError):
         test_release_snapshot_one_cycle_after_l_rel()
     with pytest.raises(AssertionError):
         test_release_covers_stores_to_its_broadcast()
+
+
+# =============================================================================
+# Release port handshakes
+# =============================================================================
+def release_port_rules(bench, first):
+    """Outstanding count at every cycle from first on, with the port rules checked."""
+    counts = []
+    outstanding = 0
+    for record in bench.records[first:]:
+        outputs = record.outputs
+        counts.append(outstanding)
+        if len(counts) > 1:
+            previous = bench.records[record.cycle - 1].outputs
+            assert outputs.release_ready == (counts[-2] + previous.release_ready < 4), record.cycle
+        outstanding += (record.release_fire is not None) - (record.ack_fire is not None)
+        assert 0 <= outstanding <= 4
+        if record.ack_fire is not None:
+            assert not bench.records[record.cycle + 1].outputs.release_ack_valid
+    return counts
+
+
+def test_release_ready_counts_an_offer_as_taken():
+    bench = Bench()
+    gate = {"open": False}
+    bench.ack_ready = lambda cycle: gate["open"]
+    bench.start()
+    first = bench.top.cycle
+    for n in range(12):
+        bench.release(15, 0x80 + n)
+    bench.run(30)
+
+    # back to back up to four, then held while no acknowledgment is taken
+    cycles = [release.cycle for release in bench.releases]
+    assert cycles == list(range(cycles[0], cycles[0] + 4))
+    assert not bench.acks
+
+    # one acknowledgment a cycle at most, each once and in order
+    gate["open"] = True
+    bench.run_until(bench.idle, 200)
+    bench.run(4)
+    release_port_rules(bench, first)
+    assert [value for _, value in bench.acks] == [0x80 + n for n in range(12)]
+    ack_cycles = [cycle for cycle, _ in bench.acks]
+    assert all(later - earlier >= 2 for earlier, later in zip(ack_cycles, ack_cycles[1:]))
+    bench.check()
+
+
+def test_release_ready_with_three_outstanding():
+    bench = Bench()
+    gate = {"open": False}
+    bench.ack_ready = lambda cycle: gate["open"]
+    bench.start()
+    first = bench.top.cycle
+    for n in range(3):
+        bench.release(15, n)
+    bench.run(12)
+
+    # three outstanding and nothing offered: release_ready is 1 every other cycle
+    counts = release_port_rules(bench, first)
+    assert counts[-1] == 3
+    ready = [record.outputs.release_ready for record in bench.records[-6:]]
+    assert ready in ([True, False] * 3, [False, True] * 3)
+
+    # a fourth release is still taken, and then no fifth
+    bench.release(15, 3)
+    bench.release(15, 4)
+    bench.run(12)
+    assert len(bench.releases) == 4
+    gate["open"] = True
+    bench.run_until(bench.idle, 200)
+    release_port_rules(bench, first)
+    assert [value for _, value in bench.acks] == [0, 1, 2, 3, 4]
+    bench.check()
 
 
 # =============================================================================

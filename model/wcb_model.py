@@ -18,7 +18,7 @@ SELECT_SLOTS         = 2
 PROBE_QUEUE_DEPTH    = 4
 RELEASE_QUEUE_DEPTH  = 4
 RELEASES_OUTSTANDING = 4
-RELEASE_LATENCY      = 3
+RELEASE_LATENCY      = 4
 DONE_LATENCY         = 2
 EVENT_LATENCY        = 2
 PROBE_LATENCY        = 3
@@ -579,11 +579,16 @@ class TopModel:
 
     def clear_sequencer(self):
         self.outstanding   = deque()
-        self.release_ready = False
-        self.broadcast     = [None] * RELEASE_LATENCY
+        self.release_ready = True
+        self.release_taken = None
+        self.ack_taken     = False
+        self.broadcast     = [None] * (RELEASE_LATENCY - 1)
         self.done_pipe     = [[False] * DONE_LATENCY for _ in range(SLICES)]
         self.done_count    = [0] * SLICES
         self.ack           = None
+
+    def releases_in_flight(self):
+        return bool(self.outstanding) or self.release_taken is not None
 
     def clear_counters(self):
         self.occupancy  = [0] * SLICES
@@ -626,33 +631,41 @@ class TopModel:
         outputs = TopOutputs(
             slices            = [gate_outputs(item.outputs, port_open) for item in slice_records],
             release_ready     = self.release_ready and port_open,
-            release_ack_valid = self.ack is not None and port_open,
+            release_ack_valid = self.ack is not None and port_open and not self.ack_taken,
             release_ack_id    = self.ack if self.ack is not None else 0,
         )
         record = TopCycle(self.cycle, port_open, outputs, slice_records)
 
-        # release sequencer
+        # port handshakes
         release_fire = inputs.release_valid and outputs.release_ready
         ack_fire     = outputs.release_ack_valid and inputs.release_ack_ready
+        if release_fire:
+            record.release_fire = (inputs.release_scope & 0xF, inputs.release_id & 0xFF)
+        if ack_fire:
+            record.ack_fire = self.ack
+
+        # release sequencer, one cycle behind the port registers
         for s in range(SLICES):
             if self.done_pipe[s][-1]:
                 self.done_count[s] += 1
             self.done_pipe[s] = [slice_records[s].outputs.release_done] + self.done_pipe[s][:-1]
-        if ack_fire:
-            record.ack_fire = self.ack
+        if self.ack_taken:
             self.outstanding.popleft()
             self.done_count = [count - 1 for count in self.done_count]
             self.ack = None
         if self.ack is None and self.outstanding and min(self.done_count) >= 1:
             self.ack = self.outstanding[0][1]
         self.broadcast = [None] + self.broadcast[:-1]
-        if release_fire:
-            scope = inputs.release_scope & 0xF
-            release_id = inputs.release_id & 0xFF
-            record.release_fire = (scope, release_id)
-            self.outstanding.append((scope, release_id, self.cycle))
+        if self.release_taken is not None:
+            scope, release_id = self.release_taken
+            self.outstanding.append((scope, release_id, self.cycle - 1))
             self.broadcast[0] = scope
-        self.release_ready = len(self.outstanding) < RELEASES_OUTSTANDING
+
+        # an offered release_ready counts as a release taken
+        offered = len(self.outstanding) + outputs.release_ready
+        self.release_ready = offered < RELEASES_OUTSTANDING
+        self.release_taken = record.release_fire
+        self.ack_taken     = ack_fire
 
         # counters
         enabled = bool(self.control & 0x1)

@@ -1,5 +1,5 @@
 # ============================================================================
-# model_release_latency_two.py  Release broadcast one cycle short of L_REL
+# model_release_latency_three.py  Release broadcast one cycle short of L_REL
 # ============================================================================
 
-RELEASE_LATENCY = 2
+RELEASE_LATENCY = 3
