@@ -97,7 +97,7 @@ south edge. The AHB-Lite ports follow the AHB-Lite protocol as a slave.
 Port               Dir  Width  Clock       Budget    Meaning
 =================  ===  =====  ==========  ========  ============================================
 release_valid      in   1      clk_core    500 ps    a release is offered
-release_ready      out  1      clk_core    500 ps    fewer than four releases outstanding
+release_ready      out  1      clk_core    500 ps    room for a release, by the rule of 5.4
 release_scope      in   4      clk_core    500 ps    scope to release
 release_id         in   8      clk_core    500 ps    ID, returned unchanged with the acknowledgment
 release_ack_valid  out  1      clk_core    500 ps    the oldest outstanding release is complete
@@ -181,7 +181,7 @@ scan_out         out  24     3.0 ns  tied low in RTL, driven by the chains after
 Slice s's rst_core_n and mbist_mode come from one hold register for that
 slice, which also drives its port gates. The slice registers both inputs
 once more, so its ports close two edges before its logic resets.
-release_valid reaches every slice L_REL = 3 cycles after the top's release
+release_valid reaches every slice L_REL = 4 cycles after the top's release
 handshake, and release_done and the event pulses reach the sequencer and
 counters through registers, a few cycles late.
 
@@ -221,11 +221,14 @@ beat whose drain_be bit is 1.
 5.4 Release
 -----------
 
-release_ready is 1 while fewer than four releases are outstanding and the
-core ports are open. A release is outstanding from its handshake until the
-handshake of its acknowledgment. release_id may take any value, repeats
-included, and is returned unchanged. Acknowledgments follow acceptance
-order.
+A release is outstanding from its handshake until the handshake of its
+acknowledgment, and at most four are outstanding. release_ready follows the
+rule of the specification, section 7, which counts an offer of release_ready
+as a release taken, so releases offered back to back are taken in
+consecutive cycles up to four outstanding. release_id may take any value,
+repeats included, and is returned unchanged. Acknowledgments follow
+acceptance order, and release_ack_valid is 0 in the cycle after each
+acknowledgment's handshake.
 
 5.5 Release Coverage
 --------------------
@@ -339,7 +342,8 @@ Retire and store to its region in one cycle        The retiring entry is not the
 Two releases of one scope                          Each takes its own snapshot. Acknowledgments follow acceptance order.
 Release handshake and stores at several slices     Every slice covers its stores of that scope accepted in or before
                                                    the handshake cycle.
-release_ready 0                                    Four releases are outstanding. release_ready is 1 again from the
+release_ready 0                                    Four releases are outstanding, or three with release_ready 1 in the
+                                                   cycle before. After four, release_ready is 1 again from the second
                                                    cycle after an acknowledgment's handshake.
 ahb_hready 0                                       No address phase is taken. A data phase of this slave in progress
                                                    is not affected.

@@ -210,14 +210,44 @@ registered before use, and they feed queue pointers and event flops alone.
 7 Top
 =====
 
-The release sequencer accepts a release while fewer than four are
-outstanding, from the release's handshake to its acknowledgment's. The scope
-is broadcast through a register in the south strip, a stage near the middle
-of the column and a register at the slice end, so every slice sees
-release_valid L_REL = 3 cycles after the handshake. The slice registers it
-once more before it takes the snapshot. When all eight slices have reported
-done, the sequencer offers release_ack_valid with that release's ID until
-release_ack_ready, in acceptance order.
+The release sequencer holds up to four releases, each outstanding from its
+handshake to its acknowledgment's. Every release input meets a register with
+no logic in front of it, and the sequencer acts on a handshake in the cycle
+after it, so the room between hold and setup on the release inputs goes to
+hold delay alone (section 9.3). The port registers are listed in the
+following table.
+
+=============  ==================  =====
+Register       Input               Reset
+=============  ==================  =====
+valid_q        release_valid       none
+scope_q        release_scope       none
+id_q           release_id          none
+ack_ready_q    release_ack_ready   none
+ready_shown_q  release_ready       0
+ack_shown_q    release_ack_valid   0
+=============  ==================  =====
+
+The sequencer takes a release in the cycle in which valid_q and
+ready_shown_q are both 1, the cycle after its handshake. Its scope is
+broadcast through a register in the south strip, a stage near the middle of
+the column and a register at the slice end, so every slice sees
+release_valid L_REL = 4 cycles after the handshake. The slice registers it
+once more before it takes the snapshot.
+
+release_ready is a flop gated by open. Because a handshake in cycle t is
+seen only in cycle t+1, release_ready counts its own offer as a release
+taken. It is 1 in cycle t+1 when the port is open and the releases
+outstanding at the end of cycle t-1, with one more if release_ready was 1 in
+cycle t, number fewer than four. Releases offered back to back are taken in
+consecutive cycles up to four outstanding. With three outstanding and none
+offered, release_ready is 1 in every other cycle.
+
+When all eight slices have reported done, the sequencer offers
+release_ack_valid with that release's ID until release_ack_ready, in
+acceptance order. The handshake is seen in the next cycle, in which
+release_ack_valid is held at 0 so that no acknowledgment is offered twice,
+and the next acknowledgment can be offered in the cycle after.
 
 Each slice has three 32-bit counters in the core domain, OCC, MERGE and DRAIN.
 Its event pulses reach them through registers at the slice end, the
@@ -226,8 +256,9 @@ AHB-Lite register block runs on clk_fabric, and its map is given in the
 interface description, section 6.
 
 Every valid and ready output of a core port is ANDed with open, and so is
-every valid and ready input on its way to the slices and the sequencer, so
-the logic sees exactly the handshakes that the port sees. For slice s, open
+every valid and ready input on its way to the slices. The sequencer pairs
+its registered inputs with its registered outputs, which carry open, so the
+logic sees exactly the handshakes that the port sees. For slice s, open
 is 0 while slice s's hold register or test_mode is 1. The same register
 drives the slice's rst_core_n and mbist_mode, which the slice registers once
 more, so a gate closes before the logic behind it resets. The
@@ -411,7 +442,10 @@ reference with the register's clock path. Variation then acts on both full
 insertions, about 0.10 x 950 = 95 ps at the slow corner and about 65 ps at
 the fast corner. A release input needs that much data delay for hold at its
 first register, while its 500 ps budget leaves about 300 ps for the rest of
-the cycle.
+the cycle. The release sequencer therefore registers every release input
+with no logic in front of it (section 7). At the ratio of 0.56 of the delay
+buffers, 65 ps of hold delay at the fast corner costs about 116 ps at the
+slow corner, which fits in that room.
 
 Skew is held to 80 ps within a slice and 100 ps across the hierarchy. At
 the slow corner, the binding one, the across figure is the slice's latest
