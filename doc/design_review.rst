@@ -217,8 +217,8 @@ from run signoff-f70d5f8.
    * - C2
      - Sign-off gives an input delay's reference clock no credit for the path it shares with the capture clock. release_id[6] to u_release.id_queue[1][6] at FF: the reference register arrives at 626.7 ps and the capture register at 720.6 ps, although 65.1 ps of that gap lies on shared cells, and the data's 67.3 ps against 107.2 ps needed gives -39.9 ps. The same inputs have -2.7 to -6.0 ps of setup at SS, so delay for hold breaks setup.
      - high
-     - Open. Port paths get their own figure in the plan: 5% of both full insertions, about 85 ps at SS and 60 ps at FF. The planned fix captures each release input in a register with nothing in front of it and moves the sequencer's logic behind it, which adds one cycle of release latency and changes the RTL and the specification, section 7.
-     - top hold and setup at the release_* endpoints; flat timing
+     - Port paths get their own figure in the plan: 5% of both full insertions, about 85 ps at SS and 60 ps at FF. The release sequencer registers every release input with nothing in front of it and acts on a handshake in the next cycle, which makes L_REL 4 cycles and gives release_ready a rule that counts its own offer (specification, section 7). The port's timing on a top built from this RTL is still open.
+     - top hold and setup at the release_* endpoints; flat timing; the bench's release port checks
    * - C3
      - The plan's 330 ps from the tree root to a channel buffer averages the slow south half and the fast north half of run signoff-f70d5f8. The north half gives about 265 ps, so the insertion is about 850 ps. The hold needs were worked from slow-corner delays alone.
      - low

@@ -170,9 +170,10 @@ Open:
   (finding C1); the slice of run route-6dd6d19 measures 67.2 ps alone.
 - The release port (finding C2): an input delay's reference clock gets no
   credit for the path it shares with the capture clock, so the port's
-  registers have little room between hold and setup. The planned fix
-  captures each release input in a register with nothing in front of it,
-  which changes the RTL and the release latency.
+  registers had little room between hold and setup. The release sequencer
+  now registers each release input with nothing in front of it, which makes
+  L_REL 4 cycles. Its hold and setup have not yet been measured on a top
+  built from this RTL.
 - The 4 DRC markers of the top at x = 76 um come from the earlier slice's
   own M4 marker in u_slice_1 and u_slice_2; the top built on the slice of
   run signoff-dd154e7 has not yet been checked for them.
