@@ -19,7 +19,7 @@ section 4. A run marked planned has not been made yet.
 ==========
 
 The following table lists every finding. R1 to R13 come from the first
-review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L15 by the routed runs.
+review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L16 by the routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +191,11 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - low
      - None yet. The result does not change, only the time of a rebuild; the spot's density is the next thing to lower.
      - detailed route of run signoff-dd154e7
+   * - L16
+     - The synchronized core reset and BIST mode leave the middle of the column and must reach the hold registers of every slice port and of the strip in one cycle. The flow's repair made each net a chain of about 30 repeaters, which the legalizer put off the slices into the channels and the west port-buffer column, so the net ran back and forth between them on M2 and M3, with up to five repeaters in series at one spot. At the global route's estimate the synchronizer's output took 1,148 ps to u_port_0, 352 ps short.
+     - high
+     - flow/wcb_top/reset_trunk.tcl gives each net one BUFx12f repeater per channel at the driver's x after global placement, so every hop crosses one slice straight on M7, and keeps the nets between them from the resizer. At placement each hop takes about 90 ps and the path reaches u_port_0 in four hops.
+     - the top's setup at the u_port_* and u_core_reset endpoints at global route and sign-off (run top-57004d5)
 
 3 Clock Plan Review
 ===================
