@@ -10,11 +10,6 @@ if {![grt::have_routes]} {
   utl::error FLW 970 "the routed database has no global routes for incremental routing"
 }
 
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-source $::env(ECO_SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
@@ -42,6 +37,19 @@ proc eco_report {label} {
 }
 
 eco_parasitics 5_4_eco_before
+
+# The constraints are read again with the extracted wires in place, since
+# their pin bounds are numbers taken from the clock arrival when they are
+# read. Read before extraction, the path from mbist_mode to its
+# synchronizer came out at -436 ps against +21.9 ps in the flow's final
+# report. The SPEF is read once more after their loads.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+source $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 lassign [eco_report "before repair"] setup hold
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

@@ -74,7 +74,8 @@ foreach name {core_reset_sync core_mbist_sync} {
     set feed $root
     set from $home
     for {set to [expr {$home + $step}]} {$to >= 0 && $to < 8} {incr to $step} {
-      set cell [odb::dbInst_create $block $repeater ${name}_${direction}_$from]
+      # A cell and a net of one name break the netlist's readers.
+      set cell [odb::dbInst_create $block $repeater ${name}_${direction}_repeater_$from]
       set net [odb::dbNet_create $block ${name}_${direction}_$to]
       [$cell findITerm A] connect $feed
       [$cell findITerm Y] connect $net
