@@ -23,13 +23,19 @@ Review table, and the Integration Notes for the GPU top-level owner.
 The design is **not signed off**. The slice has a SIGNOFF PASS from a
 clean rebuild: run signoff-dd154e7 built it from a clean clone with build/
 empty, on a machine with no earlier results, and its sign-off figures match
-those of run route-6dd6d19 to the last digit. The top of that run was built
-on the views of that slice with the flow of commit dd154e7 and had reached
-global routing when this status was written; its sign-off and the own
-checks had not run, so the top's latest sign-off verdict is still the
-SIGNOFF FAIL of run top-6dd6d19. Figures below come from those runs, or
+those of run route-6dd6d19 to the last digit. The top's latest sign-off is
+run top-57004d5, built on the views of that slice with the flow of commit
+57004d5, and it is SIGNOFF FAIL. Figures below come from those runs, or
 from the run that the table names. runs/ holds the run table and the
 records, and signoff/pending lists every known miss with its figure.
+
+The RTL of the main branch is one step ahead of the layouts. The release
+sequencer now registers every release input with no logic in front of it
+(finding C2, commit 5e72ab8), which makes the release latency L_REL 4
+cycles. The function checks pass on it at both levels (bench, coverage,
+mutants, the model tests and the exception proofs), but no top has been
+routed from it yet; a trial to the clock tree showed the release registers
+with room between hold and setup at every one of them.
 
 The slice meets every sign-off check and every margin that a rebuild
 needs: setup +10.5 ps at SS, hold +11.4 ps at FF, clock pin slew 46.6 ps,
@@ -41,41 +47,33 @@ byte alike, and its detailed routing on the new machine took 3 h 5 min,
 because one dense spot of the region table's tag compare kept 21
 violations through four late passes before it cleared (finding L15).
 
-For the top, every port buffer now stands beside its pin (all within
-12.8 um after legalization; the south scan ports' buffers had stood up to
-775 um away), and its repair aims at half the slew limit and 40 ps of
-setup, since dense M7 column nets extract at about twice the estimate's
-capacitance (finding L14). The four DRC markers of runs signoff-f70d5f8
-and top-6dd6d19 lie at x = 76 um and y = 321 and 489 um, which in the
-coordinates of u_slice_1 and u_slice_2 (origins 6.48, 207.36 and 6.48,
-375.84 um) is the slice's own M4 marker at (69.52, 113.65) um of those
-runs' slice, which the slice of run route-6dd6d19 no longer has.
+In run top-57004d5 the top has no slew or load miss, no DRC marker (the
+four M4.S.1 markers at x = 76 um went with the earlier slice), passes LVS,
+routing and levels, and has a clock skew of 21.8 ps and a port register
+skew of 10.8 ps. The core reset and BIST mode nets now get one repeater
+per channel, straight across each slice on M7 (finding L16); the flow's
+repair had made them chains of about 30 repeaters that ran 352 ps short at
+global route. The top fails on setup at -89.4 ps at SS (19 endpoints, the
+column net from the mid-column stage's release_valid_out to u_port_0, four
+slice hops on M7), hold at -34.4 ps at FF at the release port (finding C2,
+fixed in the RTL since), and hold at -4.0 ps in shift at rst_fabric_n's
+synchronizer. Its netlist-reading checks (equiv, rtl, structure,
+crossings, gatesim, power, ir, parasitics) could not run, because each
+reset repeater bore the name of the net it drives, which stops yosys; the
+flow names them apart since commit f4c2fea, not yet rebuilt. The whole
+design's power and IR figures therefore remain those of run
+signoff-f70d5f8.
 
-The top's equivalence, rtl, crossings, clocks and constrained checks pass
-now, with a fifth scan port pair for its own chains, so that no top flop
-stands ahead of a slice's chain (finding L8). The trunk's halves are equal
-after routing, with the express run in the east column and the clock nets
-on M6 and M7 (finding L10), and skew across the hierarchy is 95.0 ps at SS,
-81.2 ps at TT and 75.7 ps at FF, within 100 ps. The top still fails on
-setup (-126.9 ps on slew-degraded column nets, -39.5 ps from rst_core_n to
-its synchronizer), hold at the fabric chain's head (-7.5 ps), 113 slew and
-5 capacitance misses, 4 DRC markers, the levels check and the record of
-power. Its power and IR figures leave out the slices, because the slice
-views that it used had been written again after their own run, so the valid
-top IR figures remain those of run signoff-f70d5f8.
-
-The repair after detailed routing, in the routing stage's own session
-(flow/route_eco.tcl), does not yet serve. Its first try at both levels had
-only wire-load models in the timer and stopped (top) or crashed (slice).
-With the extracted wires read through a SPEF it ran through at the top and
-routed the 945 touched nets clean, but its resizer still estimated the nets
-that it changed from wire-load models, and every figure came out worse (run
-eco-635a708). The cause was found in run probe-dd154e7: a SPEF read
-without -corner reaches only one of the two corners. Read for each corner,
-after a global-route estimate for the nets that the resizer changes, the
-timer gives the slice's sign-off setup and hold exactly. The repair reads
-it so now, but it is still off by default (ROUTE_ECO = 0) until a run shows
-it to help, and both levels' results are those without it.
+The repair after detailed routing is now a stage of its own,
+flow/eco.tcl, not yet called by make. It reads the extracted wires for
+each corner after a global-route estimate, and the constraints once the
+wires are in, and its timer then gave the top's sign-off setup exactly.
+On the routed top of run top-57004d5 it closed hold with 388 buffers
+(+8.0 ps estimated) and left setup at -51.5 ps at one endpoint by sizing.
+It then routes the whole design again from its guides, since a fresh
+session with only the changed nets' wires removed ran away on the slice.
+That reroute had not finished when this status was written, so the stage
+has no sign-off yet.
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed once: the top's scan
@@ -102,7 +100,7 @@ following table. Figures from sign-off are at the corners that it names.
 | Coverage, slice | at least 90% lines and branches | 100% and 100% | route-6dd6d19, signoff-dd154e7 |
 | Coverage, top | at least 90% lines and branches | 99.7% and 99.6% | top-6dd6d19 |
 | Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 25,944 placed, 32,977 routed with the tree and hold buffers | place-ab2e81e, route-6dd6d19 |
-| Top cells (estimate 12,000) | estimate | 26,945 routed | top-6dd6d19 |
+| Top cells (estimate 12,000) | estimate | 28,268 routed | top-57004d5 |
 | Slice utilization | 53% | 51.3% placed, 57.3% routed | place-ab2e81e, route-6dd6d19 |
 | Channels between slices | at most 12 um | 11.34 um | top-6dd6d19 |
 | SLVT share | at most 32% a level | slice 8.5% (signoff-f70d5f8), top 10.8% (routed) | top-6dd6d19 |
@@ -119,11 +117,11 @@ following table. Figures from sign-off are at the corners that it names.
 | Static IR drop, top share | at most 1.9% per rail | 1.49% VDD, 1.21% VSS | signoff-f70d5f8 |
 | Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.24% VDD, 1.86% VSS (scripts/ir_report.py) | signoff-f70d5f8 |
 | Power, virus run, whole design | estimate 290 mW | 317.3 mW | signoff-f70d5f8 |
-| Top setup, sign-off | no negative slack | -126.9 ps at SS, 88 endpoints (column nets) | top-6dd6d19 |
-| Top hold, sign-off | no negative slack | -7.5 ps at FF, 3 endpoints (scan_in[196]) | top-6dd6d19 |
-| Top port register skew | within 46.9 ps of the mean | 21.0 ps | top-6dd6d19 |
+| Top setup, sign-off | no negative slack | -89.4 ps at SS, 19 endpoints (column net to u_port_0) | top-57004d5 |
+| Top hold, sign-off | no negative slack | -34.4 ps at FF, 43 endpoints (release port, C2); -4.0 ps in shift | top-57004d5 |
+| Top port register skew | within 46.9 ps of the mean | 10.8 ps | top-57004d5 |
 | Flat timing, final netlists | no negative slack | setup -126.9 ps at SS, hold -7.5 ps at FF | top-6dd6d19 |
-| DRC and LVS | clean | slice pass; top 4 M4.S.1 markers; LVS pass at both levels | route-6dd6d19, top-6dd6d19 |
+| DRC and LVS | clean | pass at both levels | route-6dd6d19, top-57004d5 |
 | Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 57,995 flops, longest 324 | top-6dd6d19 |
 | Four-state reset, final netlists | no control output unknown | pass, 448 cycles, top of top-6dd6d19 with the slice of signoff-f70d5f8 | top-6dd6d19 |
 
@@ -158,25 +156,24 @@ Closed:
 
 Open:
 
-- The top's sign-off and the own checks of run signoff-dd154e7, whose
-  slice passed from a clean rebuild. Until they run, the top's levels
-  check and its power and IR figures stay open.
-- The top's setup on column nets and from rst_core_n, its 113 slew and 5
-  capacitance misses (scan port buffers stand far from their south pins),
-  and the hold at scan_in[196], which the flow did not time. The repair
-  after routing that was to take them made them worse (run eco-635a708).
+- A top rebuilt from the current RTL and flow, with its sign-off and the
+  own checks, which run top-57004d5 could not run on its netlist (name
+  clash of the reset repeaters, fixed in commit f4c2fea). Until then the
+  whole design's power and IR stay those of run signoff-f70d5f8.
+- The top's setup on the column net from u_column to u_port_0 (-89.4 ps
+  at SS; -51.5 ps after the ECO's sizing), and hold at rst_fabric_n's
+  synchronizer in shift (-4.0 ps).
+- The ECO stage (flow/eco.tcl): its whole-design reroute on the top had
+  not finished, and make does not call it yet.
 - Skew within a slice in flat timing, 95.7 ps on the slice of run
   signoff-f70d5f8, whose latest registers stand 62 ps after its mean
   (finding C1); the slice of run route-6dd6d19 measures 67.2 ps alone.
-- The release port (finding C2): an input delay's reference clock gets no
-  credit for the path it shares with the capture clock, so the port's
-  registers had little room between hold and setup. The release sequencer
-  now registers each release input with nothing in front of it, which makes
-  L_REL 4 cycles. Its hold and setup have not yet been measured on a top
-  built from this RTL.
-- The 4 DRC markers of the top at x = 76 um come from the earlier slice's
-  own M4 marker in u_slice_1 and u_slice_2; the top built on the slice of
-  run signoff-dd154e7 has not yet been checked for them.
+- The release port (finding C2): hold -34.4 ps at FF in run top-57004d5.
+  The release sequencer now registers each release input with nothing in
+  front of it, which makes L_REL 4 cycles; at the clock tree of a trial
+  top the release registers have hold of -28 to -34 ps at FF against setup
+  of +121 to +136 ps at SS, so hold delay fits, but the flow's hold repair
+  stopped at -32.9 ps there. Not yet routed.
 - The bench's random run moves test_mode under traffic, so the assertion
   test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
   and is kept out of the bench; the flow's false path from test_mode rests
