@@ -27,5 +27,5 @@ top-6dd6d19,6dd6d19,wcb_top,GDS and sign-off,-126.9,-1.012,-7.5,0,4,26945,3012,o
 eco-635a708,635a708,wcb_top,detailed route with repair (failed),,,,0,0,,,route-stage repair on wire-load estimates; 26 cells added 477 resized 945 nets rerouted to 0 violations in 45 min; extracted setup -483 to -497 ps, hold -8.0 to -14.5 ps, slew 113 to 126, cap 5 to 18 (flow SDC); repair turned off by default
 probe-dd154e7,dd154e7,wcb_slice,routed database timed (probe),10.5,,11.4,,,,,SPEF read without -corner reaches one corner only (hold 10.5 against 11.4); read for each corner the timer gives sign-off's setup and hold; an estimate made first is replaced by the SPEF; global-route estimate 25.5 ps optimistic in setup
 signoff-dd154e7,dd154e7,both,slice GDS and sign-off; top global route (running),10.5,0,11.4,0,0,32977,5361,clean clone on a new machine; slice built at ad64590 (slice inputs unchanged at dd154e7); slice SIGNOFF PASS with figures equal to route-6dd6d19; slice detailed route 3 h 5 min (21 violations held four passes in the tag compare); make -j2 stopped on the top floorplan SDC; top rerun with one job; 459 port buffers moved to their pins
-top-57004d5,57004d5,wcb_top,GDS and sign-off; ECO reroute (not finished),-89.4,-0.343,-34.4,0,0,28268,3173,reset and BIST mode repeaters one per channel (L16); global-route setup +0.7 ps (was -352); sign-off FAIL: setup at the column net to u_port_0; hold at the release port (C2) and -4.0 ps in shift; no slew or load miss; drc and LVS pass; netlist-reading checks stopped on a repeater named like its net (fixed f4c2fea); ECO closed hold (+8.0 ps estimated) and left setup -51.5 ps before its reroute
+top-57004d5,57004d5,wcb_top,GDS and sign-off; ECO to GDS,-89.4,-0.343,-34.4,0,0,28268,3173,reset and BIST mode repeaters one per channel (L16); global-route setup +0.7 ps (was -352); sign-off FAIL: setup at the column net to u_port_0; hold at the release port (C2) and -4.0 ps in shift; no slew or load miss; drc and LVS pass; netlist-reading checks stopped on a repeater named like its net (fixed f4c2fea); ECO closed hold (+8.0 ps estimated) and left setup -51.5 ps before its reroute; after the whole-design reroute (0 violations) setup -61.8 ps and hold -17.8 ps on extracted wires; ECO result not signed off
 trial-5e72ab8,5e72ab8,wcb_top,clock tree (trial; three threads),41.9,,-32.9,,,,,release sequencer with registered inputs (C2): release registers hold -28 to -34 ps at FF against setup +121 to +136 ps at SS at placement estimates; the flow's hold repair stopped at -32.9 ps

@@ -125,6 +125,20 @@ sequencer's had -57 to -74 ps against +45 to +65 ps. The flow's hold repair
 stopped at -32.9 ps (u_release.ack_ready_q), but each register's window is
 now open: about 42 ps more delay at FF costs about 85 ps at SS.
 
+After its repair the stage routed the whole design again from the guides
+to 0 violations (about 90 minutes beside other runs) and wrote the final
+stages. On the extracted wires of the result its own timer gives:
+
+.. code-block:: text
+
+   [INFO FLW-0971] after repair: setup -61.8 ps, hold -17.8 ps, 2 slew, 0 capacitance
+   u_port_0/slice_release_valid$_SDFF_PP0_/D   -61.78 (VIOLATED)
+   u_release.id_queue[2][1]$_SDFFCE_PN0P_/D    -17.84 (VIOLATED)
+
+So the reroute took back 26 ps of the estimated hold at the release port,
+and sizing gained 27.6 ps on the column net. Sign-off did not run on the
+ECO's result before the session's end.
+
 Not run
 =======
 
@@ -132,5 +146,4 @@ Of the own checks, the layout checks (SLVT share, channels, pin sides)
 and scan shift at both levels passed, and the four-state reset check failed
 on the top's netlist; they were then stopped, since the name clash above
 also touches the rest (flat timing, skew, final-netlist simulation, IR
-report), and the ECO needed the cores. The ECO's detailed route, final stages and sign-off were
-still running when this record was written.
+report), and the ECO needed the cores. Sign-off of the ECO's result.

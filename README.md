@@ -72,8 +72,9 @@ On the routed top of run top-57004d5 it closed hold with 388 buffers
 (+8.0 ps estimated) and left setup at -51.5 ps at one endpoint by sizing.
 It then routes the whole design again from its guides, since a fresh
 session with only the changed nets' wires removed ran away on the slice.
-That reroute had not finished when this status was written, so the stage
-has no sign-off yet.
+After that reroute (0 violations) its timer gives setup -61.8 ps and hold
+-17.8 ps on the extracted wires, better than without it but not closed,
+and sign-off has not run on the result.
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed once: the top's scan
@@ -163,8 +164,9 @@ Open:
 - The top's setup on the column net from u_column to u_port_0 (-89.4 ps
   at SS; -51.5 ps after the ECO's sizing), and hold at rst_fabric_n's
   synchronizer in shift (-4.0 ps).
-- The ECO stage (flow/eco.tcl): its whole-design reroute on the top had
-  not finished, and make does not call it yet.
+- The ECO stage (flow/eco.tcl): on the top it left setup -61.8 ps and
+  hold -17.8 ps after its reroute (its own timer, run top-57004d5), and
+  make does not call it yet.
 - Skew within a slice in flat timing, 95.7 ps on the slice of run
   signoff-f70d5f8, whose latest registers stand 62 ps after its mean
   (finding C1); the slice of run route-6dd6d19 measures 67.2 ps alone.
