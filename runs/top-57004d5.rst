@@ -126,7 +126,7 @@ stopped at -32.9 ps (u_release.ack_ready_q), but each register's window is
 now open: about 42 ps more delay at FF costs about 85 ps at SS.
 
 After its repair the stage routed the whole design again from the guides
-to 0 violations (about 90 minutes beside other runs) and wrote the final
+to 0 violations (about two hours beside other runs) and wrote the final
 stages. On the extracted wires of the result its own timer gives:
 
 .. code-block:: text
