@@ -16,7 +16,7 @@ SLICE_ORFS = cd $(PROJECT_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
                REPORTS_DIR=$(SLICE_WORK)/reports OBJECTS_DIR=$(SLICE_WORK)/objects \
                MACRO_VIEWS=$(KIT_VIEWS)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final \
         slice-early-views slice-views slice-pictures slice-clean
 
 # ----------------------------------------------------------------------------
@@ -62,7 +62,19 @@ slice-route: slice-grt
 	$(SLICE_ORFS) route
 	cp $(SLICE_RESULT)/5_route.odb $(SLICE_WORK)/routed.odb
 
-slice-final: slice-route
+# The ECO stage repairs on extracted wires and routes again, and writes the
+# routed database that the final stages read (flow/eco.tcl). It runs again
+# only after a new detailed route.
+SLICE_ECO_DONE = $(SLICE_RESULT)/5_4_eco.done
+
+slice-eco: slice-route
+	if [ ! -f $(SLICE_ECO_DONE) ] || [ $(SLICE_RESULT)/5_3_fillcell.odb -nt $(SLICE_ECO_DONE) ]; then \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  touch $(SLICE_ECO_DONE); \
+	fi
+	cp $(SLICE_RESULT)/5_route.odb $(SLICE_WORK)/routed.odb
+
+slice-final: slice-eco
 	$(SLICE_ORFS) finish
 	cp $(SLICE_RESULT)/6_final.odb $(SLICE_WORK)/final.odb
 

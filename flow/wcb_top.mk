@@ -15,7 +15,7 @@ TOP_ORFS = cd $(PROJECT_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME
              FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
              FLOORPLAN_DIR=$(TOP_PLAN) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-ir top-pictures top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-ir top-pictures top-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,7 +51,19 @@ top-route: top-grt
 	$(TOP_ORFS) route
 	cp -p $(TOP_RESULT)/5_route.odb $(TOP_WORK)/routed.odb
 
-top-final: top-route
+# The ECO stage repairs on extracted wires and routes again, and writes the
+# routed database that the final stages read (flow/eco.tcl). It runs again
+# only after a new detailed route.
+TOP_ECO_DONE = $(TOP_RESULT)/5_4_eco.done
+
+top-eco: top-route
+	if [ ! -f $(TOP_ECO_DONE) ] || [ $(TOP_RESULT)/5_3_fillcell.odb -nt $(TOP_ECO_DONE) ]; then \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  touch $(TOP_ECO_DONE); \
+	fi
+	cp -p $(TOP_RESULT)/5_route.odb $(TOP_WORK)/routed.odb
+
+top-final: top-eco
 	$(TOP_ORFS) finish
 	cp -p $(TOP_RESULT)/6_final.odb $(TOP_WORK)/final.odb
 	cp -p $(TOP_RESULT)/6_final.gds $(TOP_WORK)/final.gds

@@ -132,6 +132,7 @@ ROUTE_ECO                   ?= 0
 export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flow/route_eco.tcl)
 export ECO_HOLD_MARGIN       = 10
 export ECO_SETUP_MARGIN      = 10
+export ECO_SDC_FILE          = $(SDC_FILE)
 
 # Slew and load repair aims 20% inside the limits, which 13 pins of run
 # route-33251ab broke on extracted wires. The placement's repair reads

@@ -159,12 +159,11 @@ repair_timing_helper -max_buffer_percent 50
 # Port buffers of slice inputs left short of hold
 # ----------------------------------------------------------------------------
 
-# Hold repair stops at the release port's registers, whose hold and setup
-# windows do not overlap, and then leaves slice inputs short that have
-# setup slack to spare. Each such input's port buffer becomes the first of
+# Hold repair leaves slice inputs short that have setup slack to spare. Each such input's port buffer becomes the first of
 # these cells that meets hold at the fast corner and keeps setup at the
 # slow one.
-set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+# Slacks and bounds below are in the libraries' time unit, ps.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 set delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
                  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
 set swapped 0
@@ -212,6 +211,132 @@ foreach endpoint $endpoints {
   }
 }
 utl::info FLW 927 "$swapped slice input port buffers swapped for delay cells, $short still short of hold"
+
+# ----------------------------------------------------------------------------
+# Top registers behind input ports
+# ----------------------------------------------------------------------------
+
+# The release port's registers take their ports with no logic in front.
+# Hold repair stalled on them (-32.9 ps at u_release.ack_ready_q, run
+# trial-5e72ab8) with setup above +120 ps at the slow corner, so each such
+# register gets a chain of delay cells of its own at its D pin, the first
+# of these chains that meets hold and keeps half the setup margin. A chain
+# ahead of the register leaves the port's other sinks as they are.
+set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) / 2.0}]
+set register_delays {
+  {BUFx2_ASAP7_75t_L}
+  {HB1xp67_ASAP7_75t_L}
+  {HB2xp67_ASAP7_75t_L}
+  {HB3xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+}
+
+# Puts a chain of the given cells between a sink pin and its net, and
+# returns the chain's instances.
+proc find_iterm {pin_name} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    utl::error FLW 933 "no instance pin $pin_name"
+  }
+  return $iterm
+}
+
+proc isolate_sink {pin_name cells} {
+  set block [ord::get_db_block]
+  set iterm [find_iterm $pin_name]
+  set feed [$iterm getNet]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  regsub -all {[^A-Za-z0-9_]} [$inst getName] _ base
+  $iterm disconnect
+  set chain {}
+  foreach cell $cells {
+    set index [llength $chain]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${base}_hold_$index]
+    set net [odb::dbNet_create $block ${base}_hold_${index}_net]
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend chain $delay
+    set feed $net
+  }
+  $iterm connect $feed
+  return $chain
+}
+
+proc remove_chain {pin_name chain} {
+  set iterm [find_iterm $pin_name]
+  set feed [[[lindex $chain 0] findITerm A] getNet]
+  $iterm disconnect
+  foreach delay $chain {
+    set net [[$delay findITerm Y] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+  }
+  $iterm connect $feed
+}
+
+proc endpoint_slacks {name} {
+  set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $name] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $name] 0] slack]
+  return [list $hold $setup]
+}
+
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20000 \
+                -endpoint_path_count 1 -slack_max $hold_margin] {
+  set endpoint [get_property $path endpoint]
+  set start [get_property $path startpoint]
+  if {[get_property [get_cells -of_objects $endpoint] ref_name] ne "wcb_slice"
+      && [get_property $endpoint lib_pin_name] eq "D"
+      && [llength [get_ports -quiet [get_full_name $start]]] == 1} {
+    lappend endpoints [get_full_name $endpoint]
+  }
+}
+set inserted 0
+set short 0
+foreach name $endpoints {
+  set chosen {}
+  foreach cells $register_delays {
+    set chain [isolate_sink $name $cells]
+    lassign [endpoint_slacks $name] hold setup
+    remove_chain $name $chain
+    if {$setup < $setup_margin} {
+      break
+    }
+    set chosen $cells
+    if {$hold >= $hold_margin} {
+      break
+    }
+  }
+  if {$chosen eq {}} {
+    continue
+  }
+  isolate_sink $name $chosen
+  incr inserted [llength $chosen]
+}
+foreach name $endpoints {
+  if {[lindex [endpoint_slacks $name] 0] < $hold_margin} {
+    incr short
+  }
+}
+utl::info FLW 930 "$inserted delay cells ahead of [llength $endpoints] top registers behind input ports, $short still short of hold"
+
+# In shift mode the fabric reset pin reaches its synchronizer's first stage
+# from an input delay of zero, and missed hold there by 4.0 ps at the fast
+# corner (run top-57004d5). The flow times the functional modes only, where
+# hold from the reset pins is not checked, so that stage gets one HB1 cell.
+set stages [get_pins -quiet u_ahb.u_reset_sync.u_sync.first_stage*/D]
+if {[llength $stages] != 1} {
+  utl::error FLW 931 "no single first stage of the fabric reset synchronizer"
+}
+isolate_sink [get_full_name $stages] {HB1xp67_ASAP7_75t_L}
+utl::info FLW 932 "fabric reset synchronizer's first stage behind HB1xp67"
 
 detailed_placement
 check_placement -verbose
