@@ -20,8 +20,10 @@ import odb
 # names port buffers inputN and outputN, hold buffers holdN and repeaters
 # wireN, load_slewN, rebufferN, splitN and placeN, the tree builder names
 # clkbuf_*, clkload* and delaybuf_*, and the project's hooks name the top's
-# trunk and taps clock_*, the slice's macro clock buffers *_clock_buffer and
-# the scan port buffers scan_in_buffer_N and scan_out_buffer_N.
+# trunk and taps clock_*, the slice's macro clock buffers *_clock_buffer,
+# the scan port buffers scan_in_buffer_N and scan_out_buffer_N, the delay
+# cells ahead of port registers *_hold_N and the reset repeaters
+# *_north_repeater_N and *_south_repeater_N.
 RULES = [
     ("macro",        lambda name, master, block: block),
     ("filler",       lambda name, master, block: master.startswith("FILLER")),
@@ -34,7 +36,9 @@ RULES = [
     ("port buffer",  lambda name, master, block: bool(re.fullmatch(r"(input|output)\d+", name))),
     ("port buffer",  lambda name, master, block: bool(re.fullmatch(r"scan_(in|out)_buffer_\d+", name))),
     ("hold buffer",  lambda name, master, block: bool(re.fullmatch(r"hold\d+", name))),
+    ("hold buffer",  lambda name, master, block: bool(re.fullmatch(r".+_hold_\d+", name))),
     ("repeater",     lambda name, master, block: bool(re.fullmatch(r"(wire|load_slew|rebuffer|split|place)\d+", name))),
+    ("repeater",     lambda name, master, block: bool(re.fullmatch(r".+_(north|south)_repeater_\d+", name))),
     ("clock tree",   lambda name, master, block: name.startswith(("clkbuf_", "delaybuf_"))),
     ("clock tree",   lambda name, master, block: bool(re.fullmatch(r"clkload\d+", name))),
     ("clock tree",   lambda name, master, block: name.startswith("clock_")),

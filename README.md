@@ -64,17 +64,20 @@ flow names them apart since commit f4c2fea, not yet rebuilt. The whole
 design's power and IR figures therefore remain those of run
 signoff-f70d5f8.
 
-The repair after detailed routing is now a stage of its own,
-flow/eco.tcl, not yet called by make. It reads the extracted wires for
-each corner after a global-route estimate, and the constraints once the
-wires are in, and its timer then gave the top's sign-off setup exactly.
-On the routed top of run top-57004d5 it closed hold with 388 buffers
-(+8.0 ps estimated) and left setup at -51.5 ps at one endpoint by sizing.
-It then routes the whole design again from its guides, since a fresh
-session with only the changed nets' wires removed ran away on the slice.
-After that reroute (0 violations) its timer gives setup -61.8 ps and hold
--17.8 ps on the extracted wires, better than without it but not closed,
-and sign-off has not run on the result.
+The repair after detailed routing is a stage of its own, flow/eco.tcl,
+which make runs at both levels between detailed routing and the final
+stages (top-eco and slice-eco). It reads the extracted wires for each
+corner after a global-route estimate, and the constraints once the wires
+are in, and its timer then gave the top's sign-off setup exactly. A
+database that meets every margin goes on unchanged: the slice of run
+signoff-dd154e7 read setup +10.5 ps and hold +11.4 ps there and was not
+repaired. On the routed top of run top-57004d5 it closed hold with 388
+buffers (+8.0 ps estimated) and left setup at -51.5 ps at one endpoint by
+sizing; it then routes the whole design again from its guides, since a
+fresh session with only the changed nets' wires removed ran away on the
+slice. After that reroute (0 violations) its timer gave setup -61.8 ps and
+hold -17.8 ps, better than without it but not closed, and sign-off has not
+run on that result.
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed once: the top's scan
@@ -164,9 +167,9 @@ Open:
 - The top's setup on the column net from u_column to u_port_0 (-89.4 ps
   at SS; -51.5 ps after the ECO's sizing), and hold at rst_fabric_n's
   synchronizer in shift (-4.0 ps).
-- The ECO stage (flow/eco.tcl): on the top it left setup -61.8 ps and
-  hold -17.8 ps after its reroute (its own timer, run top-57004d5), and
-  make does not call it yet.
+- The ECO stage (flow/eco.tcl): on the top of run top-57004d5 it left
+  setup -61.8 ps and hold -17.8 ps after its reroute (its own timer). A
+  repair and reroute of the top takes about two hours.
 - Skew within a slice in flat timing, 95.7 ps on the slice of run
   signoff-f70d5f8, whose latest registers stand 62 ps after its mean
   (finding C1); the slice of run route-6dd6d19 measures 67.2 ps alone.
