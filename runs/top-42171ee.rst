@@ -1,0 +1,95 @@
+.. ============================================================================
+.. top-42171ee.rst  Top rebuilt from the C2 RTL with spaced column nets
+.. ============================================================================
+
+======================================================
+Run top-42171ee: Top from the C2 RTL to Detailed Route
+======================================================
+
+The top was rebuilt from synthesis at commit 42171ee, which holds the C2
+RTL of the release sequencer (commit 5e72ab8), the reset repeaters named
+apart from their nets (commit f4c2fea) and three flow changes made from the
+reports of run top-57004d5 and trial-5e72ab8. It ran in the clone of run
+signoff-dd154e7, brought forward to 42171ee with its top results moved
+aside, on the final slice views of that run (the slice's RTL, constraints
+and flow are unchanged since), with 12 threads.
+
+Causes and fixes
+================
+
+Column nets. At sign-off of run top-57004d5 the path from the mid-column
+stage to u_port_0 spent 457 ps of its 912 ps in wire, in nine hops whose
+buffer inputs saw 150 to 228 ps of slew:
+
+.. code-block:: text
+
+   u_column/_155_/Y (INVx4)                 28.4 fF   21.8 ps   1032.5
+   wire11549/A (BUFx12f)          152.9 ps slew       47.0 ps   1079.4
+   wire11548/A (BUFx12f)          227.8 ps slew       75.0 ps   1194.0
+   ...
+   u_port_0/_106_/C (AND3x2)      175.1 ps slew       57.7 ps   1809.5
+   slack (VIOLATED)                                   -89.4 ps
+
+The extraction rules of the kit give an M7 wire of minimum width 0.123
+fF/um of coupling to each neighbour at the minimum spacing of 0.032 um,
+so about 0.26 fF/um with both tracks beside it taken, against the
+0.147 fF/um of the estimate. With one free track on each side (spacing
+0.096 um) the coupling is 0.051 fF/um a side, about 0.11 fF/um in all. M7
+admits no width between 0.032 and 0.16 um, so flow/wcb_top/pre_global_route.tcl
+gives a spacing-only rule to every signal net whose pins span more than
+100 um and whose driver has less than 300 ps of setup slack: 215 nets in
+this run.
+
+Release port. The C2 RTL registers every release input with nothing in
+front of it. In trial-5e72ab8 the flow's hold repair stalled at
+u_release.ack_ready_q (-32.9 ps) although each register had more than
++120 ps of setup at SS. flow/wcb_top/post_cts.tcl now gives every top
+register whose worst hold path starts at an input port a delay chain of
+its own at its D pin, the first of nine chains (BUFx2 to two HB4 cells)
+that meets the hold margin and keeps half the setup margin.
+
+Units. The post-clock-tree steps compared path slacks, which the timer
+gives in the libraries' unit (ps), with margins written in seconds, so the
+hold margin of 8 ps acted as 0 in the slice-input swap and the new step.
+With ps on both sides the swap now changes 854 port buffers (698 in the
+trial).
+
+Fabric reset in shift. The path from rst_fabric_n to its synchronizer's
+first stage missed hold by 4.0 ps at FF in shift mode, which the flow does
+not time; that D pin gets one HB1 cell.
+
+Results so far
+==============
+
+The following table holds the top's stage figures against run top-57004d5.
+
+=====================================  ====================  ====================
+Figure                                 top-57004d5           top-42171ee
+=====================================  ====================  ====================
+Synthesis and floorplan                (kept)                3 and 2 min
+Repair after placement                 2,853 buffers         2,864 buffers
+Core clock taps after legalization     16.5 ps               16.5 ps
+Release registers, hold after tree     -73.9 ps              +5.2 to +11.5 ps
+Slice input port buffers swapped       (margin read as 0)    854
+Column nets with the spacing rule      none                  215
+Global-route overflow                  0                     0
+Global-route setup (estimate)          +0.7 ps               -38.5 ps
+Global-route hold (estimate)           -35.6 ps              -10.2 ps
+Detailed route, first pass             36.6 min              about 85 min
+=====================================  ====================  ====================
+
+The release registers' hold figures after the tree are those of the same
+step run on the clock-tree database of trial-5e72ab8 (setup +21.7 to
++45.1 ps there). At the global route's estimate the worst setup is
+u_column/mbist_done_out[1] to u_mbist.mbist_fail[23] in the strip
+(-38.5 ps), the mid-column stage's other long leg; the estimate reads the
+spaced nets at the platform's 0.147 fF/um, above their extracted
+capacitance. The worst hold is at the release registers (-10.2 ps at
+u_release.scope_q[1]) and the slices' probe_in_valid inputs (-4.3 ps),
+where the repair after global route kept the 40 ps setup margin.
+
+Detailed routing ran at less than half its earlier speed: the first pass
+took about 85 minutes (4,294 violations) and the second more than an hour,
+against 36.6 and 34.7 minutes in run top-57004d5, on a machine that showed
+14% of its time stolen by the host. Whether the spacing rule is the cause
+was not measured.
