@@ -19,7 +19,7 @@ section 4. A run marked planned has not been made yet.
 ==========
 
 The following table lists every finding. R1 to R13 come from the first
-review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L16 by the routed runs.
+review and S1 to S4 from the second. L1 to L3 were found later by the protocol models and the testbench, and L4 to L18 by the routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +196,16 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - high
      - flow/wcb_top/reset_trunk.tcl gives each net one BUFx12f repeater per channel at the driver's x after global placement, so every hop crosses one slice straight on M7, and keeps the nets between them from the resizer. At placement each hop takes about 90 ps and the path reaches u_port_0 in four hops.
      - the top's setup at the u_port_* and u_core_reset endpoints at global route and sign-off (run top-57004d5)
+   * - L17
+     - The column nets between the mid-column stage and the south end run about 690 um on M7 beside other column nets at minimum spacing. The extraction rules give such a wire 0.123 fF/um of coupling to each neighbour, about 0.26 fF/um in all against the 0.147 fF/um that repair estimated, so the path from u_column/release_valid_out to u_port_0 spent 457 ps of 912 ps in wire, with 150 to 228 ps of slew at its repeaters, and missed setup by 89.4 ps at sign-off.
+     - high
+     - Every timed net that crosses a slice keeps a free M7 track on each side (0.096 um, about 0.11 fF/um), as the clock trunk does; M7 admits no width between 0.032 and 0.16 um. 215 nets take the rule.
+     - top setup at SS on the u_column and u_port_0 endpoints: -24.7 ps at worst, from -89.4 ps; u_counters.alloc_event[7] +32.6 ps, from -61.1 ps (run top-42171ee)
+   * - L18
+     - The mid-column stage stands 690 um from the strip, and its legs to the strip leave no room for logic. The BIST results from u_column pass about 165 ps of combining logic in u_mbist before their registers and miss setup by up to 75.8 ps at 72 endpoints, and the strip's own registers u_mbist.start and u_release.broadcast_valid reach u_column 45.9 and 36.0 ps late. Sizing in the ECO stage gained 2.6 ps. The plan's 600 um for one cycle assumed a top 1,210 um tall, against 1,378 um built.
+     - high
+     - Open. The BIST results want a register at the strip with nothing in front of it, and the strip's launches to u_column a register that stands nearer the middle or a faster route; each changes the RTL or the floorplan.
+     - top setup at SS on the u_mbist and u_column endpoints (run top-42171ee)
 
 3 Clock Plan Review
 ===================
@@ -222,7 +232,7 @@ from run signoff-f70d5f8.
    * - C2
      - Sign-off gives an input delay's reference clock no credit for the path it shares with the capture clock. release_id[6] to u_release.id_queue[1][6] at FF: the reference register arrives at 626.7 ps and the capture register at 720.6 ps, although 65.1 ps of that gap lies on shared cells, and the data's 67.3 ps against 107.2 ps needed gives -39.9 ps. The same inputs have -2.7 to -6.0 ps of setup at SS, so delay for hold breaks setup.
      - high
-     - Port paths get their own figure in the plan: 5% of both full insertions, about 85 ps at SS and 60 ps at FF. The release sequencer registers every release input with nothing in front of it and acts on a handshake in the next cycle, which makes L_REL 4 cycles and gives release_ready a rule that counts its own offer (specification, section 7). The port's timing on a top built from this RTL is still open.
+     - Port paths get their own figure in the plan: 5% of both full insertions, about 85 ps at SS and 60 ps at FF. The release sequencer registers every release input with nothing in front of it and acts on a handshake in the next cycle, which makes L_REL 4 cycles and gives release_ready a rule that counts its own offer (specification, section 7). On the top built from this RTL each register behind a release input gets a delay chain of its own after the clock tree, and hold at sign-off is -9.4 ps at worst at FF, at 7 of the 14 registers, with setup met there (run top-42171ee).
      - top hold and setup at the release_* endpoints; flat timing; the bench's release port checks
    * - C3
      - The plan's 330 ps from the tree root to a channel buffer averages the slow south half and the fast north half of run signoff-f70d5f8. The north half gives about 265 ps, so the insertion is about 850 ps. The hold needs were worked from slow-corner delays alone.

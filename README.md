@@ -24,18 +24,13 @@ The design is **not signed off**. The slice has a SIGNOFF PASS from a
 clean rebuild: run signoff-dd154e7 built it from a clean clone with build/
 empty, on a machine with no earlier results, and its sign-off figures match
 those of run route-6dd6d19 to the last digit. The top's latest sign-off is
-run top-57004d5, built on the views of that slice with the flow of commit
-57004d5, and it is SIGNOFF FAIL. Figures below come from those runs, or
-from the run that the table names. runs/ holds the run table and the
-records, and signoff/pending lists every known miss with its figure.
-
-The RTL of the main branch is one step ahead of the layouts. The release
-sequencer now registers every release input with no logic in front of it
-(finding C2, commit 5e72ab8), which makes the release latency L_REL 4
-cycles. The function checks pass on it at both levels (bench, coverage,
-mutants, the model tests and the exception proofs), but no top has been
-routed from it yet; a trial to the clock tree showed the release registers
-with room between hold and setup at every one of them.
+run top-42171ee, rebuilt from synthesis at commit 42171ee on the views of
+that slice (whose RTL, constraints and flow are unchanged since), and it is
+SIGNOFF FAIL on setup, hold and one slew pin. No clean rebuild of both
+levels together has been made from the current commit. Figures below come
+from those runs, or from the run that the table names. runs/ holds the run
+table and the records, and signoff/pending lists every known miss with its
+figure.
 
 The slice meets every sign-off check and every margin that a rebuild
 needs: setup +10.5 ps at SS, hold +11.4 ps at FF, clock pin slew 46.6 ps,
@@ -47,22 +42,23 @@ byte alike, and its detailed routing on the new machine took 3 h 5 min,
 because one dense spot of the region table's tag compare kept 21
 violations through four late passes before it cleared (finding L15).
 
-In run top-57004d5 the top has no slew or load miss, no DRC marker (the
-four M4.S.1 markers at x = 76 um went with the earlier slice), passes LVS,
-routing and levels, and has a clock skew of 21.8 ps and a port register
-skew of 10.8 ps. The core reset and BIST mode nets now get one repeater
-per channel, straight across each slice on M7 (finding L16); the flow's
-repair had made them chains of about 30 repeaters that ran 352 ps short at
-global route. The top fails on setup at -89.4 ps at SS (19 endpoints, the
-column net from the mid-column stage's release_valid_out to u_port_0, four
-slice hops on M7), hold at -34.4 ps at FF at the release port (finding C2,
-fixed in the RTL since), and hold at -4.0 ps in shift at rst_fabric_n's
-synchronizer. Its netlist-reading checks (equiv, rtl, structure,
-crossings, gatesim, power, ir, parasitics) could not run, because each
-reset repeater bore the name of the net it drives, which stops yosys; the
-flow names them apart since commit f4c2fea, not yet rebuilt. The whole
-design's power and IR figures therefore remain those of run
-signoff-f70d5f8.
+Run top-42171ee is the first top on the release sequencer that registers
+every release input with nothing in front of it (finding C2, L_REL 4). The
+netlist-reading checks that the repeater name clash had stopped now pass:
+equivalence, rtl, structure, crossings, gatesim, power, IR and
+parasitics, together with placement, grid, routing, LVS, corners, macros,
+bench, coverage and mutants, and the own layout, top scan and four-state
+reset checks. Every timed column net now keeps a free M7 track on each
+side (finding L17), which took the path from the mid-column stage to
+u_port_0 from -89.4 to -24.7 ps and the counters' events from -61.1 to
++32.6 ps. The top still fails setup at -75.8 ps at SS on the legs between
+the mid-column stage and the strip (finding L18: 72 of the 79 endpoints
+are BIST results that pass 165 ps of logic in the strip after 690 um of
+wire), hold at -9.4 ps at FF at seven release registers and
+u_slice_0/probe_in_valid, whose delay chains were chosen to keep 20 ps of
+setup at the clock tree's estimate while their extracted setup is +45.8
+ps, and slew at one pin on the BIST mode repeater chain (0.3965 ns
+against 0.32 ns), whose nets are kept from the resizer.
 
 The repair after detailed routing is a stage of its own, flow/eco.tcl,
 which make runs at both levels between detailed routing and the final
@@ -121,8 +117,8 @@ following table. Figures from sign-off are at the corners that it names.
 | Static IR drop, top share | at most 1.9% per rail | 1.49% VDD, 1.21% VSS | signoff-f70d5f8 |
 | Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.24% VDD, 1.86% VSS (scripts/ir_report.py) | signoff-f70d5f8 |
 | Power, virus run, whole design | estimate 290 mW | 317.3 mW | signoff-f70d5f8 |
-| Top setup, sign-off | no negative slack | -89.4 ps at SS, 19 endpoints (column net to u_port_0) | top-57004d5 |
-| Top hold, sign-off | no negative slack | -34.4 ps at FF, 43 endpoints (release port, C2); -4.0 ps in shift | top-57004d5 |
+| Top setup, sign-off | no negative slack, +10 ps margin | -75.8 ps at SS, 79 endpoints (mid-column stage to the strip, L18); u_column to u_port_0 -24.7 ps | top-42171ee |
+| Top hold, sign-off | no negative slack, +6 ps margin | -9.4 ps at FF, 8 endpoints (release registers, u_slice_0/probe_in_valid), in func, shift and bist | top-42171ee |
 | Top port register skew | within 46.9 ps of the mean | 10.8 ps | top-57004d5 |
 | Flat timing, final netlists | no negative slack | setup -126.9 ps at SS, hold -7.5 ps at FF | top-6dd6d19 |
 | DRC and LVS | clean | pass at both levels | route-6dd6d19, top-57004d5 |
@@ -160,25 +156,20 @@ Closed:
 
 Open:
 
-- A top rebuilt from the current RTL and flow, with its sign-off and the
-  own checks, which run top-57004d5 could not run on its netlist (name
-  clash of the reset repeaters, fixed in commit f4c2fea). Until then the
-  whole design's power and IR stay those of run signoff-f70d5f8.
-- The top's setup on the column net from u_column to u_port_0 (-89.4 ps
-  at SS; -51.5 ps after the ECO's sizing), and hold at rst_fabric_n's
-  synchronizer in shift (-4.0 ps).
-- The ECO stage (flow/eco.tcl): on the top of run top-57004d5 it left
-  setup -61.8 ps and hold -17.8 ps after its reroute (its own timer). A
-  repair and reroute of the top takes about two hours.
+- A clean rebuild of both levels from one commit, with the top's ECO
+  stage in it, and its sign-off.
+- The top's setup on the legs between the mid-column stage and the strip
+  (-75.8 ps at SS, 79 endpoints, finding L18), which needs an RTL or
+  floorplan change; the ECO stage's sizing gained 2.6 ps there.
+- The top's hold at the release registers and u_slice_0/probe_in_valid
+  (-9.4 ps at FF, 8 endpoints); the ECO stage closed it at its estimate
+  (+6.5 ps, 63 buffers) but was stopped before its reroute, which takes
+  about two hours on the top.
+- One slew pin on the BIST mode repeater chain (u_port_0/_098_/A,
+  0.3965 ns against 0.32 ns).
 - Skew within a slice in flat timing, 95.7 ps on the slice of run
   signoff-f70d5f8, whose latest registers stand 62 ps after its mean
   (finding C1); the slice of run route-6dd6d19 measures 67.2 ps alone.
-- The release port (finding C2): hold -34.4 ps at FF in run top-57004d5.
-  The release sequencer now registers each release input with nothing in
-  front of it, which makes L_REL 4 cycles; at the clock tree of a trial
-  top the release registers have hold of -28 to -34 ps at FF against setup
-  of +121 to +136 ps at SS, so hold delay fits, but the flow's hold repair
-  stopped at -32.9 ps there. Not yet routed.
 - The bench's random run moves test_mode under traffic, so the assertion
   test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
   and is kept out of the bench; the flow's false path from test_mode rests
