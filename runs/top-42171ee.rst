@@ -1,10 +1,10 @@
-.. ============================================================================
+.. ======================================================================
 .. top-42171ee.rst  Top rebuilt from the C2 RTL with spaced column nets
-.. ============================================================================
+.. ======================================================================
 
-======================================================
-Run top-42171ee: Top from the C2 RTL to Detailed Route
-======================================================
+================================================
+Run top-42171ee: Top from the C2 RTL to Sign-off
+================================================
 
 The top was rebuilt from synthesis at commit 42171ee, which holds the C2
 RTL of the release sequencer (commit 5e72ab8), the reset repeaters named
@@ -88,8 +88,69 @@ capacitance. The worst hold is at the release registers (-10.2 ps at
 u_release.scope_q[1]) and the slices' probe_in_valid inputs (-4.3 ps),
 where the repair after global route kept the 40 ps setup margin.
 
-Detailed routing ran at less than half its earlier speed: the first pass
-took about 85 minutes (4,294 violations) and the second more than an hour,
-against 36.6 and 34.7 minutes in run top-57004d5, on a machine that showed
-14% of its time stolen by the host. Whether the spacing rule is the cause
-was not measured.
+Detailed routing reached 0 violations in 3 h 5 min, against 81 min in run
+top-57004d5: its first two passes took 73.6 and 96.0 minutes (4,294 and
+481 violations) against 36.6 and 34.7, on a machine that showed 14% of its
+time taken by the host. Whether the spacing rule is the cause was not
+measured. The final stages took 15 minutes.
+
+Sign-off
+========
+
+Sign-off of the final database is SIGNOFF FAIL. With the netlist's names
+apart, equivalence, rtl, structure, crossings, gatesim, power, IR and
+parasitics ran and found nothing beyond their stale pending rows, which
+are removed. Placement, size, design, grid, routing, LVS, corners, macros,
+bench, coverage and mutants pass.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.075796 ns (at least 0), u_column/mbist_fail_out[30]$_SDFF_PP0_/QN
+        to u_mbist.any_fail$_SDFFE_PP0P_/D; 79 of 8209 endpoints miss, by 4.317 ns in all
+   fail hold/func/FF: -0.009374 ns (at least 0), release_scope[1] to u_release.scope_q[1]$_DFF_P_/D;
+        8 of 8399 endpoints miss, by 0.03308 ns in all
+   fail slew/func/SS: 1 pins over; worst u_port_0/_098_/A 0.3965 ns (at most 0.32)
+   note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The following table compares the column and port endpoints at sign-off.
+
+===================================================  ===============  ===============
+Endpoint (setup at SS, hold at FF)                   top-57004d5      top-42171ee
+===================================================  ===============  ===============
+u_port_0/slice_release_valid, setup                  -89.4 ps         above +38 ps
+u_port_0/slice_release_scope[3], setup               not read         -24.7 ps
+u_counters.alloc_event[7], setup                     -61.1 ps         +32.6 ps
+u_mbist.any_fail, setup                              -45.7 ps         -75.8 ps
+u_column/mbist_start_out, setup                      not read         -45.9 ps
+u_column/release_valid_out, setup                    not read         -36.0 ps
+Release registers, hold                              -34.4 ps         -9.4 ps
+Release registers, setup                             (old RTL)        +45.8 ps worst
+u_slice_0/probe_in_valid, hold                       not read         -1.5 ps
+rst_fabric_n synchronizer, hold in shift             -4.0 ps          +6.2 ps
+===================================================  ===============  ===============
+
+Of the 79 setup misses, 72 are BIST results from u_column to
+u_mbist.mbist_fail and any_fail, which pass about 165 ps of combining
+logic in the strip after 690 um of wire (finding L18). The strip's own
+launches to u_column miss by up to 45.9 ps; their figures in run
+top-57004d5 were not read.
+The slew miss is on core_mbist_sync_south_0, the last hop of the BIST
+mode repeater chain of reset_trunk.tcl, whose nets the resizer may not
+touch.
+
+ECO stage
+=========
+
+flow/eco.tcl ran on a copy of the routed database (four threads). Its
+timer gave sign-off's setup and hold, and it found the margins unmet:
+
+.. code-block:: text
+
+   [INFO FLW-0971] before repair: setup -75.8 ps, hold -9.9 ps, 1 slew, 0 capacitance
+   [INFO RSZ-0032] Inserted 63 hold buffers.        (hold +6.5 ps, estimated)
+   final | ... | -73.198 | ... | u_mbist.mbist_fail\[23\]$_SDFFE_PP0P_/D
+   [INFO FLW-0972] 544 cells added, moved or resized
+
+Hold closes at the estimate, but sizing gains only 2.6 ps of setup on the
+strip legs, so the stage was stopped before its two-hour reroute, and its
+result is not the database that was signed off.
