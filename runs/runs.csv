@@ -29,4 +29,4 @@ probe-dd154e7,dd154e7,wcb_slice,routed database timed (probe),10.5,,11.4,,,,,SPE
 signoff-dd154e7,dd154e7,both,slice GDS and sign-off; top global route (running),10.5,0,11.4,0,0,32977,5361,clean clone on a new machine; slice built at ad64590 (slice inputs unchanged at dd154e7); slice SIGNOFF PASS with figures equal to route-6dd6d19; slice detailed route 3 h 5 min (21 violations held four passes in the tag compare); make -j2 stopped on the top floorplan SDC; top rerun with one job; 459 port buffers moved to their pins
 top-57004d5,57004d5,wcb_top,GDS and sign-off; ECO to GDS,-89.4,-0.343,-34.4,0,0,28268,3173,reset and BIST mode repeaters one per channel (L16); global-route setup +0.7 ps (was -352); sign-off FAIL: setup at the column net to u_port_0; hold at the release port (C2) and -4.0 ps in shift; no slew or load miss; drc and LVS pass; netlist-reading checks stopped on a repeater named like its net (fixed f4c2fea); ECO closed hold (+8.0 ps estimated) and left setup -51.5 ps before its reroute; after the whole-design reroute (0 violations) setup -61.8 ps and hold -17.8 ps on extracted wires; ECO result not signed off
 trial-5e72ab8,5e72ab8,wcb_top,clock tree (trial; three threads),41.9,,-32.9,,,,,release sequencer with registered inputs (C2): release registers hold -28 to -34 ps at FF against setup +121 to +136 ps at SS at placement estimates; the flow's hold repair stopped at -32.9 ps
-top-42171ee,42171ee,wcb_top,GDS and sign-off; ECO stopped before its reroute,-75.8,-4.317,-9.4,0,,,,C2 RTL; 215 column nets with one free M7 track a side (L17): u_column to u_port_0 -24.7 ps (was -89.4); release registers with their own delay chains: hold -9.4 ps (was -34.4); sign-off FAIL: setup on the strip legs of the mid-column stage (L18; 72 of 79 misses BIST results through strip logic); one slew pin on the BIST mode repeater chain; equiv rtl structure crossings gatesim power IR parasitics LVS pass; detailed route 3 h 5 min; ECO hold repair +6.5 ps estimated and setup -73.2 ps by sizing
+top-42171ee,42171ee,wcb_top,GDS and sign-off; ECO stopped before its reroute,-75.8,-4.317,-9.4,0,0,28319,3208,C2 RTL; 215 column nets with one free M7 track a side (L17): u_column to u_port_0 -24.7 ps (was -89.4); release registers with their own delay chains: hold -9.4 ps (was -34.4); sign-off FAIL: setup on the strip legs of the mid-column stage (L18; 72 of 79 misses BIST results through strip logic); one slew pin on the BIST mode repeater chain; equiv rtl structure crossings gatesim power IR parasitics LVS pass; detailed route 3 h 5 min; ECO hold repair +6.5 ps estimated and setup -73.2 ps by sizing

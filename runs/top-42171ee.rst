@@ -138,6 +138,27 @@ The slew miss is on core_mbist_sync_south_0, the last hop of the BIST
 mode repeater chain of reset_trunk.tcl, whose nets the resizer may not
 touch.
 
+The rest of the run: drc passes (0 markers in the 304 windows drawn, 52
+min), clocks, sdc, constrained and exceptions pass (clock skew 18.5 ps,
+port register skew 11.8 ps, clock pin slew 40.4 ps at TT, mean arrival
+896.1 ps at SS), IR drops 1.34% of VDD at clock_branch_pair_1_buffer and
+1.26% of VSS against 1.9%, power is 312.8 mW, and the design has 28,319
+placed cells at 83.2% utilization with 558,449 um of wire. levels fails
+because the slice's report of run signoff-dd154e7 predates the change of
+rtl/top/wcb_release_sequencer.sv, which the slice configuration reads;
+record was open on figures that runs/signoff.csv now holds.
+
+The own checks ran beside sign-off on the same netlists. The layout
+checks, scan shift through the top (197 chains, 58,011 flops, longest
+328), the four-state reset at both levels and the final-netlist simulation
+(16 runs: 368 of 368 releases acknowledged in order in the workload, probe
+latency 3 cycles, BIST passes and finds its planted faults) pass. Flat
+skew passes: 68.3 ps within a slice and 53.9 ps across the hierarchy at
+SS, 43.9 and 37.3 ps at FF. Flat timing fails with sign-off's setup
+(-75.8 ps) and hold -7.2 ps at FF at probe_in_valid into u_slice_0's probe
+lookup register, which the top alone reads at -1.5 ps. The slice's own
+scan shift and the IR report and maps were not run on this pair.
+
 ECO stage
 =========
 

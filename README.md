@@ -48,7 +48,10 @@ netlist-reading checks that the repeater name clash had stopped now pass:
 equivalence, rtl, structure, crossings, gatesim, power, IR and
 parasitics, together with placement, grid, routing, LVS, corners, macros,
 bench, coverage and mutants, and the own layout, top scan and four-state
-reset checks. Every timed column net now keeps a free M7 track on each
+reset checks, the final-netlist simulation (16 runs, 368 of 368 releases
+acknowledged in order, probe latency 3 cycles, BIST passes), and flat
+skew: 68.3 ps within a slice and 53.9 ps across the hierarchy at SS
+(finding C1 no longer fails on this slice). DRC finds no marker. Every timed column net now keeps a free M7 track on each
 side (finding L17), which took the path from the mid-column stage to
 u_port_0 from -89.4 to -24.7 ps and the counters' events from -61.1 to
 +32.6 ps. The top still fails setup at -75.8 ps at SS on the legs between
@@ -92,15 +95,15 @@ following table. Figures from sign-off are at the corners that it names.
 | Store rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 (sign-off bench, workload) |
 | Drain rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 |
 | Probe latency without contention | at most 4 cycles | 3 cycles, also on the final netlists of both levels | route-6dd6d19, top-6dd6d19 (final-netlist simulation) |
-| Release acknowledgment in order, final netlists | every release | 434 of 434 in the workload, 35 of 35 in release_order | top-6dd6d19 (final-netlist simulation) |
-| Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-6dd6d19 (final-netlist simulation) |
+| Release acknowledgment in order, final netlists | every release | 368 of 368 in the workload (L_REL 4), 36 to 39 in release_order | top-42171ee (final-netlist simulation) |
+| Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-42171ee (final-netlist simulation, 16 runs) |
 | Testbench runs | all pass | 12 of 12 at both levels, gate-level items pass at both levels | route-6dd6d19, top-6dd6d19 |
 | Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | route-6dd6d19, signoff-dd154e7 |
 | Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-6dd6d19 |
 | Coverage, slice | at least 90% lines and branches | 100% and 100% | route-6dd6d19, signoff-dd154e7 |
 | Coverage, top | at least 90% lines and branches | 99.7% and 99.6% | top-6dd6d19 |
 | Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 25,944 placed, 32,977 routed with the tree and hold buffers | place-ab2e81e, route-6dd6d19 |
-| Top cells (estimate 12,000) | estimate | 28,268 routed | top-57004d5 |
+| Top cells (estimate 12,000) | estimate | 28,319 placed and routed | top-42171ee |
 | Slice utilization | 53% | 51.3% placed, 57.3% routed | place-ab2e81e, route-6dd6d19 |
 | Channels between slices | at most 12 um | 11.34 um | top-6dd6d19 |
 | SLVT share | at most 32% a level | slice 8.5% (signoff-f70d5f8), top 10.8% (routed) | top-6dd6d19 |
@@ -108,22 +111,22 @@ following table. Figures from sign-off are at the corners that it names.
 | Slice hold, all modes | no negative slack, +6 ps margin | +11.4 ps at FF | route-6dd6d19, signoff-dd154e7 |
 | Slice clock pin slew | at most 60 ps at TT | 46.6 ps | route-6dd6d19, signoff-dd154e7 |
 | Slice port register skew | within 46.9 ps of the mean | 34.2 ps | route-6dd6d19, signoff-dd154e7 |
-| Skew within a slice | at most 80 ps | 67.2 ps alone; 95.7 ps at SS in the flat top, on the slice of run signoff-f70d5f8 | route-6dd6d19, top-6dd6d19 |
-| Skew across the hierarchy | at most 100 ps | 95.0 ps at SS, 81.2 ps at TT, 75.7 ps at FF (flat, extracted) | top-6dd6d19 |
+| Skew within a slice | at most 80 ps | 67.2 ps alone; 68.3 ps at SS, 53.1 ps at TT and 43.9 ps at FF in the flat top | route-6dd6d19, top-42171ee |
+| Skew across the hierarchy | at most 100 ps | 53.9 ps at SS, 37.5 ps at TT, 37.3 ps at FF (flat, extracted) | top-42171ee |
 | Slice slew | at most 0.32 ns | 0.2886 ns worst | route-6dd6d19, signoff-dd154e7 |
 | Slice router violations at sign-off | none | 0 | route-6dd6d19, signoff-dd154e7 |
 | Slice power, virus run | estimate | 36.58 mW, of which macros 14.4 mW (12.6 specified, 1.8 of switching on their read data) | route-6dd6d19, signoff-dd154e7 |
 | Static IR drop, slice share | at most 0.5% per rail | 0.299% VDD, 0.273% VSS | route-6dd6d19, signoff-dd154e7 |
-| Static IR drop, top share | at most 1.9% per rail | 1.49% VDD, 1.21% VSS | signoff-f70d5f8 |
-| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.24% VDD, 1.86% VSS (scripts/ir_report.py) | signoff-f70d5f8 |
-| Power, virus run, whole design | estimate 290 mW | 317.3 mW | signoff-f70d5f8 |
+| Static IR drop, top share | at most 1.9% per rail | 1.34% VDD, 1.26% VSS | top-42171ee |
+| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.05% VDD, 1.92% VSS (sums of the shares of runs signoff-dd154e7 and top-42171ee, times 1.25; scripts/ir_report.py not run on them) | top-42171ee |
+| Power, virus run, whole design | estimate 290 mW | 312.8 mW | top-42171ee |
 | Top setup, sign-off | no negative slack, +10 ps margin | -75.8 ps at SS, 79 endpoints (mid-column stage to the strip, L18); u_column to u_port_0 -24.7 ps | top-42171ee |
 | Top hold, sign-off | no negative slack, +6 ps margin | -9.4 ps at FF, 8 endpoints (release registers, u_slice_0/probe_in_valid), in func, shift and bist | top-42171ee |
-| Top port register skew | within 46.9 ps of the mean | 10.8 ps | top-57004d5 |
-| Flat timing, final netlists | no negative slack | setup -126.9 ps at SS, hold -7.5 ps at FF | top-6dd6d19 |
-| DRC and LVS | clean | pass at both levels | route-6dd6d19, top-57004d5 |
-| Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 57,995 flops, longest 324 | top-6dd6d19 |
-| Four-state reset, final netlists | no control output unknown | pass, 448 cycles, top of top-6dd6d19 with the slice of signoff-f70d5f8 | top-6dd6d19 |
+| Top port register skew | within 46.9 ps of the mean | 11.8 ps (clock skew 18.5 ps, clock pin slew 40.4 ps) | top-42171ee |
+| Flat timing, final netlists | no negative slack | setup -75.8 ps at SS, hold -7.2 ps at FF | top-42171ee |
+| DRC and LVS | clean | pass at both levels (top: 0 markers in 304 windows) | route-6dd6d19, top-42171ee |
+| Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 58,011 flops, longest 328 | top-42171ee |
+| Four-state reset, final netlists | no control output unknown | pass, 448 cycles, at both levels | top-42171ee |
 
 ![Global-route congestion of the slice (run route-3d45411)](doc/images/wcb_slice_congestion.png)
 
@@ -167,9 +170,10 @@ Open:
   about two hours on the top.
 - One slew pin on the BIST mode repeater chain (u_port_0/_098_/A,
   0.3965 ns against 0.32 ns).
-- Skew within a slice in flat timing, 95.7 ps on the slice of run
-  signoff-f70d5f8, whose latest registers stand 62 ps after its mean
-  (finding C1); the slice of run route-6dd6d19 measures 67.2 ps alone.
+- The slice's sign-off on the current commit: run signoff-dd154e7's
+  report predates the change of the release sequencer, which the slice
+  configuration reads, so the top's levels check fails although the slice
+  layout is unchanged.
 - The bench's random run moves test_mode under traffic, so the assertion
   test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
   and is kept out of the bench; the flow's false path from test_mode rests
