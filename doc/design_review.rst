@@ -227,8 +227,8 @@ from run signoff-f70d5f8.
    * - C1
      - The plan takes the slice's own spread as 60 ps, which is its fast-corner figure. At the slow corner every slice measures 95.0 to 95.7 ps in flat timing, with store_ready 61.9 ps and u_mbist.mismatch_stage[4] 60.3 ps after the slice's mean. That fails 80 ps within a slice, and across the hierarchy 61.9 + 10 (channels) + 14.7 (a register tap left early) + 9.3 (the strip tree's early tail) + 5.8 (routing) = 101.7 ps fails 100 ps.
      - high
-     - Open. The slice's clock leaves now hold at most 10 registers within 20 um, and the late registers are to be taken into the body of the slice tree, which gives about 70 ps within a slice and about 77 ps across at the slow corner.
-     - flat skew at SS, TT and FF; slice port skew (planned with the next slice run on these views)
+     - The slice's clock leaves now hold at most 10 registers within 20 um, and the late registers are to be taken into the body of the slice tree, which gives about 70 ps within a slice and about 77 ps across at the slow corner.
+     - flat skew at SS, TT and FF: 68.3 ps within a slice and 53.9 ps across the hierarchy at SS, on the slice of run signoff-dd154e7 (run top-42171ee)
    * - C2
      - Sign-off gives an input delay's reference clock no credit for the path it shares with the capture clock. release_id[6] to u_release.id_queue[1][6] at FF: the reference register arrives at 626.7 ps and the capture register at 720.6 ps, although 65.1 ps of that gap lies on shared cells, and the data's 67.3 ps against 107.2 ps needed gives -39.9 ps. The same inputs have -2.7 to -6.0 ps of setup at SS, so delay for hold breaks setup.
      - high
