@@ -243,9 +243,11 @@ cycle t, number fewer than four. Releases offered back to back are taken in
 consecutive cycles up to four outstanding. With three outstanding and none
 offered, release_ready is 1 in every other cycle.
 
-When all eight slices have reported done, the sequencer offers
-release_ack_valid with that release's ID until release_ack_ready, in
-acceptance order. The handshake is seen in the next cycle, in which
+The done pulses of all eight slices are registered in the strip before
+the sequencer counts them, since those of slices 4 to 7 spend most of the
+cycle on the wire from the mid-column stage. When all eight slices have
+reported done, the sequencer offers release_ack_valid with that release's
+ID until release_ack_ready, in acceptance order. The handshake is seen in the next cycle, in which
 release_ack_valid is held at 0 so that no acknowledgment is offered twice,
 and the next acknowledgment can be offered in the cycle after.
 
@@ -306,7 +308,9 @@ mask bit set:
 An element takes one cycle per row and one gap cycle, 774 cycles in all. A
 mismatch sets the sticky mbist_fail bit of its macro. The top sets
 mbist_done when all eight slices are done and keeps the results until the
-next BIST start or a core reset. When mbist_mode falls the table is empty.
+next BIST start or a core reset. The done flags and results of every slice
+are registered in the strip before the controller reads them, for the same
+reason as the release done pulses. When mbist_mode falls the table is empty.
 
 9 Floorplan and Clocking
 ========================

@@ -23,7 +23,7 @@ import odb
 # trunk and taps clock_*, the slice's macro clock buffers *_clock_buffer,
 # the scan port buffers scan_in_buffer_N and scan_out_buffer_N, the delay
 # cells ahead of port registers *_hold_N and the reset repeaters
-# *_north_repeater_N and *_south_repeater_N.
+# *_north_repeater_N, *_south_repeater_N and their sink buffers *_local_buffer_N.
 RULES = [
     ("macro",        lambda name, master, block: block),
     ("filler",       lambda name, master, block: master.startswith("FILLER")),
@@ -39,6 +39,7 @@ RULES = [
     ("hold buffer",  lambda name, master, block: bool(re.fullmatch(r".+_hold_\d+", name))),
     ("repeater",     lambda name, master, block: bool(re.fullmatch(r"(wire|load_slew|rebuffer|split|place)\d+", name))),
     ("repeater",     lambda name, master, block: bool(re.fullmatch(r".+_(north|south)_repeater_\d+", name))),
+    ("repeater",     lambda name, master, block: bool(re.fullmatch(r".+_local_buffer_\d+", name))),
     ("clock tree",   lambda name, master, block: name.startswith(("clkbuf_", "delaybuf_"))),
     ("clock tree",   lambda name, master, block: bool(re.fullmatch(r"clkload\d+", name))),
     ("clock tree",   lambda name, master, block: name.startswith("clock_")),

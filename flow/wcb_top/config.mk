@@ -106,6 +106,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
 # Repeaters of the core reset and BIST mode chains (flow/wcb_top/reset_trunk.tcl)
 export TOP_RESET_BUFFER       = BUFx12f_ASAP7_75t_L
+export TOP_RESET_LOCAL_BUFFER = BUFx6f_ASAP7_75t_L
 
 export SCAN_CHAIN_MAX         = 400
 

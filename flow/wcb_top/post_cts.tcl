@@ -220,9 +220,11 @@ utl::info FLW 927 "$swapped slice input port buffers swapped for delay cells, $s
 # Hold repair stalled on them (-32.9 ps at u_release.ack_ready_q, run
 # trial-5e72ab8) with setup above +120 ps at the slow corner, so each such
 # register gets a chain of delay cells of its own at its D pin, the first
-# of these chains that meets hold and keeps half the setup margin. A chain
-# ahead of the register leaves the port's other sinks as they are.
-set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) / 2.0}]
+# of these chains that meets hold and keeps 10 ps of setup. A chain ahead
+# of the register leaves the port's other sinks as they are. With 20 ps
+# kept at this estimate, the registers read hold -9.4 ps and setup +45.8 ps
+# after extraction (run top-42171ee).
+set setup_margin 10.0
 set register_delays {
   {BUFx2_ASAP7_75t_L}
   {HB1xp67_ASAP7_75t_L}
@@ -233,6 +235,8 @@ set register_delays {
   {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
   {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
   {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 }
 
 # Puts a chain of the given cells between a sink pin and its net, and

@@ -29,8 +29,18 @@ module wcb_mbist_control #(
     FINISHED
   } state_t;
 
-  state_t     state;
-  logic [2:0] settle;
+  state_t              state;
+  logic [2:0]          settle;
+  logic [SLICES-1:0]   done_q;
+  logic [9*SLICES-1:0] fail_q;
+
+  // The results of slices 4 to 7 leave the mid-column stage with most of
+  // the cycle spent on the wire to the strip, so every result meets a
+  // register with no logic in front of it.
+  always_ff @(posedge clk) begin
+    done_q <= slice_done;
+    fail_q <= slice_fail;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -66,17 +76,17 @@ module wcb_mbist_control #(
 
           // Done flags of an earlier test must fall before a new one counts.
           WAIT_CLEAR: begin
-            if (slice_done == '0) begin
+            if (done_q == '0) begin
               state <= WAIT_DONE;
             end
           end
 
           WAIT_DONE: begin
-            if (&slice_done) begin
+            if (&done_q) begin
               state      <= FINISHED;
               mbist_done <= 1'b1;
-              mbist_fail <= slice_fail;
-              any_fail   <= |slice_fail;
+              mbist_fail <= fail_q;
+              any_fail   <= |fail_q;
             end
           end
 

@@ -41,6 +41,7 @@ module wcb_release_sequencer #(
   logic [1:0]        complete_pointer;
   logic              ack_valid_q;
   logic [7:0]        ack_id_q;
+  logic [SLICES-1:0] done_q;
   logic [2:0]        done_count [SLICES];
   logic [SLICES-1:0] slice_pending;
   logic              accept;
@@ -151,6 +152,13 @@ module wcb_release_sequencer #(
   // Completion per slice
   // --------------------------------------------------------------------------
 
+  // The done pulses of slices 4 to 7 leave the mid-column stage with most
+  // of the cycle spent on the wire to the strip, so every pulse meets a
+  // register with no logic in front of it.
+  always_ff @(posedge clk) begin
+    done_q <= slice_done;
+  end
+
   // Each slice reports its releases in order, so a count per slice of done
   // pulses not yet matched to a completed release is enough.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
@@ -159,9 +167,9 @@ module wcb_release_sequencer #(
     always_ff @(posedge clk) begin
       if (reset) begin
         done_count[s] <= 3'd0;
-      end else if (slice_done[s] & ~complete) begin
+      end else if (done_q[s] & ~complete) begin
         done_count[s] <= done_count[s] + 3'd1;
-      end else if (complete & ~slice_done[s]) begin
+      end else if (complete & ~done_q[s]) begin
         done_count[s] <= done_count[s] - 3'd1;
       end
     end
