@@ -162,8 +162,11 @@ repair_timing_helper -max_buffer_percent 50
 # Hold repair leaves slice inputs short that have setup slack to spare. Each such input's port buffer becomes the first of
 # these cells that meets hold at the fast corner and keeps setup at the
 # slow one.
-# Slacks and bounds below are in the libraries' time unit, ps.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Slacks and bounds below are in the libraries' time unit, ps. Hold inside
+# a slice reads worse in flat timing than through the slice's view (-7.2
+# against -1.5 ps at probe_in_valid of u_slice_0, run top-42171ee), so
+# these inputs aim 6 ps above the flow's margin.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 6.0}]
 set delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
                  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
 set swapped 0
@@ -220,7 +223,8 @@ utl::info FLW 927 "$swapped slice input port buffers swapped for delay cells, $s
 # Hold repair stalled on them (-32.9 ps at u_release.ack_ready_q, run
 # trial-5e72ab8) with setup above +120 ps at the slow corner, so each such
 # register gets a chain of delay cells of its own at its D pin, the first
-# of these chains that meets hold and keeps 10 ps of setup. A chain ahead
+# of these chains that meets the hold margin above and keeps 10 ps of
+# setup. A chain ahead
 # of the register leaves the port's other sinks as they are. With 20 ps
 # kept at this estimate, the registers read hold -9.4 ps and setup +45.8 ps
 # after extraction (run top-42171ee).
