@@ -224,10 +224,9 @@ utl::info FLW 927 "$swapped slice input port buffers swapped for delay cells, $s
 # trial-5e72ab8) with setup above +120 ps at the slow corner, so each such
 # register gets a chain of delay cells of its own at its D pin, the first
 # of these chains that meets the hold margin above and keeps 10 ps of
-# setup. A chain ahead
-# of the register leaves the port's other sinks as they are. With 20 ps
-# kept at this estimate, the registers read hold -9.4 ps and setup +45.8 ps
-# after extraction (run top-42171ee).
+# setup. A chain ahead of the register leaves the port's other sinks as
+# they are. With 20 ps kept at this estimate, the registers read hold
+# -9.4 ps and setup +45.8 ps after extraction (run top-42171ee).
 set setup_margin 10.0
 set register_delays {
   {BUFx2_ASAP7_75t_L}
