@@ -173,13 +173,29 @@ set swapped 0
 set short 0
 # Paths found before a swap are stale after it, so the endpoints are
 # listed first.
+# Worst slack at a pin, or "none" where no path of that kind reaches it
+proc path_slack {kind corner pin} {
+  set paths [find_timing_paths -path_delay $kind -corner $corner -to $pin]
+  if {[llength $paths] == 0} {
+    return none
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20000 \
                 -endpoint_path_count 1 -slack_max $hold_margin] {
   lappend endpoints [get_property $path endpoint]
 }
 foreach endpoint $endpoints {
-  if {[get_property [get_cells -of_objects $endpoint] ref_name] ne "wcb_slice"} {
+  set cell [get_cells -quiet -of_objects $endpoint]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "wcb_slice"} {
+    continue
+  }
+
+  # Inputs that are timed for hold only (the scan inputs in the functional
+  # modes) are left as they are.
+  if {[path_slack max slow $endpoint] eq "none"} {
     continue
   }
   set drivers [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]
@@ -192,8 +208,8 @@ foreach endpoint $endpoints {
   set chosen ""
   foreach cell $delay_cells {
     replace_cell $buffer $cell
-    set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0] slack]
-    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+    set hold  [path_slack min fast $endpoint]
+    set setup [path_slack max slow $endpoint]
     if {$setup < 0} {
       break
     }
@@ -209,7 +225,7 @@ foreach endpoint $endpoints {
   if {$chosen ne $original} {
     incr swapped
   }
-  if {[get_property [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0] slack] < 0} {
+  if {[path_slack min fast $endpoint] < 0} {
     incr short
   }
 }
@@ -289,9 +305,7 @@ proc remove_chain {pin_name chain} {
 }
 
 proc endpoint_slacks {name} {
-  set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $name] 0] slack]
-  set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $name] 0] slack]
-  return [list $hold $setup]
+  return [list [path_slack min fast $name] [path_slack max slow $name]]
 }
 
 set endpoints {}
@@ -299,9 +313,12 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2
                 -endpoint_path_count 1 -slack_max $hold_margin] {
   set endpoint [get_property $path endpoint]
   set start [get_property $path startpoint]
-  if {[get_property [get_cells -of_objects $endpoint] ref_name] ne "wcb_slice"
+  set cell [get_cells -quiet -of_objects $endpoint]
+  if {[llength $cell] == 1
+      && [get_property $cell ref_name] ne "wcb_slice"
       && [get_property $endpoint lib_pin_name] eq "D"
-      && [llength [get_ports -quiet [get_full_name $start]]] == 1} {
+      && [llength [get_ports -quiet [get_full_name $start]]] == 1
+      && [path_slack max slow $endpoint] ne "none"} {
     lappend endpoints [get_full_name $endpoint]
   }
 }
