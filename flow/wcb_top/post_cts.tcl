@@ -308,11 +308,16 @@ proc endpoint_slacks {name} {
   return [list [path_slack min fast $name] [path_slack max slow $name]]
 }
 
-set endpoints {}
+# A timing query frees the paths of the one before it, so the ends are
+# listed before any is looked at.
+set candidates {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20000 \
                 -endpoint_path_count 1 -slack_max $hold_margin] {
-  set endpoint [get_property $path endpoint]
-  set start [get_property $path startpoint]
+  lappend candidates [list [get_property $path endpoint] [get_property $path startpoint]]
+}
+set endpoints {}
+foreach candidate $candidates {
+  lassign $candidate endpoint start
   set cell [get_cells -quiet -of_objects $endpoint]
   if {[llength $cell] == 1
       && [get_property $cell ref_name] ne "wcb_slice"
