@@ -54,12 +54,32 @@ lassign [eco_report "before repair"] setup hold
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+proc margins_met {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12 >= $::env(ECO_SETUP_MARGIN)
+                && [sta::worst_slack_cmd min] * 1e12 >= $::env(ECO_HOLD_MARGIN)
+                && [sta::max_slew_violation_count] == 0
+                && [sta::max_capacitance_violation_count] == 0}]
+}
+
 # A database that meets every margin goes on as it was routed. It is
 # copied, since the one in memory now holds the extraction.
-if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+if {[margins_met]} {
   utl::info FLW 974 "every margin met, no repair"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Flavor swaps in place
+# ----------------------------------------------------------------------------
+
+# flow/eco_swaps.tcl tries threshold-voltage swaps alone, in a session of
+# its own on the routed database, and writes the stage's result when they
+# meet every margin. Swaps made in this session would leave the resizer's
+# estimates stale for the repair below (EST-0104).
+file delete -force $::env(RESULTS_DIR)/5_route.odb
+exec openroad -no_splash -exit -threads $::env(NUM_CORES) $::env(ECO_SWAP_SCRIPT) >@ stdout 2>@ stderr
+if {[file exists $::env(RESULTS_DIR)/5_route.odb]} {
   exit
 }
 

@@ -148,6 +148,7 @@ export MAX_ROUTING_LAYER     = M7
 # and routed lower they ran up to 80% slower at the fast corner (run
 # top-17311c5), so clock nets route on M6 and M7.
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # Hold, slew and load left after routing can be repaired on extracted wires
 # in the routing stage, 8 ps above zero hold and 10 ps above zero setup,
@@ -161,6 +162,7 @@ export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flo
 export ECO_HOLD_MARGIN       = 8
 export ECO_SETUP_MARGIN      = 10
 export ECO_SDC_FILE          = $(TOP_SDC_FILE)
+export ECO_SWAP_SCRIPT       = $(PROJECT_ROOT)/flow/eco_swaps.tcl
 
 # Slew repair aims at half the limit. The column nets run side by side on
 # M7, where the extraction rules give about 0.28 fF/um for a wire with

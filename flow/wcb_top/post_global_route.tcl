@@ -1,0 +1,52 @@
+# ============================================================================
+# post_global_route.tcl  Spacing rule for the timed column nets
+# ============================================================================
+
+# A net that crosses a slice runs about 168 um on M7 between two channels.
+# Side by side at minimum spacing its neighbours give it about 0.28 fF/um
+# against the 0.147 fF/um of the estimate, and the hops from the middle of
+# the column to the strip and to u_port_0 came out at about 120 ps each
+# (setup -89.4 ps, run top-57004d5). The timed ones keep a free track on
+# each side, as the clock trunk does. M7 admits no width between 0.032 and
+# 0.16 um, so the rule widens the spacing only.
+#
+# The rule is given after the global route's repair, since the repair could
+# not undo a buffer on a net with a rule (ODB-0445 after 20 moves, run
+# top-8bc2fa9), and its slacks are those of the route's estimate. The
+# repair has by then cut the long nets into hops of 80 to 100 um, so a hop
+# of 60 um counts.
+set column_span   60.0
+set column_slack  300.0
+create_ndr -name column_net -spacing {M7 0.096} -width {M7 0.032}
+set column_nets 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set ys {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend ys $y
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getName]
+    }
+  }
+  if {[llength $ys] < 2 || $driver eq ""} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span < $column_span} {
+    continue
+  }
+  set pin [get_pins -quiet $driver]
+  if {[llength $pin] != 1 || [get_property $pin slack_max] > $column_slack} {
+    continue
+  }
+  assign_ndr -ndr column_net -net [$net getName]
+  incr column_nets
+}
+utl::info FLW 944 "$column_nets column nets with double spacing on M7"
