@@ -44,24 +44,34 @@ violations through four late passes before it cleared (finding L15).
 
 Run top-42171ee is the first top on the release sequencer that registers
 every release input with nothing in front of it (finding C2, L_REL 4). The
-netlist-reading checks that the repeater name clash had stopped now pass:
-equivalence, rtl, structure, crossings, gatesim, power, IR and
-parasitics, together with placement, grid, routing, LVS, corners, macros,
-bench, coverage and mutants, and the own layout, top scan and four-state
-reset checks, the final-netlist simulation (16 runs, 368 of 368 releases
-acknowledged in order, probe latency 3 cycles, BIST passes), and flat
-skew: 68.3 ps within a slice and 53.9 ps across the hierarchy at SS
-(finding C1 no longer fails on this slice). DRC finds no marker. Every timed column net now keeps a free M7 track on each
-side (finding L17), which took the path from the mid-column stage to
-u_port_0 from -89.4 to -24.7 ps and the counters' events from -61.1 to
-+32.6 ps. The top still fails setup at -75.8 ps at SS on the legs between
-the mid-column stage and the strip (finding L18: 72 of the 79 endpoints
-are BIST results that pass 165 ps of logic in the strip after 690 um of
-wire), hold at -9.4 ps at FF at seven release registers and
-u_slice_0/probe_in_valid, whose delay chains were chosen to keep 20 ps of
-setup at the clock tree's estimate while their extracted setup is +45.8
-ps, and slew at one pin on the BIST mode repeater chain (0.3965 ns
-against 0.32 ns), whose nets are kept from the resizer.
+netlist-reading checks pass on it: equivalence, rtl, structure, crossings,
+gatesim, power, IR and parasitics, together with placement, grid, routing,
+LVS, corners, macros, bench, coverage and mutants, and the own layout, top
+scan and four-state reset checks, the final-netlist simulation (16 runs,
+368 of 368 releases acknowledged in order, probe latency 3 cycles, BIST
+passes), and flat skew: 68.3 ps within a slice and 53.9 ps across the
+hierarchy at SS. DRC finds no marker. It fails setup at -75.8 ps at SS on
+the legs between the mid-column stage and the strip (finding L18), hold at
+-9.4 ps at FF at seven release registers and u_slice_0/probe_in_valid, and
+slew at one pin on the BIST mode repeater chain.
+
+Commit 12d78ed and the ones after it answer those misses, and have not
+reached sign-off. The BIST results and the release done pulses now meet a
+register in the strip with no logic in front of it (one cycle more to
+mbist_done and to each acknowledgment; bench, coverage, mutants and model
+tests pass). Each channel's reset and BIST mode sinks hang from a buffer
+of their own. The release-port and slice-input delay cells aim at 14 ps of
+hold at the clock tree's estimate. The column nets' spacing rule is given
+after the global route's repair, which could not undo a buffer on a net
+with a rule (ODB-0445). The ECO stage first tries threshold-voltage swaps
+in place, in a session of its own: on the routed top of run top-42171ee,
+SLVT on the wire-only column legs read +164.5 to +185.2 ps against -24.7
+to -45.9 ps, and RVT on the hold paths took hold from -9.9 to +2.4 ps.
+Run top-e498fa3, the top rebuilt on these commits, reached global route
+with no overflow, setup +27.2 ps and hold -11.3 ps at the route's estimate
+(run top-42171ee: -35.2 and -12.0 ps); its detailed routing had not ended
+at this writing. The slice's sign-off was run again at 12d78ed, since its
+configuration reads the top's RTL, and passes (28 checks).
 
 The repair after detailed routing is a stage of its own, flow/eco.tcl,
 which make runs at both levels between detailed routing and the final
@@ -162,18 +172,20 @@ Open:
 - A clean rebuild of both levels from one commit, with the top's ECO
   stage in it, and its sign-off.
 - The top's setup on the legs between the mid-column stage and the strip
-  (-75.8 ps at SS, 79 endpoints, finding L18), which needs an RTL or
-  floorplan change; the ECO stage's sizing gained 2.6 ps there.
+  (-75.8 ps at SS, 79 endpoints, finding L18, run top-42171ee). The RTL
+  change and the ECO stage's threshold-voltage swaps address it; run
+  top-e498fa3 reads +27.2 ps at its global route's estimate and has no
+  sign-off yet.
 - The top's hold at the release registers and u_slice_0/probe_in_valid
-  (-9.4 ps at FF, 8 endpoints); the ECO stage closed it at its estimate
-  (+6.5 ps, 63 buffers) but was stopped before its reroute, which takes
-  about two hours on the top.
+  (-9.4 ps at FF, 8 endpoints, run top-42171ee); -11.3 ps at the global
+  route's estimate of run top-e498fa3.
 - One slew pin on the BIST mode repeater chain (u_port_0/_098_/A,
-  0.3965 ns against 0.32 ns).
-- The slice's sign-off on the current commit: run signoff-dd154e7's
-  report predates the change of the release sequencer, which the slice
-  configuration reads, so the top's levels check fails although the slice
-  layout is unchanged.
+  0.3965 ns against 0.32 ns, run top-42171ee); the sinks now hang from
+  their own buffers, not yet signed off.
+- The top's levels check, which needs a top signed off at a commit whose
+  slice report matches it (the slice passes again at 12d78ed).
+- The ECO stage's repair after the swaps reroutes the whole design (about
+  two hours on the top) and has not run to its end on any top.
 - The bench's random run moves test_mode under traffic, so the assertion
   test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
   and is kept out of the bench; the flow's false path from test_mode rests
