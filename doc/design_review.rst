@@ -205,7 +205,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - The mid-column stage stands 690 um from the strip, and its legs to the strip leave no room for logic. The BIST results from u_column pass about 165 ps of combining logic in u_mbist before their registers and miss setup by up to 75.8 ps at 72 endpoints, and the strip's own registers u_mbist.start and u_release.broadcast_valid reach u_column 45.9 and 36.0 ps late. Sizing in the ECO stage gained 2.6 ps. The plan's 600 um for one cycle assumed a top 1,210 um tall, against 1,378 um built.
      - high
      - The BIST results and the release done pulses meet a register in the strip with no logic in front of it (one cycle more to mbist_done and to each acknowledgment). The legs that are wire alone (strip to u_column, u_column to u_port_0) were RVT repeaters: made SLVT on the routed database of run top-42171ee they read +164.5 to +185.2 ps against -24.7 to -45.9 ps, and the ECO stage now makes such threshold-voltage swaps in place, with no new wire, before any repair that reroutes. A global-route estimate at the extracted 0.24 fF/um for M7 was tried and taken back: it read -300 ps at a path that sign-off had at +145.5 ps.
-     - top setup at SS on the u_mbist and u_column endpoints (runs top-42171ee, top-8bc2fa9)
+     - top setup at SS on the u_mbist and u_column endpoints (runs top-42171ee, top-e498fa3)
 
 3 Clock Plan Review
 ===================

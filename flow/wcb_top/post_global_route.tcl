@@ -12,7 +12,7 @@
 #
 # The rule is given after the global route's repair, since the repair could
 # not undo a buffer on a net with a rule (ODB-0445 after 20 moves, run
-# top-8bc2fa9), and its slacks are those of the route's estimate. The
+# top-e498fa3), and its slacks are those of the route's estimate. The
 # repair has by then cut the long nets into hops of 80 to 100 um, so a hop
 # of 60 um counts.
 set column_span   60.0
