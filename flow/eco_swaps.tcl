@@ -2,31 +2,12 @@
 # eco_swaps.tcl  Threshold-voltage swaps on the routed database
 # ============================================================================
 
-# Called by flow/eco.tcl with the extracted wires that it wrote. Writes the
-# stage's result only when the swaps meet every margin.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-estimate_parasitics -global_routing
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-source $::env(ECO_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
-
-proc eco_report {label} {
-  utl::info FLW 971 [format "%s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance" $label \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-proc margins_met {} {
-  return [expr {[sta::worst_slack_cmd max] * 1e12 >= $::env(ECO_SETUP_MARGIN)
-                && [sta::worst_slack_cmd min] * 1e12 >= $::env(ECO_HOLD_MARGIN)
-                && [sta::max_slew_violation_count] == 0
-                && [sta::max_capacitance_violation_count] == 0}]
-}
+# Called by flow/eco.tcl on the SPEF that it wrote. The swapped database
+# is written for the repair in every case, and as the stage's result when
+# the swaps alone meet every margin.
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+eco_load 5_3_fillcell.odb
+eco_constraints 5_4_eco_before
 
 # The flavors of a cell share its footprint and pins, so a swap needs no
 # new wire. Cells on paths short of the setup margin become SLVT, and cells
@@ -110,8 +91,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swaps.odb
 if {[margins_met]} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_eco_swaps.odb $::env(RESULTS_DIR)/5_route.odb
   utl::info FLW 975 "[dict size $swapped] flavor swaps meet every margin, no new wire"
 } else {
   utl::info FLW 976 "[dict size $swapped] flavor swaps leave a margin short, repair follows"

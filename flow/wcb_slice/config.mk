@@ -133,7 +133,6 @@ export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flo
 export ECO_HOLD_MARGIN       = 10
 export ECO_SETUP_MARGIN      = 10
 export ECO_SDC_FILE          = $(SDC_FILE)
-export ECO_SWAP_SCRIPT       = $(PROJECT_ROOT)/flow/eco_swaps.tcl
 
 # Slew and load repair aims 20% inside the limits, which 13 pins of run
 # route-33251ab broke on extracted wires. The placement's repair reads

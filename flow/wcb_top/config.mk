@@ -162,7 +162,6 @@ export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flo
 export ECO_HOLD_MARGIN       = 8
 export ECO_SETUP_MARGIN      = 10
 export ECO_SDC_FILE          = $(TOP_SDC_FILE)
-export ECO_SWAP_SCRIPT       = $(PROJECT_ROOT)/flow/eco_swaps.tcl
 
 # Slew repair aims at half the limit. The column nets run side by side on
 # M7, where the extraction rules give about 0.28 fF/um for a wire with

@@ -1,0 +1,80 @@
+# ============================================================================
+# eco_repair.tcl  Buffering and sizing on the swapped database
+# ============================================================================
+
+# Called by flow/eco.tcl when the swaps leave a margin short. The swaps
+# change no wire, so the SPEF of the routed database still holds.
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+eco_load 5_4_eco_swaps.odb
+eco_constraints 5_4_eco_before
+eco_report "before repair"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before {}
+foreach instance [$block getInsts] {
+  dict set before [$instance getName] [list [$instance getLocation] [[$instance getMaster] getName]]
+}
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+# Slew and load 10% inside their limits, hold to the stage's margin. Setup
+# is repaired by sizing only, which moves no wire far.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,vt_swap" -skip_last_gasp
+detailed_placement
+check_placement
+
+# Changed cells
+set changed 0
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {![dict exists $before $name]} {
+    incr changed
+    continue
+  }
+  lassign [dict get $before $name] location master
+  if {$location ne [$instance getLocation] || $master ne [[$instance getMaster] getName]} {
+    incr changed
+  }
+}
+utl::info FLW 972 "$changed cells added, moved or resized"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# In a session of its own, with only the changed nets' wires removed, the
+# router's first pass on the slice stood at 652,478 violations at 30% and
+# 17 GB, and was stopped; earlier it lost pin access on untouched nets
+# (DRT-1231, run eco-a640967). So every wire goes, the guides stay, and the
+# whole design is routed again.
+global_route -end_incremental -allow_congestion
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  utl::error FLW 973 "the repaired design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+eco_extract 5_4_eco_after
+eco_constraints 5_4_eco_after
+eco_report "after repair"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
