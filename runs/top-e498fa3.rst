@@ -14,9 +14,10 @@ flow/wcb_top/post_cts.tcl changed, and between 1d17cfc and e498fa3 only
 the M7 capacitance of the route estimates, which the clock-tree stage does
 not read (its estimates use the wire values set before it), the global
 route's hooks and the ECO stage. Two clock-tree runs and two global routes
-stopped on the way (below). Detailed routing started at 01:42 UTC and had
-not ended when this record was written, so the run has no sign-off yet. The slice's sign-off was run again at 12d78ed on the
-same layout, since its configuration reads the top's RTL.
+stopped on the way (below). Detailed routing was stopped twice before its
+end (below), so the run has no sign-off. The slice's sign-off was run
+again at 12d78ed on the same layout, since its configuration reads the
+top's RTL.
 
 Causes and fixes
 ================
@@ -142,5 +143,109 @@ stage's swaps address; 2,339 endpoints stay under the repair's 40 ps aim.
 Hold is short at u_release.id_q[1], the release register that the clock
 tree's chain could not fill within its 10 ps setup bound.
 
-Not run in this session: detailed routing to its end, the ECO stage, the
-final stages, sign-off and the own checks of this top.
+
+Detailed route (stopped)
+========================
+
+Detailed routing ran from the global route's database with 12 threads. The
+first try was ended by a session stop at 30% of its first pass. The second
+ran its first pass in 2 h 13 min, against 73.6 min in run top-42171ee, and
+left more violations, most of them on M2 and a block of M7 spacing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5577.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     36      0      6      0     23      0    185      0
+   EOL                  0    307      0     47      0     57      0      2      0      7      0     16
+   Metal Spacing        5    137      0    228      0     70      0      5      0     40      0    425
+   Recheck              4    669      0    436      0    117      0     28      0     44      0     16
+   Short                0    488     12     97      2     44      0      5      7     51     14     20
+   eolKeepOut           0   1470      0    171      0    205      0      9      0     24      0     48
+
+Its second pass stood at 40% with 3,902 violations after 72 min (run
+top-42171ee: 2,921 after 38.6 min) and was stopped, since it could not end
+in time for the ECO stage and sign-off. The continuous-integration run
+shared the machine during the first 45 minutes of the first pass.
+
+Cause. The flow writes the guides before the global route's last hook, so
+the spacing rule given there reached detailed routing with guides that
+leave no room for it, on 798 nets. Routed again with the rule in place (a
+copy of the database, one thread), the global route did not clear its
+overflow in 30 extra iterations and began to give up the rule net by net
+(GRT-0273 on port_event_beat[2], then net11426, in 48 min; stopped). The
+798 hops by setup slack of their driver at the estimate:
+
+=========================  ======
+Setup slack at estimate    Hops
+=========================  ======
+25 to 50 ps                275
+50 to 100 ps               246
+100 to 150 ps              74
+150 to 200 ps              79
+200 to 300 ps              124
+=========================  ======
+
+With the rule kept on the 275 hops within 50 ps, the global route cleared
+its overflow in 919 s (0 overflow, M7 at 12.1% against 11.1%, 612,782 um)
+and gave up the rule of one net, the clock net clknet_0_clock_registers_6.
+The other hops would keep the platform's spacing. SLVT on every cell of a
+wire-only leg gained about 200 ps on the routed top of run top-42171ee,
+which the ECO stage's swaps can draw on.
+
+Detailed routing on that database (12 threads, a trial on a copy) ran its
+first pass about twice as fast, with about as many violations at each
+step:
+
+==========  ======================  ======================
+First pass  Rule after the guides   Rule in the guides
+            (798 nets)              (275 nets)
+==========  ======================  ======================
+40%         30.4 min, 1,680         18.5 min, 1,648
+60%         59.4 min, 2,449         31.4 min, 2,407
+70%         72.2 min, 2,715         35.9 min, 2,748
+90%         107.9 min, 3,649        51.6 min, 3,383
+End         133.4 min, 5,577        60.3 min, 5,143
+M7 spacing  425                     212
+==========  ======================  ======================
+
+The trial was stopped after its first pass at the end of the session.
+
+Failed try. The same steps as the hook's last lines (the rule on the hops
+within 50 ps, then global_route again and the guides written again), run
+in one session on the database of the repaired global route, took 1,009 s,
+gave the same 612,782 um and dropped the same clock net's rule. The
+estimate's setup then read -138.9 ps, against +21.9 ps before it, on
+registers whose nets come down the column:
+
+.. code-block:: text
+
+   u_mbist.fail_q[60]$_DFF_P_/D             1775.32 1914.26 -138.94 (VIOLATED)
+   u_counters.beat_event[6]$_SDFF_PP0_/D    1780.92 1894.25 -113.33 (VIOLATED)
+   u_counters.alloc_event[6]$_SDFF_PP0_/D   1785.81 1880.23  -94.42 (VIOLATED)
+   u_mbist.fail_q[57]$_DFF_P_/D             1774.73 1860.95  -86.22 (VIOLATED)
+
+The worst path's column leg now spends 135 to 141 ps in single hops
+(repeaters BUFx16f RVT, 17.8 to 27.7 fF), and an INVx4 at its end sees
+144.6 ps of slew:
+
+.. code-block:: text
+
+   u_column/mbist_fail_out[24]$_SDFF_PP0_/QN (SDFHx4)   69.9   1073.8
+   u_column/wire13983/Y (BUFx16f_ASAP7_75t_R)          135.0   1252.6
+   u_column/wire13981/Y (BUFx16f_ASAP7_75t_R)          141.2   1483.4
+   u_column/_180_/Y (INVx4_ASAP7_75t_R)                132.8   1766.1
+   slack (VIOLATED)                                            -138.9
+
+A second global route undoes the routes that the repair was judged on, so
+the change was not committed: the flow still gives the rule to the 798
+hops after the guides. Routing again with the rule needs a repair after
+it, or the rule has to be given before the repair in a form that the
+repair can undo.
+
+ECO stage. The repair now runs in a session of its own on the database
+that the swaps wrote (commit 6344712). On the routed copy of run
+top-42171ee: 261 swaps took setup from -75.8 to -65.3 ps and hold from
+-9.9 to +1.6 ps, and the repair then inserted 8 hold buffers (63 without
+the swaps) and resized 66 cells; it was stopped at the start of its
+reroute.

@@ -69,9 +69,17 @@ SLVT on the wire-only column legs read +164.5 to +185.2 ps against -24.7
 to -45.9 ps, and RVT on the hold paths took hold from -9.9 to +2.4 ps.
 Run top-e498fa3, the top rebuilt on these commits, reached global route
 with no overflow, setup +27.2 ps and hold -11.3 ps at the route's estimate
-(run top-42171ee: -35.2 and -12.0 ps); its detailed routing had not ended
-at this writing. The slice's sign-off was run again at 12d78ed, since its
-configuration reads the top's RTL, and passes (28 checks).
+(run top-42171ee: -35.2 and -12.0 ps). Its detailed routing was stopped in
+the second pass: the column nets' spacing rule had reached 798 nets after
+the guides were written, and the first pass took 2 h 13 min with 5,577
+violations. On a copy, with the rule on the 275 hops within 50 ps of their
+setup and the design routed again with it, the global route had no
+overflow and detailed routing ran about twice as fast, but the second
+global route took the estimate's setup from +21.9 to -138.9 ps on the
+column's BIST result and counter event registers, so the flow is
+unchanged and the fix is open. The slice's sign-off was run again at
+12d78ed, since its configuration reads the top's RTL, and passes (28
+checks).
 
 The repair after detailed routing is a stage of its own, flow/eco.tcl,
 which make runs at both levels between detailed routing and the final
@@ -86,7 +94,10 @@ sizing; it then routes the whole design again from its guides, since a
 fresh session with only the changed nets' wires removed ran away on the
 slice. After that reroute (0 violations) its timer gave setup -61.8 ps and
 hold -17.8 ps, better than without it but not closed, and sign-off has not
-run on that result.
+run on that result. The repair now starts from the database that the
+swaps wrote, in a session of its own: on the routed top of run
+top-42171ee, 261 swaps took hold from -9.9 to +1.6 ps, and the repair then
+needed 8 hold buffers where it had needed 63.
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed once: the top's scan
@@ -179,6 +190,9 @@ Open:
 - The top's hold at the release registers and u_slice_0/probe_in_valid
   (-9.4 ps at FF, 8 endpoints, run top-42171ee); -11.3 ps at the global
   route's estimate of run top-e498fa3.
+- Detailed routing of the top, which took 3 h 5 min in run top-42171ee and
+  was stopped in its second pass in run top-e498fa3; the spacing rule
+  reaches the router after the guides (above).
 - One slew pin on the BIST mode repeater chain (u_port_0/_098_/A,
   0.3965 ns against 0.32 ns, run top-42171ee); the sinks now hang from
   their own buffers, not yet signed off.
