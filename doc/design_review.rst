@@ -199,7 +199,7 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
    * - L17
      - The column nets between the mid-column stage and the south end run about 690 um on M7 beside other column nets at minimum spacing. The extraction rules give such a wire 0.123 fF/um of coupling to each neighbour, about 0.26 fF/um in all against the 0.147 fF/um that repair estimated, so the path from u_column/release_valid_out to u_port_0 spent 457 ps of 912 ps in wire, with 150 to 228 ps of slew at its repeaters, and missed setup by 89.4 ps at sign-off.
      - high
-     - Every timed net that crosses a slice keeps a free M7 track on each side (0.096 um, about 0.11 fF/um), as the clock trunk does; M7 admits no width between 0.032 and 0.16 um. 215 nets take the rule. Given after the global route's repair since e498fa3 (798 hops within 300 ps of setup), the rule reaches the router after the guides, and the top's first detailed-route pass took 2 h 13 min with 5,577 violations (run top-e498fa3); open.
+     - Every timed net that crosses a slice keeps a free M7 track on each side (0.096 um, about 0.11 fF/um), as the clock trunk does; M7 admits no width between 0.032 and 0.16 um. 215 nets take the rule. Given after the global route's repair since e498fa3 (798 hops within 300 ps of setup), the rule reached the router after the guides, and the top's first detailed-route pass took 2 h 13 min with 5,577 violations (run top-e498fa3). The hook now gives it to the hops within 50 ps, routes the design again and sizes for setup; on a copy the first pass took 60.3 min and the estimate read +14.9 ps; not yet run in the flow.
      - top setup at SS on the u_column and u_port_0 endpoints: -24.7 ps at worst, from -89.4 ps; u_counters.alloc_event[7] +32.6 ps, from -61.1 ps (run top-42171ee)
    * - L18
      - The mid-column stage stands 690 um from the strip, and its legs to the strip leave no room for logic. The BIST results from u_column pass about 165 ps of combining logic in u_mbist before their registers and miss setup by up to 75.8 ps at 72 endpoints, and the strip's own registers u_mbist.start and u_release.broadcast_valid reach u_column 45.9 and 36.0 ps late. Sizing in the ECO stage gained 2.6 ps. The plan's 600 um for one cycle assumed a top 1,210 um tall, against 1,378 um built.

@@ -237,11 +237,23 @@ The worst path's column leg now spends 135 to 141 ps in single hops
    u_column/_180_/Y (INVx4_ASAP7_75t_R)                132.8   1766.1
    slack (VIOLATED)                                            -138.9
 
-A second global route undoes the routes that the repair was judged on, so
-the change was not committed: the flow still gives the rule to the 798
-hops after the guides. Routing again with the rule needs a repair after
-it, or the rule has to be given before the repair in a form that the
-repair can undo.
+A second global route undoes the routes that the repair was judged on.
+Sizing alone (repair_timing -setup with sizeup, swap and vt_swap, 40 ps
+aim, 12 threads, 10 min) on that database took setup back to +14.9 ps at
+the estimate (891 cells resized, 297 of them to another threshold
+voltage), with hold unchanged at -11.0 ps:
+
+.. code-block:: text
+
+   before: setup -138.94 hold -11.04
+   [INFO RSZ-0051] Resized 891 instances: 594 up, 0 up match, 0 down, 297 VT
+   after: setup 14.85 hold -11.04
+
+Fix. flow/wcb_top/post_global_route.tcl gives the rule to the hops within
+50 ps of their setup, routes the design again with it, sizes for setup
+(no buffers, since undoing one on a net with a rule stops on ODB-0445) and
+writes the guides again. The steps were tried one by one on copies, as
+above; the hook itself has not yet run in the flow.
 
 ECO stage. The repair now runs in a session of its own on the database
 that the swaps wrote (commit 6344712). On the routed copy of run

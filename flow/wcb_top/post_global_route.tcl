@@ -14,9 +14,11 @@
 # not undo a buffer on a net with a rule (ODB-0445 after 20 moves, run
 # top-e498fa3), and its slacks are those of the route's estimate. The
 # repair has by then cut the long nets into hops of 80 to 100 um, so a hop
-# of 60 um counts.
+# of 60 um counts. Only hops within 50 ps of their setup get the rule: the
+# 798 hops within 300 ps of run top-e498fa3 did not fit, and the global
+# route gave up the rule net by net to clear its overflow.
 set column_span   60.0
-set column_slack  300.0
+set column_slack  50.0
 create_ndr -name column_net -spacing {M7 0.096} -width {M7 0.032}
 set column_nets 0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -50,3 +52,18 @@ foreach net [[ord::get_db_block] getNets] {
   incr column_nets
 }
 utl::info FLW 944 "$column_nets column nets with double spacing on M7"
+
+# The guides were written before the rule, and detailed routing on them took
+# 2 h 13 min in its first pass, with 5,577 violations (run top-e498fa3). The
+# design is routed again with the rule, so that the guides leave room for
+# it. The new routes read setup -138.9 ps at the estimate on a copy of that
+# run, and sizing alone took it back to +14.9 ps, so sizing follows. It adds
+# no buffer, since undoing a buffer on a net with a rule stops the repair
+# (ODB-0445).
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_column_nets.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,vt_swap" -skip_last_gasp
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide

@@ -76,8 +76,9 @@ violations. On a copy, with the rule on the 275 hops within 50 ps of their
 setup and the design routed again with it, the global route had no
 overflow and detailed routing ran about twice as fast, but the second
 global route took the estimate's setup from +21.9 to -138.9 ps on the
-column's BIST result and counter event registers, so the flow is
-unchanged and the fix is open. The slice's sign-off was run again at
+column's BIST result and counter event registers, and sizing alone took
+it back to +14.9 ps. The global route's last hook now makes those three
+steps; it has not yet run in the flow. The slice's sign-off was run again at
 12d78ed, since its configuration reads the top's RTL, and passes (28
 checks).
 
@@ -191,8 +192,8 @@ Open:
   (-9.4 ps at FF, 8 endpoints, run top-42171ee); -11.3 ps at the global
   route's estimate of run top-e498fa3.
 - Detailed routing of the top, which took 3 h 5 min in run top-42171ee and
-  was stopped in its second pass in run top-e498fa3; the spacing rule
-  reaches the router after the guides (above).
+  was stopped in its second pass in run top-e498fa3; the hook that puts
+  the spacing rule into the guides (above) is not yet routed.
 - One slew pin on the BIST mode repeater chain (u_port_0/_098_/A,
   0.3965 ns against 0.32 ns, run top-42171ee); the sinks now hang from
   their own buffers, not yet signed off.
