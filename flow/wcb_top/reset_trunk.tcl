@@ -39,28 +39,21 @@ proc nearest_channel {y} {
   return $nearest
 }
 
-# A channel's sinks hang from a buffer of their own at their centroid, so
-# that a hop's net ends at one pin. Fed straight from the hop, the port
-# hold logic of u_port_0 in the west port-buffer column, 40 um from the
-# repeater's x, saw a slew of 0.3965 ns at the slow corner (run
-# top-42171ee). The local nets are left to the resizer.
+# A channel's sinks hang from a buffer of their own at the hop's end, in
+# the channel at the repeaters' x, so that the hop's net ends at one pin
+# and the local net is left to the resizer. Fed straight from the hop, the
+# port hold logic of u_port_0 in the west port-buffer column, 40 um from
+# the repeaters' x, saw a slew of 0.3965 ns at the slow corner (run
+# top-42171ee). A buffer at the sinks' centroid moved the hop's end there
+# too, since channel 0 has one BIST mode sink: 346 ps at the global
+# route's estimate (run top-7541334).
 set local_buffer [[ord::get_db] findMaster $::env(TOP_RESET_LOCAL_BUFFER)]
 if {$local_buffer eq "NULL"} {
   utl::error FLW 964 "no cell $::env(TOP_RESET_LOCAL_BUFFER) for the reset sink buffers"
 }
 
-proc connect_local {name channel feed terminals} {
+proc connect_local {name channel feed terminals x y} {
   upvar block block local_buffer local_buffer
-  set xs {}
-  set ys {}
-  foreach terminal $terminals {
-    lassign [[$terminal getInst] getLocation] sink_x sink_y
-    lappend xs $sink_x
-    lappend ys $sink_y
-  }
-  set count [llength $terminals]
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double($count))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]
   set cell [odb::dbInst_create $block $local_buffer ${name}_local_buffer_$channel]
   set net [odb::dbNet_create $block ${name}_local_$channel]
   [$cell findITerm A] connect $feed
@@ -116,7 +109,7 @@ foreach name {core_reset_sync core_mbist_sync} {
       $cell setLocation $x [expr {round($channel_y($from))}]
       $cell setPlacementStatus PLACED
       if {[dict exists $groups $to]} {
-        connect_local $name $to $net [dict get $groups $to]
+        connect_local $name $to $net [dict get $groups $to] $x [expr {round($channel_y($to))}]
       }
       lappend kept $net
       set feed $net
