@@ -20,15 +20,16 @@ route-3d45411,3d45411,wcb_slice,GDS and sign-off,11.1,0,10.5,0,0,33375,5396,macr
 top-17311c5,17311c5,wcb_top,GDS and sign-off,-163.2,-12.26,-82.3,0,0,26285,2709,slice M6 open over the slices; trunk fed at slice 3; detailed route 46 min to 0 violations; sign-off could not read the netlist (delay buffer and net shared names); hold misses at 3075 endpoints at FF
 top-c10d64d,c10d64d,wcb_top,GDS and sign-off,-216.3,-7.117,-79.5,0,0,25066,2623,synchronizers mid-column; port buffers swapped for delay cells; clock nets on M6-M7; detailed route 46 min to 0 violations; sign-off reads the netlist: drc lvs equiv gatesim power pass; IR VSS 3.51% VDD 1.11%; flat skew 161 ps SS 181 ps FF
 eco-a640967,a640967,wcb_slice,ECO route (failed),,,,,350,,,driver swaps and load splits on 3 nets; fresh-session detailed route stopped on DRT-1231 then stuck at 350 violations; stage taken out (b650b77)
-signoff-f70d5f8,f70d5f8,both,GDS and sign-off,-228.2,-6.342,-39.9,0,4,26412,2980,make signoff on a clean checkout; slice FAIL (routing 1, clocks 1 register, 1 slew pin); top FAIL; IR top 1.49/1.21%; own scan chains pass; flat skew 182 ps
+signoff-f70d5f8,f70d5f8,both,GDS and sign-off,-228.2,-6.342,-39.9,0,4,26412,2980,"make signoff on a clean checkout; slice FAIL (routing 1, clocks 1 register, 1 slew pin); top FAIL; IR top 1.49/1.21%; own scan chains pass; flat skew 182 ps"
 repro-579911d,579911d,wcb_slice,global route (compared),,,,0,,,,two builds of one commit identical by content through global route; route-3d45411 placed before c42b737 (no repair margins at placement resize); access point ids differ on one master at global route
 route-6dd6d19,6dd6d19,wcb_slice,GDS and sign-off,10.5,0,11.4,0,0,32977,5361,from the placed database of signoff-f70d5f8; clock leaves of 10 registers within 20 um; route-stage repair crashed on wire-load models and was skipped; SIGNOFF PASS; skew 67.2 ps; port skew 34.2 ps; IR 0.299/0.273%
 top-6dd6d19,6dd6d19,wcb_top,GDS and sign-off,-126.9,-1.012,-7.5,0,4,26945,3012,on the slice views of signoff-f70d5f8; five own scan chains; trunk on M6-M7 with the express run in the east column; route-stage repair stopped on GRT-0116 and was skipped; equiv rtl crossings clocks constrained pass; flat skew across 95.0 ps SS; power and IR without slice power
-eco-635a708,635a708,wcb_top,detailed route with repair (failed),,,,0,0,,,route-stage repair on wire-load estimates; 26 cells added 477 resized 945 nets rerouted to 0 violations in 45 min; extracted setup -483 to -497 ps, hold -8.0 to -14.5 ps, slew 113 to 126, cap 5 to 18 (flow SDC); repair turned off by default
+eco-635a708,635a708,wcb_top,detailed route with repair (failed),,,,0,0,,,"route-stage repair on wire-load estimates; 26 cells added 477 resized 945 nets rerouted to 0 violations in 45 min; extracted setup -483 to -497 ps, hold -8.0 to -14.5 ps, slew 113 to 126, cap 5 to 18 (flow SDC); repair turned off by default"
 probe-dd154e7,dd154e7,wcb_slice,routed database timed (probe),10.5,,11.4,,,,,SPEF read without -corner reaches one corner only (hold 10.5 against 11.4); read for each corner the timer gives sign-off's setup and hold; an estimate made first is replaced by the SPEF; global-route estimate 25.5 ps optimistic in setup
 signoff-dd154e7,dd154e7,both,slice GDS and sign-off; top global route (running),10.5,0,11.4,0,0,32977,5361,clean clone on a new machine; slice built at ad64590 (slice inputs unchanged at dd154e7); slice SIGNOFF PASS with figures equal to route-6dd6d19; slice detailed route 3 h 5 min (21 violations held four passes in the tag compare); make -j2 stopped on the top floorplan SDC; top rerun with one job; 459 port buffers moved to their pins
 top-57004d5,57004d5,wcb_top,GDS and sign-off; ECO to GDS,-89.4,-0.343,-34.4,0,0,28268,3173,reset and BIST mode repeaters one per channel (L16); global-route setup +0.7 ps (was -352); sign-off FAIL: setup at the column net to u_port_0; hold at the release port (C2) and -4.0 ps in shift; no slew or load miss; drc and LVS pass; netlist-reading checks stopped on a repeater named like its net (fixed f4c2fea); ECO closed hold (+8.0 ps estimated) and left setup -51.5 ps before its reroute; after the whole-design reroute (0 violations) setup -61.8 ps and hold -17.8 ps on extracted wires; ECO result not signed off
 trial-5e72ab8,5e72ab8,wcb_top,clock tree (trial; three threads),41.9,,-32.9,,,,,release sequencer with registered inputs (C2): release registers hold -28 to -34 ps at FF against setup +121 to +136 ps at SS at placement estimates; the flow's hold repair stopped at -32.9 ps
 top-42171ee,42171ee,wcb_top,GDS and sign-off; ECO stopped before its reroute,-75.8,-4.317,-9.4,0,0,28319,3208,C2 RTL; 215 column nets with one free M7 track a side (L17): u_column to u_port_0 -24.7 ps (was -89.4); release registers with their own delay chains: hold -9.4 ps (was -34.4); sign-off FAIL: setup on the strip legs of the mid-column stage (L18; 72 of 79 misses BIST results through strip logic); one slew pin on the BIST mode repeater chain; equiv rtl structure crossings gatesim power IR parasitics LVS pass; detailed route 3 h 5 min; ECO hold repair +6.5 ps estimated and setup -73.2 ps by sizing
-top-e498fa3,e498fa3,wcb_top,detailed route stopped in its second pass,27.2,,-11.3,0,,,,BIST results and release done pulses registered in the strip (L18); global-route estimate setup +27.2 ps (top-42171ee -35.2) and hold -11.3 ps after repair; 798 column nets spaced after the repair (ODB-0445 in two earlier tries); M7 estimate at 0.24 fF/um tried and taken back; ECO threshold-voltage swaps on top-42171ee: wire-only legs +164.5 to +185.2 ps with SLVT; hold -9.9 to +2.4 ps with RVT; detailed route first pass 2 h 13 min with 5577 violations (guides written before the spacing rule on 798 nets); on a copy with the rule on the 275 hops within 50 ps and a second global route: 0 overflow and a first pass about twice as fast but estimate setup -138.9 ps (was +21.9), +14.9 ps after sizing alone; taken into the global route's hook; no sign-off
+top-e498fa3,e498fa3,wcb_top,detailed route stopped in its second pass,27.2,,-11.3,0,,,,"BIST results and release done pulses registered in the strip (L18); global-route estimate setup +27.2 ps (top-42171ee -35.2) and hold -11.3 ps after repair; 798 column nets spaced after the repair (ODB-0445 in two earlier tries); M7 estimate at 0.24 fF/um tried and taken back; ECO threshold-voltage swaps on top-42171ee: wire-only legs +164.5 to +185.2 ps with SLVT; hold -9.9 to +2.4 ps with RVT; detailed route first pass 2 h 13 min with 5577 violations (guides written before the spacing rule on 798 nets); on a copy with the rule on the 275 hops within 50 ps and a second global route: 0 overflow and a first pass about twice as fast but estimate setup -138.9 ps (was +21.9), +14.9 ps after sizing alone; taken into the global route's hook; no sign-off"
 signoff-slice-12d78ed,12d78ed,wcb_slice,sign-off only (layout of signoff-dd154e7),10.5,,11.4,,0,,,slice sign-off again because its configuration reads the top RTL (C2 and L18 changes); SIGNOFF PASS 28 passed; power 36.47 mW
+top-7541334,7541334,wcb_top,detailed route (8 violations from its sixth pass; not ended at landing),-18.6,,-10.8,0,,,,clock tree of top-e498fa3; the global route's hook in the flow: 275 column nets spaced and in the guides; 0 overflow; estimate setup -18.6 ps on a wire-only leg and hold -10.8 ps; one slew pin (346 ps) on the BIST mode hop to channel 0 whose sink buffer stood at its sink (fixed 5b7f3c6; placement trial 83 to 103 ps); detailed route passes 0 and 1 56.2 and 99.2 min (5039 and 733 violations); ECO reroute of only the touched nets on top-42171ee no faster than the whole (stopped)

@@ -78,9 +78,21 @@ overflow and detailed routing ran about twice as fast, but the second
 global route took the estimate's setup from +21.9 to -138.9 ps on the
 column's BIST result and counter event registers, and sizing alone took
 it back to +14.9 ps. The global route's last hook now makes those three
-steps; it has not yet run in the flow. The slice's sign-off was run again at
-12d78ed, since its configuration reads the top's RTL, and passes (28
-checks).
+steps. The slice's sign-off was run again at 12d78ed, since its
+configuration reads the top's RTL, and passes (28 checks).
+
+Run top-7541334 took the top of run top-e498fa3 on from its clock tree
+with that hook in the flow. The global route had no overflow, 275 column
+nets kept the spacing rule, and the estimate read setup -18.6 ps at
+u_port_0/slice_release_valid (a wire-only leg, which the ECO stage's swaps
+address), hold -10.8 ps at u_release.id_q[1] and one slew pin, the BIST
+mode hop to channel 0, whose sink buffer had been placed at its one sink
+40 um west of the repeaters (346 ps). Commit 5b7f3c6 puts each sink buffer
+at its hop's end in the channel (83 to 103 ps in a placement trial), and
+is not yet routed. Detailed routing ran its first pass in 56.2 min with
+5,039 violations and its second in 99.2 min with 733, and stood at 8
+violations from its sixth pass on; it had not ended at this commit, so
+the run has no ECO stage or sign-off yet (record runs/top-7541334.rst).
 
 The repair after detailed routing is a stage of its own, flow/eco.tcl,
 which make runs at both levels between detailed routing and the final
@@ -186,21 +198,26 @@ Open:
 - The top's setup on the legs between the mid-column stage and the strip
   (-75.8 ps at SS, 79 endpoints, finding L18, run top-42171ee). The RTL
   change and the ECO stage's threshold-voltage swaps address it; run
-  top-e498fa3 reads +27.2 ps at its global route's estimate and has no
-  sign-off yet.
+  top-7541334 reads -18.6 ps at its global route's estimate, on a
+  wire-only leg, and has no sign-off yet.
 - The top's hold at the release registers and u_slice_0/probe_in_valid
-  (-9.4 ps at FF, 8 endpoints, run top-42171ee); -11.3 ps at the global
-  route's estimate of run top-e498fa3.
-- Detailed routing of the top, which took 3 h 5 min in run top-42171ee and
-  was stopped in its second pass in run top-e498fa3; the hook that puts
-  the spacing rule into the guides (above) is not yet routed.
+  (-9.4 ps at FF, 8 endpoints, run top-42171ee); -10.8 ps at the global
+  route's estimate of run top-7541334.
+- Detailed routing of the top, which took 3 h 5 min in run top-42171ee;
+  in run top-7541334, with the spacing rule in the guides, its first two
+  passes took 2 h 35 min and 8 violations stayed from the sixth pass on.
 - One slew pin on the BIST mode repeater chain (u_port_0/_098_/A,
-  0.3965 ns against 0.32 ns, run top-42171ee); the sinks now hang from
-  their own buffers, not yet signed off.
+  0.3965 ns against 0.32 ns, run top-42171ee; 346 ps at the global
+  route's estimate of run top-7541334 on the new sink buffer, which stood
+  at its sink); each sink buffer now stands at its hop's end (5b7f3c6),
+  not yet routed.
 - The top's levels check, which needs a top signed off at a commit whose
   slice report matches it (the slice passes again at 12d78ed).
 - The ECO stage's repair after the swaps reroutes the whole design (about
-  two hours on the top) and has not run to its end on any top.
+  two hours on the top) and has not run to its end on any top. A reroute
+  of only the touched nets in a fresh session was no faster on the top
+  (20% of the first pass in 62 min on 3 threads, run top-7541334's
+  record), since the router visits every region in its first pass.
 - The bench's random run moves test_mode under traffic, so the assertion
   test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
   and is kept out of the bench; the flow's false path from test_mode rests
