@@ -59,11 +59,15 @@ utl::info FLW 944 "$column_nets column nets with double spacing on M7"
 # it. The new routes read setup -138.9 ps at the estimate on a copy of that
 # run, and sizing alone took it back to +14.9 ps, so sizing follows. It adds
 # no buffer, since undoing a buffer on a net with a rule stops the repair
-# (ODB-0445).
+# (ODB-0445). Cells grown in place overlap their neighbours until they are
+# legalized: 54 overlaps left 8 M1 markers that detailed routing did not
+# clear in 16 passes (run top-7541334).
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_column_nets.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,vt_swap" -skip_last_gasp
+detailed_placement
+check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
