@@ -11,8 +11,9 @@ commit 7541334, in the same clone, on the same slice views and with 12
 threads. Between e498fa3 and 7541334 the top's flow changed only in the
 global route's last hook (flow/wcb_top/post_global_route.tcl) and the ECO
 stage (flow/eco.tcl and the scripts it calls), so the clock tree of run
-top-e498fa3 stands for this commit. It is the first top on the strip
-registers of finding L18 to reach the end of detailed routing.
+top-e498fa3 stands for this commit. Detailed routing was stopped in its
+21st pass on 8 markers that overlapping cells caused (below), so the run
+has no ECO stage or sign-off.
 
 Global route
 ============
@@ -82,7 +83,7 @@ Pass        Time          Violations
 2           13.9 min      331
 3           8.5 min       19
 4           9.0 min       10
-5 to 7      12.9 min      8
+5 to 21     64 min        8
 ==========  ============  ===========
 
 .. code-block:: text
@@ -91,6 +92,36 @@ Pass        Time          Violations
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
    Metal Spacing       21    119      0    218      0     73      0      3      0     33      0    201
    eolKeepOut           0   1365      0    138      0    210      0      6      0      0      0      0
+
+The last 8 violations were all on M1 and stayed from the sixth pass to the
+21st, so the stage was stopped after 4 h 16 min; the router allows 64
+passes, about 3.5 h more at 5 min a pass. Its report of the 20th pass:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:column_mbist_fail\[6\] net:column_mbist_fail\[9\]
+     bbox = (59.2200, 197.6670) - (59.2380, 197.6850) on Layer M1
+   violation type: Metal Spacing
+     srcs: net:net3290 inst:hold16176
+     bbox = (1.2240, 929.6370) - (1.2280, 929.6550) on Layer M1
+   ...
+
+Cause. Every marker lies where two cells overlap. The global route's
+database fails check_placement with 54 overlaps, for example:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (54).
+    input3291 (BUFx3_ASAP7_75t_L) overlaps hold16176 (HB4xp67_ASAP7_75t_R)
+    u_column/_165_ (INVx13_ASAP7_75t_SL) overlaps u_column/_162_ (INVx4_ASAP7_75t_R)
+
+The hook's sizing after the second global route grows cells in place and,
+unlike the flow's own repair before it, was not followed by a legal
+placement. Commit 68083ec runs detailed_placement and check_placement
+after the sizing. On this run's global-route database that step passes
+check_placement, moves cells by 129 um in all and 1.9 um at most, and
+leaves the estimate's setup and hold as they were (-18.6 and -10.8 ps).
 
 ECO stage: partial reroute (failed try)
 =======================================

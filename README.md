@@ -90,9 +90,13 @@ mode hop to channel 0, whose sink buffer had been placed at its one sink
 40 um west of the repeaters (346 ps). Commit 5b7f3c6 puts each sink buffer
 at its hop's end in the channel (83 to 103 ps in a placement trial), and
 is not yet routed. Detailed routing ran its first pass in 56.2 min with
-5,039 violations and its second in 99.2 min with 733, and stood at 8
-violations from its sixth pass on; it had not ended at this commit, so
-the run has no ECO stage or sign-off yet (record runs/top-7541334.rst).
+5,039 violations and its second in 99.2 min with 733, then kept 8 M1
+violations from its sixth pass to its 21st and was stopped, so the run has
+no ECO stage or sign-off (record runs/top-7541334.rst). Each of the 8 lay
+where two cells overlapped: the hook's sizing grew cells in place with no
+legal placement after it (54 overlaps). Commit 68083ec legalizes after the
+sizing; on this run's database that moved cells by 1.9 um at most and left
+the estimate's setup and hold unchanged.
 
 The repair after detailed routing is a stage of its own, flow/eco.tcl,
 which make runs at both levels between detailed routing and the final
@@ -205,7 +209,8 @@ Open:
   route's estimate of run top-7541334.
 - Detailed routing of the top, which took 3 h 5 min in run top-42171ee;
   in run top-7541334, with the spacing rule in the guides, its first two
-  passes took 2 h 35 min and 8 violations stayed from the sixth pass on.
+  passes took 2 h 35 min and 8 violations at overlapping cells stayed
+  from the sixth pass on (legalization added in 68083ec, not yet routed).
 - One slew pin on the BIST mode repeater chain (u_port_0/_098_/A,
   0.3965 ns against 0.32 ns, run top-42171ee; 346 ps at the global
   route's estimate of run top-7541334 on the new sink buffer, which stood
