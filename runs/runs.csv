@@ -33,3 +33,4 @@ top-42171ee,42171ee,wcb_top,GDS and sign-off; ECO stopped before its reroute,-75
 top-e498fa3,e498fa3,wcb_top,detailed route stopped in its second pass,27.2,,-11.3,0,,,,"BIST results and release done pulses registered in the strip (L18); global-route estimate setup +27.2 ps (top-42171ee -35.2) and hold -11.3 ps after repair; 798 column nets spaced after the repair (ODB-0445 in two earlier tries); M7 estimate at 0.24 fF/um tried and taken back; ECO threshold-voltage swaps on top-42171ee: wire-only legs +164.5 to +185.2 ps with SLVT; hold -9.9 to +2.4 ps with RVT; detailed route first pass 2 h 13 min with 5577 violations (guides written before the spacing rule on 798 nets); on a copy with the rule on the 275 hops within 50 ps and a second global route: 0 overflow and a first pass about twice as fast but estimate setup -138.9 ps (was +21.9), +14.9 ps after sizing alone; taken into the global route's hook; no sign-off"
 signoff-slice-12d78ed,12d78ed,wcb_slice,sign-off only (layout of signoff-dd154e7),10.5,,11.4,,0,,,slice sign-off again because its configuration reads the top RTL (C2 and L18 changes); SIGNOFF PASS 28 passed; power 36.47 mW
 top-7541334,7541334,wcb_top,detailed route stopped in its 21st pass (8 M1 violations at overlapping cells),-18.6,,-10.8,0,8,,,"clock tree of top-e498fa3; the global route's hook in the flow: 275 column nets spaced and in the guides; 0 overflow; estimate setup -18.6 ps on a wire-only leg and hold -10.8 ps; one slew pin (346 ps) on the BIST mode hop to channel 0 whose sink buffer stood at its sink (fixed 5b7f3c6; placement trial 83 to 103 ps); detailed route passes 0 and 1 56.2 and 99.2 min (5039 and 733 violations); 8 route violations from pass 6 on, each at one of 54 overlaps that the hook's sizing left (legalization added 68083ec); ECO reroute of only the touched nets on top-42171ee no faster than the whole (stopped)"
+trial-5b7f3c6,68083ec,wcb_top,global route (trial; three threads),-64.3,,-5.1,0,,,,placement of 5b7f3c6 from the floorplan of top-7541334 and global route at 68083ec: check_placement passes after the hook (largest move 1.8 um); 249 column nets spaced; sink buffer input slew 88.0 to 115.9 ps and no slew or capacitance miss; worst setup u_mbist.fail_q[42] and u_port_0/slice_release_valid (-29.8) on wire-only legs; not routed

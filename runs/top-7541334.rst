@@ -140,3 +140,29 @@ design with 12 threads. The router visits every region in its first pass
 whatever is left to route, so at this size the partial reroute is no
 faster than the whole one; it was stopped. The stage keeps its whole
 reroute.
+
+Trial of both fixes to the global route
+=======================================
+
+A placement of commit 5b7f3c6 from this run's floorplan, on 3 threads
+(trial-5b7f3c6), was taken through the clock tree and the global route at
+68083ec, so that its hook legalized after the sizing. Its placement
+differs from one on the 12 threads that the configuration pins, so its
+figures show the fixes, not those of a rebuild:
+
+=====================================  ===================  ===================
+Figure at the global route's estimate  top-7541334          trial-5b7f3c6
+=====================================  ===================  ===================
+check_placement                        54 overlaps          passes
+Largest move of the legalization       (none)               1.8 um
+Column nets with the spacing rule      275                  249
+Sink buffer input slew                 346 ps at channel 0  88.0 to 115.9 ps
+Slew and capacitance misses            1                    0
+Setup, worst                           -18.6 ps             -64.3 ps
+Hold, worst                            -10.8 ps             -5.1 ps
+=====================================  ===================  ===================
+
+The trial's worst setup is u_mbist.fail_q[42], a BIST result from the
+mid-column stage, and its next is u_port_0/slice_release_valid (-29.8 ps);
+both are wire-only legs into the strip, which the ECO stage's swaps
+address. The trial was not routed.

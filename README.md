@@ -96,7 +96,11 @@ no ECO stage or sign-off (record runs/top-7541334.rst). Each of the 8 lay
 where two cells overlapped: the hook's sizing grew cells in place with no
 legal placement after it (54 overlaps). Commit 68083ec legalizes after the
 sizing; on this run's database that moved cells by 1.9 um at most and left
-the estimate's setup and hold unchanged.
+the estimate's setup and hold unchanged. A trial of both fixes to the
+global route (trial-5b7f3c6, placed on 3 threads, not routed) passes
+check_placement, has no slew or capacitance miss (sink buffer inputs 88.0
+to 115.9 ps) and no overflow, and reads setup -64.3 ps on a wire-only BIST
+result leg and hold -5.1 ps at the estimate.
 
 The repair after detailed routing is a stage of its own, flow/eco.tcl,
 which make runs at both levels between detailed routing and the final
@@ -214,8 +218,8 @@ Open:
 - One slew pin on the BIST mode repeater chain (u_port_0/_098_/A,
   0.3965 ns against 0.32 ns, run top-42171ee; 346 ps at the global
   route's estimate of run top-7541334 on the new sink buffer, which stood
-  at its sink); each sink buffer now stands at its hop's end (5b7f3c6),
-  not yet routed.
+  at its sink); each sink buffer now stands at its hop's end (5b7f3c6;
+  88.0 to 115.9 ps at the global route of trial-5b7f3c6), not yet routed.
 - The top's levels check, which needs a top signed off at a commit whose
   slice report matches it (the slice passes again at 12d78ed).
 - The ECO stage's repair after the swaps reroutes the whole design (about
