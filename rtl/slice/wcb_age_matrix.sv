@@ -12,6 +12,8 @@ module wcb_age_matrix #(
 
   // One flop per pair i < j holds "i was allocated before j". A new entry
   // rewrites its row and column, so bits of a freed entry need no clear.
+  // The entry in allocate still shows its previous occupant's order in this
+  // cycle, so the outputs rank it younger than every other entry.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_row
     for (genvar j = i + 1; j < ENTRIES; j++) begin : g_column
       logic precedes;
@@ -22,8 +24,8 @@ module wcb_age_matrix #(
         end
       end
 
-      assign older[j][i] = precedes;
-      assign older[i][j] = ~precedes;
+      assign older[j][i] = (precedes | allocate[j]) & ~allocate[i];
+      assign older[i][j] = (~precedes | allocate[i]) & ~allocate[j];
     end
 
     assign older[i][i] = 1'b0;

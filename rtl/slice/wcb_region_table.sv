@@ -300,8 +300,7 @@ module wcb_region_table #(
   // Age matrix
   // --------------------------------------------------------------------------
 
-  // The matrix takes each allocation a cycle late, in allocation order, so
-  // only a drain choice in that cycle can rank the new entry wrongly.
+  // The matrix takes each allocation a cycle late, in allocation order
   always_ff @(posedge clk) begin
     if (reset) begin
       allocated_entry <= '0;
