@@ -12,6 +12,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.4
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
 
 [[timing.clock]]
 name = ["clk_core"]

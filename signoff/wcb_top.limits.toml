@@ -10,6 +10,10 @@ ir_drop_pct = 1.9
 top_layer = "M7"
 top_supply_layer = "M9"
 
+[power]
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
+
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func", "bist"]
