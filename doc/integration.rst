@@ -32,7 +32,8 @@ Routing layers  M2 to M7 for signals, M8 and M9 for the supply     signoff-f70d5
 ================
 
 The Makefile builds the views of the following table for both levels from a
-clean checkout. The workload run's activity, which is the power virus, and
+clean checkout. The activity of the workload run between
+virus_window_start_ns and virus_window_end_ns, which is the power virus, and
 the IR reports of both levels go with them.
 
 =========  ===========================  ===============================================

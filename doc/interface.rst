@@ -132,13 +132,14 @@ The slice has the ports of the following table. All run on clk_core except
 scan_in and scan_out, which shift at 10 ns. Every input except drain_ready
 and probe_out_ready is registered inside the slice before it reaches logic,
 and no combinational path crosses the slice. The slice has the parameter
-ENTRIES, 32 by default, which the top does not override.
+ENTRIES, 30 by default, which the top does not override.
 
-===============  ===  =====  ======  ======================================================
+===============  ===  =====  ======  ==================================================================
 Port             Dir  Width  Budget  Meaning
-===============  ===  =====  ======  ======================================================
+===============  ===  =====  ======  ==================================================================
 clk_core         in   1              core clock
-rst_core_n       in   1      600 ps  synchronous reset, active low, from a top register
+rst_core_n       in   1      600 ps  synchronous reset, active low, from a top register. 0 also clears
+                                     the March engine and its results
 store_valid      in   1      550 ps  as at the top
 store_ready      out  1      550 ps  flop output
 store_addr       in   40     550 ps  bits 5:0 are not read
@@ -159,31 +160,37 @@ probe_out_valid  out  1      480 ps  flop output
 probe_out_ready  in   1      480 ps  feeds the probe queue pointers only
 probe_out_addr   out  40     480 ps  as at the top
 probe_out_tag    out  16     480 ps  as at the top
-release_valid    in   1      600 ps  one-cycle pulse, same cycle in every slice
+release_valid    in   1      600 ps  one-cycle pulse, same cycle in every slice. At most four releases
+                                     are outstanding at a slice, each from its release_valid to its
+                                     release_done
 release_scope    in   4      600 ps  scope of that release
-release_done     out  1      600 ps  one-cycle pulse per completed release, in order
-event_alloc      out  1      600 ps  registered pulse, an entry was allocated
-event_merge      out  1      600 ps  registered pulse, a store merged into an open entry
-event_retire     out  1      600 ps  registered pulse, an entry retired
-event_beat       out  1      600 ps  registered pulse, one drain handshake
+release_done     out  1      600 ps  one-cycle pulse per completed release, in order, 3 cycles after
+                                     release_valid when the snapshot is empty and no older release is
+                                     outstanding
+event_alloc      out  1      600 ps  an entry was allocated, 1 in cycle 2 of the store
+event_merge      out  1      600 ps  a store merged into an open entry, 1 in cycle 2 of the store
+event_retire     out  1      600 ps  an entry retired, 1 in the cycle after its fourth beat's handshake
+event_beat       out  1      600 ps  1 in the cycle after each drain handshake
 mbist_mode       in   1      600 ps  1 holds every functional flop in reset
 mbist_start      in   1      600 ps  one-cycle pulse, starts March C- on all nine macros
-mbist_done       out  1      600 ps  1 from the end of a test to the next start or reset
+mbist_done       out  1      600 ps  1 from the end of a test to the next start or reset, rising 777
+                                     cycles after the mbist_start pulse
 mbist_fail       out  9      600 ps  sticky, bits 0 to 7 data macros, bit 8 mask macro
 scan_en          in   1      3.0 ns  clock-gate test enable, scan select after insertion
 scan_in          in   24     3.0 ns  unread in RTL, stitched by the flow
 scan_out         out  24     3.0 ns  tied low in RTL, driven by the chains after stitching
-===============  ===  =====  ======  ======================================================
+===============  ===  =====  ======  ==================================================================
 
 4 Top Signals Seen by a Slice
 =============================
 
-Slice s's rst_core_n and mbist_mode come from one hold register for that
-slice, which also drives its port gates. The slice registers both inputs
-once more, so its ports close two edges before its logic resets.
-release_valid reaches every slice L_REL = 4 cycles after the top's release
-handshake, and release_done and the event pulses reach the sequencer and
-counters through registers, a few cycles late.
+Slice s's rst_core_n and mbist_mode come from two hold registers for that
+slice, one for the reset and one for BIST, loaded at the same edge, which
+also drive its port gates. During BIST rst_core_n stays 1. The slice
+registers both inputs once more, so its ports close two edges before its
+logic resets. release_valid reaches every slice L_REL = 4 cycles after the
+top's release handshake, and release_done and the event pulses reach the
+sequencer and counters through registers (sections 5.5 and 6.1).
 
 5 Transfers
 ===========
@@ -236,9 +243,9 @@ acknowledgment's handshake.
 When release_ack_valid rises for a release of scope S, every store of scope S
 accepted at any slice in or before that release's handshake cycle has left
 its slice, with every beat of its entry handshaked. Stores of scope S
-accepted up to L_REL + 1 cycles after the handshake may also be covered. A
-release of a scope with nothing pending is acknowledged a few cycles after
-its handshake, behind any older release.
+accepted up to L_REL + 1 cycles after the handshake may also be covered.
+For a release of a scope with nothing pending, release_ack_valid rises in
+cycle 12 after the handshake cycle when no older release is outstanding.
 
 6 Registers
 ===========
@@ -264,12 +271,14 @@ Offset           Name          Domain  Access  Reset       Fields
 0x108 + 0x10*s   DRAIN[s]      core    RO      0x0         drain beats of slice s
 ===============  ============  ======  ======  ==========  ====================================
 
-Unused bits read 0. STATUS bit 0 is 1 while the core is held in reset, and
-bit 1 while mbist_mode is 1, each seen through two fabric flops. Writing 1 to
-CTRL.clear clears MERGE and DRAIN of every slice, and the bit reads 0. MERGE
-and DRAIN count only while count_enable is 1. OCC adds 1 on event_alloc and
-subtracts 1 on event_retire, whatever CTRL holds. The counters are 32 bits
-wide and wrap. A core reset clears CTRL, the counters and the BIST results.
+Unused bits read 0. STATUS bit 0 is 1 while rst_core_n holds the core in
+reset and 0 during BIST, and bit 1 is 1 while mbist_mode is 1, each seen
+through two fabric flops. Writing 1 to CTRL.clear clears MERGE and DRAIN of
+every slice, and the bit reads 0. MERGE and DRAIN count only while
+count_enable is 1. OCC adds 1 on event_alloc and subtracts 1 on
+event_retire, whatever CTRL holds. A counter includes an event by cycle 6
+after the handshake that caused it. The counters are 32 bits wide and wrap.
+A core reset sets CTRL to 0x1 and clears the counters and the BIST results.
 During BIST the counters are held at zero and CTRL keeps its value.
 
 6.2 Responses
@@ -412,8 +421,8 @@ Entry                                  as a core reset for traffic. Entries, que
                                        releases are lost, and the table is cleared without draining.
 Offers during BIST                     never accepted. A release_valid held through BIST is accepted
                                        after exit, if still offered.
-Test                                   mbist_start to every slice about ten cycles after E3, 774
-                                       cycles of March C-, mbist_done about 800 cycles after E3
+Test                                   mbist_start pulses at every slice in the cycle after E14,
+                                       March C- takes 774 cycles, and mbist_done rises at E795
 Registers during BIST                  served by handshake. Counters read 0, CTRL is kept.
 Exit                                   when the synchronized mbist_mode falls, ports open as after a
                                        core reset, with the table empty and the results kept
@@ -423,4 +432,5 @@ Exit                                   when the synchronized mbist_mode falls, p
 -------------
 
 While test_mode is 1 every core port is closed, and both reset synchronizers
-are bypassed so the resets come straight from their pins.
+are bypassed so the resets come straight from their pins. test_mode resets
+nothing, so buffered state is kept unless a scan shift replaces it.

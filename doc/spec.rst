@@ -28,22 +28,24 @@ gates. The parameter ENTRIES sets the number of table entries. It was planned as
 came nearest 26,000 cells. The macros are sized for 32 entries, so fewer
 entries reduce capacity but not bandwidth. A slice holds the units of the following table.
 
-===================  =============================================================================
+===================  ====================================================================================
 Unit                 Function
-===================  =============================================================================
+===================  ====================================================================================
 Store ingress        registers each accepted store at the west edge
 Region match table   ENTRIES entries in flops, searched by the store and the probe in every cycle
 Merge path           write-stage registers, byte-enable expansion, nine macros, BIST multiplexers
 Drain engine         selects entries, reads four beats each, egress queue and drain port
-Probe pass-through   probe ingress, match mask, probe queue of four and probe_out register
+Probe pass-through   probe ingress, match mask, probe queue of four, whose head is the probe_out register
 Release queue        four release snapshots, done pulses in order
 March engine         March C- test of the nine macros
-===================  =============================================================================
+===================  ====================================================================================
 
 The region tag is address bits 39:8 and the line is bits 7:6. Store address
 bits 5:0 are not read. Each entry holds a valid bit, the tag, the scope, a
 state (open, closed or draining), four line_written flags and four line_full
-flags. Age is kept in an age matrix, so the oldest member of any set of
+flags. A store whose 64 byte enables are all 1 sets the line_full flag of
+its line. Partial stores never set it, even when together they cover the
+line. Age is kept in an age matrix, so the oldest member of any set of
 entries is found in one cycle.
 
 Each entry owns four SRAM rows, at row address {entry[4:0], line[1:0]}. Data
@@ -72,17 +74,18 @@ shift       10 ns     100 MHz    slice, top  scan shift, on the clk_core and clk
 Setup is closed at SS, 0.63 V, 100 C with OCV. Hold is closed at SS and at
 FF, 0.77 V, 0 C. The typical corner is TT, 0.70 V, 25 C.
 
-Each mode is set by case analysis on three static inputs, as the following
-table shows. Scan capture uses the functional clocks with scan_en at 0 and is
-timed in func.
+Each mode is set by case analysis on the test inputs, as the following table
+shows. An input marked free is not set. Scan capture uses the functional
+clocks with scan_en at 0 and is timed in func.
 
-======  =========  =======  ==========  =========================================
+======  =========  =======  ==========  =================================================================
 Mode    test_mode  scan_en  mbist_mode  Timed paths
-======  =========  =======  ==========  =========================================
+======  =========  =======  ==========  =================================================================
 func    0          0        0           every functional path, the main mode
-shift   1          1        0           scan chains, reset synchronizers bypassed
+shift   1          free     0           scan chains, reset synchronizers bypassed, scan_en timed at the
+                                        shift clock as it switches between shift and capture
 bist    0          0        1           March engines, macros, BIST controller
-======  =========  =======  ==========  =========================================
+======  =========  =======  ==========  =================================================================
 
 Every synchronizer is the two-flop wrapper wcb_sync2, which has no reset.
 rst_core_n and rst_fabric_n each pass wcb_reset_sync, which takes both edges
@@ -197,9 +200,9 @@ are free at the end of cycle t, after that cycle's allocation and with the
 entry freed in that cycle counted. An accepted store therefore always finds
 an entry in its cycle 1, and store ingress never stalls after acceptance.
 
-probe_in_ready is a flop. It is 1 in cycle t+1 only while the probes in the
-probe queue and the ingress register at the end of cycle t, plus one, number
-at most four. A probe is never refused after acceptance.
+probe_in_ready is a flop. It is 1 in cycle t+1 exactly when at most two of
+the four probe queue slots are taken at the end of cycle t. A probe is never
+refused after acceptance.
 
 drain_valid comes from the egress queue. A read is issued only while the
 queued beats and the reads in flight number fewer than four, which sustains
@@ -260,11 +263,13 @@ interface description, section 6.
 Every valid and ready output of a core port is ANDed with open, and so is
 every valid and ready input on its way to the slices. The sequencer pairs
 its registered inputs with its registered outputs, which carry open, so the
-logic sees exactly the handshakes that the port sees. For slice s, open
-is 0 while slice s's hold register or test_mode is 1. The same register
-drives the slice's rst_core_n and mbist_mode, which the slice registers once
-more, so a gate closes before the logic behind it resets. The
-release port has its own hold register in the strip, loaded at the same edge.
+logic sees exactly the handshakes that the port sees. Slice s has two hold
+registers, one for the core reset and one for BIST, loaded at the same edge.
+For slice s, open is 0 while either of them or test_mode is 1. They drive
+the slice's rst_core_n and mbist_mode, so rst_core_n stays 1 during BIST.
+The slice registers both once more, so a gate closes before the logic
+behind it resets. The release port has its own pair of hold registers in
+the strip, loaded at the same edge.
 
 8 Reset and BIST
 ================
@@ -278,10 +283,10 @@ clk_core edge two to three cycles after rst_core_n falls. Handshakes before
 that edge complete normally, and their data is then lost with all buffered
 state. Until the reset ends no core port handshakes, and every core valid and
 ready output is 0. Gates and outputs change only in step with clk_core. A
-core reset clears the table, every queue, the sequencer, the counters, CTRL
-and the BIST results, while the fabric domain keeps running and answers
-ERROR for core-domain registers. The interface description, section 8, gives
-the edges seen at the ports.
+core reset clears the table, every queue, the sequencer, the counters and
+the BIST results and sets CTRL to 0x1, while the fabric domain keeps running
+and answers ERROR for core-domain registers. The interface description,
+section 8, gives the edges seen at the ports.
 
 8.2 Fabric Reset
 ----------------
@@ -514,7 +519,8 @@ Virus power of the design       290 mW      2.35 W/mm2 over 0.123 mm2
 The power view of the macro is a run-time copy of the kit's Liberty with its
 internal-power tables removed. Sign-off adds 1.4 mW to each instance, so that
 figure stands alone. The kit's tables alone would give about 5.7 mW per macro
-at this clock. The virus activity is that of the workload run (section 12.3).
+at this clock. The virus activity is that of the workload run (section
+12.3) between virus_window_start_ns and virus_window_end_ns.
 
 10.1 IR Hot Spots
 -----------------
