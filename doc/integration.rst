@@ -232,7 +232,8 @@ the tester and in the GPU.
 For memory BIST, raise mbist_mode with clk_core running and hold it. Any
 traffic buffered in the block is discarded. The block starts the March C-
 test on all 72 macros by itself and raises mbist_done when every slice has
-finished, about 800 clk_core cycles after the ports close. mbist_fail then
+finished, at the 792nd clk_core edge after the ports close (edge E795 in the
+Interface, section 8.3). mbist_fail then
 gives one bit per macro, bit 9s+k for slice s macro k, and the same results
 can be read from the MBIST registers. Drop mbist_mode to return to function.
 The results stay until the next BIST or a core reset.

@@ -256,7 +256,8 @@ and the next acknowledgment can be offered in the cycle after.
 
 Each slice has three 32-bit counters in the core domain, OCC, MERGE and DRAIN.
 Its event pulses reach them through registers at the slice end, the
-mid-column stage for slices 4 to 7 and the strip, a few cycles late. The
+mid-column stage for slices 4 to 7 and the strip, and a counter includes
+an event by cycle 6 after the handshake that caused it. The
 AHB-Lite register block runs on clk_fabric, and its map is given in the
 interface description, section 6.
 
@@ -303,8 +304,9 @@ comes therefore completes in the core with its own data, or does not happen.
 While mbist_mode is 1 the core hold is set, so the slices, the sequencer and
 the counters are held in synchronous reset and the core ports are closed.
 CTRL and the register side of the crossing are reset only by a core reset,
-so registers can be read during BIST. About ten cycles after the ports
-close, the BIST controller pulses mbist_start once to every slice, and each
+so registers can be read during BIST. In the cycle after the eleventh edge
+after the ports close (E14 in the Interface, section 8.3), mbist_start
+pulses once at every slice, and each
 March engine runs March C- on its nine macros in parallel with every write
 mask bit set:
 
