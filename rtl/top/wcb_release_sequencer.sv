@@ -42,6 +42,7 @@ module wcb_release_sequencer #(
   logic              ack_valid_q;
   logic [7:0]        ack_id_q;
   logic [SLICES-1:0] done_q;
+  logic              reset_q;
   logic [2:0]        done_count [SLICES];
   logic [SLICES-1:0] slice_pending;
   logic              accept;
@@ -159,13 +160,19 @@ module wcb_release_sequencer #(
     done_q <= slice_done;
   end
 
+  // done_q has no reset, so a pulse of the lost state that it holds when
+  // reset falls is kept out of the counts by one more edge of reset.
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
   // Each slice reports its releases in order, so a count per slice of done
   // pulses not yet matched to a completed release is enough.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     assign slice_pending[s] = done_count[s] != 3'd0;
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset | reset_q) begin
         done_count[s] <= 3'd0;
       end else if (done_q[s] & ~complete) begin
         done_count[s] <= done_count[s] + 3'd1;

@@ -56,6 +56,7 @@ module wcb_slice_port (
   logic hold;
   logic hold_q;
   logic reset_q;
+  logic reset_delayed;
   logic mbist_q;
   logic open;
 
@@ -88,6 +89,10 @@ module wcb_slice_port (
     end
   end
 
+  always_ff @(posedge clk) begin
+    reset_delayed <= reset_q;
+  end
+
   // --------------------------------------------------------------------------
   // Port gates
   // --------------------------------------------------------------------------
@@ -107,8 +112,10 @@ module wcb_slice_port (
   // Release and event registers
   // --------------------------------------------------------------------------
 
+  // The slice still emits done and event pulses of the lost state in the
+  // edge that follows hold, so these registers drop them on hold_q too.
   always_ff @(posedge clk) begin
-    if (hold) begin
+    if (hold | hold_q) begin
       slice_release_valid <= 1'b0;
       slice_release_scope <= 4'd0;
       release_done        <= 1'b0;
@@ -131,8 +138,10 @@ module wcb_slice_port (
   // BIST registers
   // --------------------------------------------------------------------------
 
+  // The March engine resets one edge after reset_q, so its results are
+  // dropped for that edge as well.
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (reset_q | reset_delayed) begin
       slice_mbist_start <= 1'b0;
       mbist_done        <= 1'b0;
       mbist_fail        <= 9'd0;
