@@ -296,7 +296,7 @@ Write to ID or STATUS                              none               OKAY   ign
 Write to a core RO register                        until acknowledge  OKAY   ignored
 Unmapped offset, hsize not 3'b010, haddr[1:0] > 0  one                ERROR  none
 Core register while the core is in reset           one                ERROR  none
-Any, while rst_fabric_n holds the fabric in reset  none               OKAY   none
+Any other, during a fabric reset (section 8.2)     none               OKAY   none
 =================================================  =================  =====  =============
 
 An ERROR response takes two cycles, the first with HREADYOUT 0. An access to
@@ -395,17 +395,25 @@ Fabric domain                          keeps running
 8.2 Fabric Reset Alone
 ----------------------
 
-The fabric outcome is given in the following table.
+Let F1 be the first clk_fabric rising edge at which rst_fabric_n is low, and
+G1 the first at which it is high again. The fabric's reset synchronizer
+asserts its output after F2 and releases it after G2, so the reset response
+runs from F3 to G3. In silicon the synchronizer may resolve one edge later,
+which moves F3 or G3 by one. The fabric outcome is given in the following
+table.
 
 =====================================  ===============================================================
 Item                                   Outcome
 =====================================  ===============================================================
-Lost                                   the AHB transfer in progress and the fabric side's request
+Lost                                   the AHB transfer in progress at F3, whose data phase ends with
+                                       OKAY in the cycle after F3, and the fabric side's request
 Core domain                            keeps running, with traffic, counters and CTRL unchanged
 Write already requested                completes in the core with its own data, or does not happen
-AHB outputs during the reset           HREADYOUT 1, HRESP OKAY
-First access after the reset           served normally in the first fabric cycle. ID and STATUS at once,
-                                       core registers by handshake once the acknowledge is low
+AHB outputs during the reset           HREADYOUT 1, HRESP OKAY in every cycle from F3 to G3
+Address phase at F3 to G2              no wait state, OKAY, no effect. ID and STATUS read normally.
+First access after the reset           the one whose address phase is sampled at G3 or later is served
+                                       normally. ID and STATUS at once, core registers by handshake
+                                       once the acknowledge is low
 =====================================  ===============================================================
 
 8.3 Memory BIST

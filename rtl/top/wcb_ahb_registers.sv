@@ -126,8 +126,8 @@ module wcb_ahb_registers (
 
   // The synchronized reset ends two fabric edges after rst_fabric_n rises,
   // and a master may start in the first cycle after the pin. Reset therefore
-  // returns the state to IDLE through state_next and still takes an address
-  // phase, so that first transfer is served.
+  // still takes an address phase and serves an ID or STATUS read, while
+  // state_next stays IDLE to give every access OKAY with no wait state.
   assign accepting     = reset | (state == IDLE) | (state == ERROR_SECOND);
   assign address_phase = transfer & accepting;
   assign fabric_access = address_phase & ~access_error & (select_identity | select_status);
@@ -144,7 +144,9 @@ module wcb_ahb_registers (
 
   always_comb begin
     state_next = state;
-    if (accepting) begin
+    if (reset) begin
+      state_next = IDLE;
+    end else if (accepting) begin
       if (address_phase & access_error) begin
         state_next = ERROR_FIRST;
       end else if (core_access & core_in_reset) begin
