@@ -96,10 +96,15 @@ by a four-phase handshake, with the request and the acknowledge each crossing
 two flops. The address, data and write flops toward the core and the read
 data flops toward the fabric have no reset and hold while their handshake
 signal is high. They are bounded by set_max_delay of one period of the
-receiving clock, with the hold check removed. A request withdrawn by a core
-reset may still raise a short acknowledge, so the fabric side raises its next
-request only once it sees the core out of reset and the acknowledge low.
-After a fabric reset the first request waits four fabric cycles.
+receiving clock, with the hold check removed. After a core reset the core
+side executes a request only once it has seen the synchronized request low,
+at its last reset edge or later. A request that is high at a core reset edge
+is acknowledged after the reset but not executed, so the read data flops
+change at most once per request and never while the fabric side may sample
+them. An acknowledge of a request withdrawn by a core reset may be short,
+so the fabric side raises its next request only once it sees the core out
+of reset and the acknowledge low. After a fabric reset the first request
+waits four fabric cycles.
 
 3 Slice Pipeline
 ================

@@ -36,6 +36,7 @@ module wcb_register_core (
   localparam logic [2:0] MBIST_FAIL2  = 3'd6;
 
   logic        request_sync;
+  logic        armed;
   logic        execute;
   logic        write_control;
   logic [2:0]  slice_select;
@@ -53,20 +54,30 @@ module wcb_register_core (
     .data_out (request_sync)
   );
 
-  assign execute       = request_sync & ~acknowledge & ~reset;
+  assign execute       = request_sync & ~acknowledge & armed & ~reset;
   assign write_control = held_write & ~held_address[5] & (held_address[2:0] == CONTROL);
 
   // --------------------------------------------------------------------------
   // Acknowledge
   // --------------------------------------------------------------------------
 
+  // A core reset clears acknowledge while the fabric side may still hold the
+  // request and be sampling read_data. A request that is high at a reset
+  // edge is therefore acknowledged again but not executed, and the next one
+  // runs only after request_sync has been seen low.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= ~request_sync;
+    end else if (~request_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
-    end else if (execute) begin
-      acknowledge <= 1'b1;
-    end else if (~request_sync) begin
-      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_sync;
     end
   end
 
