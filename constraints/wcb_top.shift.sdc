@@ -10,8 +10,9 @@ set_units -time ps -capacitance fF
 
 # Shift mode: test mode on
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: scan enable high
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free. It switches between shift and capture at this
+# clock, so its paths to the scan flops and clock gates are timed here.
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -94,6 +95,7 @@ set_output_delay {*}$fabric -min 0    $fabric_outputs
 # period, and hold between unrelated edges is not checked.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-# The core reset pin and mbist_mode also reach the fabric synchronizers.
+# The core reset pin and mbist_mode also reach the fabric synchronizers,
+# and scan_en the fabric chain's scan flops.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -154,9 +154,8 @@ release_*, release_ack_*                clk_core     500 ps        south
 ahb_*                                   clk_fabric   1.1 ns        south
 rst_fabric_n                            clk_fabric   450 ps        south
 rst_core_n, mbist_mode, test_mode       clk_core     450 ps        south
-scan_en                                 clk_core     450 ps        south
 mbist_done, mbist_fail                  clk_core     380 ps        south
-scan_in, scan_out                       shift        3.0 ns        south
+scan_en, scan_in, scan_out              shift        3.0 ns        south
 ======================================  ===========  ============  ========
 
 A drain beat is line aligned, so drain_addr bits 5:0 of every slice are tied

@@ -24,6 +24,12 @@ if {$routed} {
 # count into every arc from the clock port.
 set ::env(WCB_TIMING_VIEWS) 1
 read_sdc $::env(SLICE_SDC_FILE)
+
+# The flow's SDC leaves out the setup of scan_en, which shift times. The
+# view keeps that arc, so that the top's shift mode times scan_en up to the
+# slice pin.
+unset_path_exceptions -setup -from [get_ports scan_en]
+
 if {$routed} {
   set_propagated_clock [all_clocks]
 }

@@ -19,8 +19,9 @@ export TOP_SDC_FILE    = $(SDC_FILE)
 # Runs repeat exactly only at a fixed thread count.
 export NUM_CORES       = 12
 
-# The flow times scan enable and BIST paths in the same run as the
-# functional ones, so the SDC leaves scan_en and mbist_mode free when set.
+# The flow repairs the test and BIST paths in the same run as the
+# functional ones, so the functional SDC leaves test_mode, scan_en and
+# mbist_mode free when this is set. The setup of scan_en is timed in shift.
 export TOP_ALL_MODES   = 1
 
 # ----------------------------------------------------------------------------
