@@ -27,6 +27,7 @@ include flow/wcb_slice.mk
 include flow/wcb_top.mk
 -include scripts/checks.mk
 -include scripts/ir.mk
+-include scripts/handoff.mk
 -include scripts/final_sim.mk
 -include formal/formal.mk
 -include murphi/model.mk
@@ -76,7 +77,7 @@ ci:
 	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=placed ci-steps
 
 ci-steps: model-test function-slice function-top early-slice early-top floorplan-selftest check-selftest \
-          check-layout-selftest-slice ir-selftest formal-exceptions exception-checks-selftest
+          check-layout-selftest-slice ir-selftest handoff-sdc-selftest formal-exceptions exception-checks-selftest
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -124,8 +125,8 @@ handoff: slice-views top-final
 	mkdir -p $(HANDOFF)/wcb_slice $(HANDOFF)/wcb_top
 	cp $(SLICE_VIEWS)/wcb_slice.lef $(SLICE_VIEWS)/wcb_slice_*.lib $(SLICE_VIEWS)/wcb_slice.gds \
 	   $(SLICE_VIEWS)/wcb_slice.v $(SLICE_RESULT)/6_final.spef $(HANDOFF)/wcb_slice/
-	cp constraints/wcb_slice.*.sdc $(HANDOFF)/wcb_slice/
 	cp $(TOP_WORK)/final.gds $(TOP_RESULT)/6_final.v $(TOP_RESULT)/6_final.spef $(HANDOFF)/wcb_top/
-	cp constraints/wcb_top.*.sdc $(HANDOFF)/wcb_top/
+	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-sdc-check
 	$(MAKE) --no-print-directory handoff-extras
 	$(MAKE) --no-print-directory handoff-manifest

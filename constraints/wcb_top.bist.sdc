@@ -15,4 +15,4 @@ set_case_analysis 0 [get_ports scan_en]
 # BIST mode: memory BIST on
 set_case_analysis 1 [get_ports mbist_mode]
 
-source constraints/wcb_top.mission.sdc
+source [file join [file dirname [info script]] wcb_top.mission.sdc]

@@ -20,7 +20,7 @@ if {![info exists ::env(TOP_ALL_MODES)]} {
   set_case_analysis 0 [get_ports mbist_mode]
 }
 
-source constraints/wcb_top.mission.sdc
+source [file join [file dirname [info script]] wcb_top.mission.sdc]
 
 # ----------------------------------------------------------------------------
 # Flow only

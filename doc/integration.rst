@@ -44,8 +44,17 @@ LEF        one                          abstract with signal and power pins; M6 
 Liberty    SS, TT, FF                   timing model of the ports, from the final SPEF
 Netlist    one                          final Verilog netlist after scan stitching
 SPEF       one                          parasitics of the final layout, one RC set
-SDC        func, shift, bist            the constraints that the block was closed with
+SDC        func, shift, bist            the sign-off constraints, written from the layout
 =========  ===========================  ===============================================
+
+Each SDC is written by OpenSTA from the final database, its SPEF and the
+mode's own constraints, and its first line names the script that wrote it.
+It sources no other file, and every budget and bound in it is a number. A
+port delay names a reference register, the one whose clock arrival is
+nearest the registers' mean at every corner, and the file's header gives
+that mean for each clock at SS, FF and TT. Before the hand-off is complete,
+each SDC is read in a plain OpenSTA session in an empty folder, with only
+the hand-off netlist and Liberty, and any error or unknown object fails it.
 
 3 Pin Map
 =========
@@ -140,7 +149,8 @@ still.
 =============
 
 Each port budget is the delay outside the block, counted from the mean clock
-arrival at the block's registers. The budgets assume a BUFx4_ASAP7_75t_L
+arrival at the block's registers, which the hand-off SDC gives as the clock
+arrival at its reference register (section 2). The budgets assume a BUFx4_ASAP7_75t_L
 driver and a 5 fF load on every port. The flow places 10,796 port buffers
 beside the pins (run signoff-f70d5f8). The budgets are given in the
 following table.

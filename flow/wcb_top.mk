@@ -10,7 +10,6 @@ TOP_RESULT   := $(TOP_WORK)/results/asap7/wcb_top/base
 TOP_PLAN     := $(TOP_WORK)/floorplan
 SLICE_VIEWS  ?= $(PROJECT_ROOT)/build/views
 
-# The SDC sources its common part from the project root.
 TOP_ORFS = cd $(PROJECT_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
              FLOORPLAN_DIR=$(TOP_PLAN) SLICE_VIEWS=$(SLICE_VIEWS)

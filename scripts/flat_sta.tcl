@@ -70,10 +70,8 @@ if {[catch {
   # Constraints
   # ----------------------------------------------------------------------------
 
-  # The SDC measures its port budgets from the built tree, and sources its
-  # common part from the project root.
+  # The SDC measures its port budgets from the built tree.
   set ::clock_tree_built 1
-  cd [need FLAT_ROOT]
   source [need_file [need FLAT_SDC]]
   stamp "read sdc $::env(FLAT_SDC)"
 

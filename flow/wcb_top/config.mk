@@ -14,8 +14,8 @@ export DESIGN_NAME     = wcb_top
 export DESIGN_NICKNAME = wcb_top
 export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
-export SDC_FILE        = $(PROJECT_ROOT)/constraints/wcb_top.func.sdc
-export TOP_SDC_FILE    = $(SDC_FILE)
+export TOP_SDC_FILE    = $(PROJECT_ROOT)/constraints/wcb_top.func.sdc
+export SDC_FILE        = $(TOP_FLOW)/flow.sdc
 # Runs repeat exactly only at a fixed thread count.
 export NUM_CORES       = 12
 
