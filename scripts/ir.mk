@@ -35,8 +35,9 @@ ir-maps:
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# The virus activity is the workload run's, as sign-off annotated it for
-# power and IR, with the bench's log of that run.
+# The virus activity is that of the workload run's steady-state window, as
+# sign-off annotated it for power and IR, with the bench's log of that run.
+# ir-report refuses a sign-off run whose power counted the whole workload.
 handoff-extras: ir-report ir-maps
 	mkdir -p $(HANDOFF)/wcb_slice/activity $(HANDOFF)/wcb_top/activity $(HANDOFF)/ir
 	cp $(SLICE_SIGNOFF_OUT)/activity/activity.tcl $(SLICE_SIGNOFF_OUT)/activity/run.log $(HANDOFF)/wcb_slice/activity/
@@ -69,6 +70,8 @@ ir-selftest:
 	  --run case $(IR_CASE_OUT),2,has no ir check)
 	@$(call ir_expect,$(IR_REPORT) --slice $(IR_CASES)/good/wcb_slice --top $(IR_CASES)/over_limit/wcb_top \
 	  --run case $(IR_CASE_OUT),1,over the limit: wcb_top VSS)
+	@$(call ir_expect,$(IR_REPORT) --slice $(IR_CASES)/good/wcb_slice --top $(IR_CASES)/whole_run/wcb_top \
+	  --run case $(IR_CASE_OUT),2,not the virus window)
 	@$(call ir_expect,$(IR_MAP) --signoff $(IR_CASES)/truncated/wcb_slice --level wcb_slice --run case \
 	  --output $(IR_WORK)/selftest,2,does not end with a full line)
 	@$(call ir_expect,python3 $(IR_ROOT)/scripts/handoff_manifest.py --handoff $(IR_WORK)/selftest/absent \

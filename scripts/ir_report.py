@@ -27,6 +27,14 @@ DROP_ITEM = re.compile(r"^(?P<pct>[-\d.e+]+) % \(at most (?P<limit>[-\d.e+]+)\),
                        r"(?P<node>.+) \((?P<x>[-\d.e+]+), (?P<y>[-\d.e+]+)\)$")
 SLICE_POWER_NOTE = re.compile(r"each (?P<master>\S+) counts with the (?P<mw>[\d.]+) mW of its own run")
 
+# The virus power is the workload run's steady-state window, whose ends the
+# testbench prints. Sign-off's power check notes the window that it
+# counted, to six digits.
+WINDOW_NOTE = re.compile(r"activity is counted from (?P<start>[-\d.e+]+) to (?P<end>[-\d.e+]+) ns of the run's "
+                         r"(?P<length>[-\d.e+]+)")
+WINDOW_FIGURES = ("bench_virus_window_start_ns", "bench_virus_window_end_ns")
+WINDOW_SLACK_NS = 0.01
+
 # A run writes its marker first and report.json last; a file outside that
 # window was not written by the same run.
 RUN_WINDOW_S = 2.0
@@ -201,6 +209,22 @@ def timing(report):
     return rows
 
 
+def virus_window(name, report):
+    notes = report["checks"]["power"].get("notes", [])
+    found = [match for note in notes for match in [WINDOW_NOTE.search(note)] if match]
+    if not found:
+        raise InputError(f"{name}: the power check counted the whole workload run, not the virus window")
+    counted = (float(found[0]["start"]), float(found[0]["end"]))
+    for key, value in zip(WINDOW_FIGURES, counted):
+        if key not in report["figures"]:
+            raise InputError(f"{name}: report.json has no figure {key}, so the virus window is not known")
+        if abs(report["figures"][key] - value) > WINDOW_SLACK_NS:
+            raise InputError(f"{name}: activity counted from {counted[0]:g} to {counted[1]:g} ns, but the virus "
+                             f"window is {report['figures'][WINDOW_FIGURES[0]]:g} to "
+                             f"{report['figures'][WINDOW_FIGURES[1]]:g} ns")
+    return counted
+
+
 def read_level(name, folder, keep_nodes=False):
     folder = Path(folder)
     if not folder.is_dir():
@@ -265,7 +289,8 @@ def read_level(name, folder, keep_nodes=False):
     same_run(folder, [folder / "ir" / f"{net}.{kind}" for net in RAILS for kind in ("log", "voltage.csv", "current.csv")])
     power_item = next((item["text"] for item in report["checks"]["power"]["items"] if item["name"] == "total"), "")
     return {"name": name, "folder": folder.resolve(), "report": report, "supply_v": supply_v,
-            "power_mw": figures["power_mw"], "power_text": power_item, "database": routed_database(report),
+            "power_mw": figures["power_mw"], "power_text": power_item, "window": virus_window(name, report),
+            "database": routed_database(report),
             "rails": rails, "timing": timing(report), "ir_status": ir["status"],
             "ir_items": [item for item in ir["items"] if not item["name"].startswith("drop/")],
             "ir_notes": ir.get("notes", []), "power_notes": report["checks"]["power"].get("notes", []),
@@ -282,6 +307,10 @@ def check_hierarchy(slice_level, top_level):
     if not counted:
         raise InputError(f"{top_level['name']}: its power check does not say which {block} run it counted")
     agree(slice_level["power_mw"], counted[0]["mw"], f"power of {block} counted at the top")
+    if any(abs(low - high) > WINDOW_SLACK_NS for low, high in zip(slice_level["window"], top_level["window"])):
+        raise InputError("the levels' activity comes from different windows: "
+                         f"{slice_level['window'][0]:g} to {slice_level['window'][1]:g} ns and "
+                         f"{top_level['window'][0]:g} to {top_level['window'][1]:g} ns")
     if abs(slice_level["supply_v"] - top_level["supply_v"]) > 1e-6:
         raise InputError(f"supplies differ: {slice_level['supply_v']} V and {top_level['supply_v']} V")
     slices = sorted(instance for instance in top_level["rails"]["VDD"]["by_instance"]
@@ -347,10 +376,12 @@ def write_report(path, levels, slices, rails, sums, run, limit_pct, factor):
     lines += ["Each level's figures come from one sign-off run, whose report.json gives the timing and",
               "whose ir folder gives the drop, both on the routed database named below. The supply is",
               f"{top_level['supply_v']:.3f} V, as the solver's VDD log and the figures of report.json give it.",
-              "The following table lists the runs.", ""]
-    lines += table(["Level", "Verdict", "Routed database", "sha256", "Power", "Workload"],
+              "Power and drop take the activity of the workload run's steady-state window, the virus,",
+              "as each power check notes it. The following table lists the runs.", ""]
+    lines += table(["Level", "Verdict", "Routed database", "sha256", "Power", "Workload", "Window"],
                    [[level["name"], level["report"]["verdict"], level["database"][0], level["database"][1][:16],
-                     f"{level['power_mw']:.2f} mW", level["power_text"].split(" on the run ")[-1] or "not stated"]
+                     f"{level['power_mw']:.2f} mW", level["power_text"].split(" on the run ")[-1] or "not stated",
+                     f"{level['window'][0]:g} to {level['window'][1]:g} ns"]
                     for level in levels])
 
     lines += heading("2 Drop per Rail", "=")
