@@ -169,6 +169,8 @@ module wcb_tb;
   longint bist_cycles     = 0;
   int     test_edges      = 0;
   int     fabric_hold_edges = 0;
+  int     fabric_last_hold  = 0;
+  int     fabric_open_edges = 0;
   bit     core_judged     = 1'b0;
   bit     fabric_judged   = 1'b0;
   string  test_name       = "";
@@ -494,11 +496,13 @@ module wcb_tb;
   int  ahb_address_ticket  = -1;
   int  ahb_data_ticket     = -1;
   int  ahb_accepted_ticket = -1;
+  real ahb_accepted_ns     = 0.0;
   int  ahb_next_ticket     = 0;
   int  ahb_data_cycles     = 0;
   bit  ahb_address_busy    = 1'b0;
   bit  ahb_data_busy       = 1'b0;
   bit  ahb_pipelined       = 1'b0;
+  bit  ahb_manual          = 1'b0;
 
   always @(posedge clk_fabric) begin
     wcb_tb_pkg::ahb_response_t response;
@@ -507,6 +511,12 @@ module wcb_tb;
     fabric_hold_edges = !rst_fabric_n ? fabric_hold_edges + 1 : 0;
     if (fabric_hold_edges > RESET_ENTRY_EDGES)
       fabric_judged = 1'b1;
+    if (!rst_fabric_n) begin
+      fabric_last_hold  = fabric_hold_edges;
+      fabric_open_edges = 0;
+    end else begin
+      fabric_open_edges++;
+    end
 
     // Response form
     if (fabric_judged && fabric_hold_edges == 0) begin
@@ -514,9 +524,16 @@ module wcb_tb;
         fail($sformatf("fabric cycle %0d: unknown hreadyout or hresp", fabric_cycle));
       if (ahb_hreadyout && ahb_hresp && !(!last_hreadyout && last_hresp))
         fail($sformatf("fabric cycle %0d: ERROR response without its first cycle", fabric_cycle));
-      if (!ahb_hreadyout && !ahb_data_busy)
+      if (!ahb_hreadyout && !ahb_data_busy && !ahb_manual)
         fail($sformatf("fabric cycle %0d: hreadyout low with no transfer in its data phase", fabric_cycle));
     end
+
+    // Reset response in every cycle from F3 to G3
+    if (fabric_judged && !ahb_manual && fabric_last_hold >= RESET_ENTRY_EDGES &&
+        (fabric_hold_edges > RESET_ENTRY_EDGES || (fabric_open_edges > 0 && fabric_open_edges <= RESET_ENTRY_EDGES)) &&
+        (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail($sformatf("fabric cycle %0d: HREADYOUT %b HRESP %b in a fabric reset (%0d edges low, %0d high)", fabric_cycle,
+                     ahb_hreadyout, ahb_hresp, fabric_last_hold, fabric_open_edges));
     last_hreadyout = ahb_hreadyout;
     last_hresp     = ahb_hresp;
 
@@ -543,6 +560,7 @@ module wcb_tb;
         ahb_data_item       = ahb_address_item;
         ahb_data_ticket     = ahb_address_ticket;
         ahb_accepted_ticket = ahb_address_ticket;
+        ahb_accepted_ns     = $realtime;
         ahb_data_cycles     = 0;
         ahb_data_busy       = 1'b1;
         ahb_address_busy    = 1'b0;
@@ -552,22 +570,25 @@ module wcb_tb;
     end
   end
 
+  // The master stands aside while a run drives the bus by hand
   always @(negedge clk_fabric) begin
     #0.05;
-    if (!ahb_address_busy && ahb_queue.size() > 0 && rst_fabric_n && (ahb_pipelined || !ahb_data_busy)) begin
-      ahb_address_item   = ahb_queue.pop_front();
-      ahb_address_ticket = ahb_queue_ticket.pop_front();
-      ahb_address_busy   = 1'b1;
+    if (!ahb_manual) begin
+      if (!ahb_address_busy && ahb_queue.size() > 0 && rst_fabric_n && (ahb_pipelined || !ahb_data_busy)) begin
+        ahb_address_item   = ahb_queue.pop_front();
+        ahb_address_ticket = ahb_queue_ticket.pop_front();
+        ahb_address_busy   = 1'b1;
+      end
+      ahb_hsel   = ahb_address_busy;
+      ahb_htrans = ahb_address_busy ? ahb_address_item.trans : 2'b00;
+      if (ahb_address_busy) begin
+        ahb_haddr  = ahb_address_item.addr;
+        ahb_hwrite = ahb_address_item.write;
+        ahb_hsize  = ahb_address_item.size;
+      end
+      if (ahb_data_busy && ahb_data_item.write)
+        ahb_hwdata = ahb_data_item.wdata;
     end
-    ahb_hsel   = ahb_address_busy;
-    ahb_htrans = ahb_address_busy ? ahb_address_item.trans : 2'b00;
-    if (ahb_address_busy) begin
-      ahb_haddr  = ahb_address_item.addr;
-      ahb_hwrite = ahb_address_item.write;
-      ahb_hsize  = ahb_address_item.size;
-    end
-    if (ahb_data_busy && ahb_data_item.write)
-      ahb_hwdata = ahb_data_item.wdata;
   end
 
   function automatic int ahb_submit(bit write, bit [11:0] addr, bit [31:0] wdata,
@@ -812,6 +833,21 @@ module wcb_tb;
   function automatic void expect_cycle(string what, longint seen, longint planned);
     if (seen != planned)
       fail($sformatf("%s at cycle %0d, planned %0d", what, seen, planned));
+  endfunction
+
+  // Regions listed in allocation order, one entry each, must start to drain
+  // in that order, and none may leave while an older one stays
+  function automatic void expect_drain_order(int s, region_t regions[$], string what);
+    longint older;
+    longint younger;
+    for (int i = 1; i < regions.size(); i++) begin
+      older   = board[s].first_drained_cycle(regions[i - 1]);
+      younger = board[s].first_drained_cycle(regions[i]);
+      if (younger >= 0 && (older < 0 || older > younger))
+        fail($sformatf("slice %0d: %s: region %h, allocated %0d of %0d, drained at cycle %0d, the older region %h %s",
+                       s, what, regions[i], i + 1, regions.size(), younger, regions[i - 1],
+                       older < 0 ? "not at all" : $sformatf("at cycle %0d", older)));
+    end
   endfunction
 
   // ==========================================================================
@@ -1116,7 +1152,7 @@ module wcb_tb;
     int  waited;
     bit  write;
     real fall_ns;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 16000;
     reset_all();
     set_ready_all(90);
     traffic_on = 1'b1;
@@ -1214,7 +1250,157 @@ module wcb_tb;
     drain_everything();
     for (int s = 0; s < SLICES; s++)
       expect_read(occupancy_register(s), 32'd0, $sformatf("OCC[%0d] after the resets", s));
+
+    one_edge_holds();
+    one_edge_resets_in_register_access();
     finish_run();
+  endtask
+
+  // One-edge holds around a release's completion
+  // Every slice drains one line of scope 5 for a release, and a one-edge
+  // core reset or BIST hold lands from five edges before the fourth beat to
+  // four after it. Every slice takes a store to a fresh region at each of
+  // E1 to E3. The release is lost and may never be acknowledged. Each hold
+  // is followed by two releases, each with one half of the column stalled,
+  // so that a done pulse of the lost release from either half shows as an
+  // early acknowledgment. OCC must read 0 once the table is empty.
+  task automatic one_edge_holds();
+    region_t tag;
+    longint  start;
+    longint  hold_edge_planned;
+    longint  acked;
+    int      drain_delay;
+    int      offset;
+    bit      bist;
+    string   what;
+    set_ready_all(100);
+    drain_delay = 0;
+    for (int step = -1; step < 20; step++) begin
+      bist   = step >= 10;
+      offset = step % 10 - 5;
+      what   = $sformatf("one-edge %s %0d edges from the last beat", bist ? "BIST hold" : "core reset", offset);
+      tag = 32'h3B00_0000 + region_t'((step + 1) << 4);
+      start = cycle + 4;
+      for (int s = 0; s < SLICES; s++)
+        push_store(s, line_address(tag + region_t'(s << 12), 1), 64'hFF, 4'd5, start);
+      push_release(4'd5, start + 7);
+
+      // The first release runs undisturbed and times the drain
+      if (step < 0) begin
+        acked = release_ack_count;
+        wait_release_acks(acked + 1, 100, "release before the one-edge holds");
+        for (int s = 0; s < SLICES; s++)
+          if (board[s].last_group_cycle - last_release_cycle > drain_delay)
+            drain_delay = int'(board[s].last_group_cycle - last_release_cycle);
+        tick(10);
+        continue;
+      end
+
+      hold_edge_planned = start + 7 + drain_delay + offset;
+      for (int s = 0; s < SLICES; s++)
+        for (int step_edge = 0; step_edge < RESET_ENTRY_EDGES; step_edge++)
+          push_store(s, line_address(tag + region_t'(s << 12) + region_t'(4 + step_edge), 2), random_be(0), 4'd7,
+                     hold_edge_planned + step_edge);
+      while (cycle < hold_edge_planned - 1)
+        tick();
+      set_hold_pin(bist, bist);
+      tick();
+      set_hold_pin(bist, !bist);
+      expect_cycle({what, ": release"}, last_release_cycle, start + 7);
+      for (int s = 0; s < SLICES; s++)
+        expect_cycle($sformatf("%s: slice %0d store at E1", what, s), board[s].last_store_cycle, hold_edge_planned);
+      tick(12);
+
+      for (int half = 0; half < 2; half++) begin
+        start = cycle + 4;
+        for (int s = 0; s < SLICES; s++) begin
+          push_store(s, line_address(tag + region_t'(s << 12) + region_t'(2 + half), 0), 64'hFF, 4'd5, start);
+          drain_policy[s].low_until = s / 4 == half ? start + 20 : 0;
+        end
+        acked = release_ack_count;
+        push_release(4'd5, start + 1);
+        wait_release_acks(acked + 1, 100, {what, ": later release"});
+      end
+      tick(4);
+    end
+
+    drain_everything();
+    for (int s = 0; s < SLICES; s++)
+      expect_read(occupancy_register(s), 32'd0, $sformatf("OCC[%0d] after one-edge holds", s));
+  endtask
+
+  // One-edge core resets in a register access
+  // A CTRL write of 0 (the reset value is 1), or an OCC[0] read with two
+  // regions buffered, meets a one-edge core reset at a sweep of offsets from
+  // its address phase. The core may execute each request once. An OKAY
+  // answer comes two fabric edges or more after the acknowledge rose, so a
+  // reset whose E4 falls later than that came after the execution. CTRL
+  // must then read 1, and the read must return the count from before the
+  // reset. Other outcomes depend on when the core side saw the request.
+  task automatic one_edge_resets_in_register_access();
+    wcb_tb_pkg::ahb_response_t response;
+    bit [31:0] control;
+    bit        okay;
+    bit        write;
+    bit        executed;
+    real       offset_ns;
+    real       address_ns;
+    real       first_edge_ns;
+    real       answer_ns;
+    int        ticket;
+    string     what;
+    set_ready_all(100);
+    for (int episode = 0; episode < 36; episode++) begin
+      write     = episode < 18;
+      offset_ns = 0.5 * (episode % 18);
+      what      = $sformatf("%s with a one-edge core reset %0.1f ns after its address phase",
+                            write ? string'("CTRL write of 0") : string'("OCC[0] read"), offset_ns);
+
+      // Two open regions in slice 0
+      if (!write) begin
+        drain_policy[0].low_until = 1 << 30;
+        for (int region = 0; region < 2; region++)
+          push_store(0, line_address(32'h3B80_0000 + region_t'(episode << 4) + region_t'(region), 0), random_be(0),
+                     4'd8);
+        wait_queues_empty(40, "OCC setup");
+        tick(20);
+      end
+
+      ticket = ahb_submit(write, write ? REG_CTRL : occupancy_register(0), 32'h0);
+      while (ahb_accepted_ticket < ticket)
+        @(posedge clk_fabric);
+      address_ns = ahb_accepted_ns;
+      if (address_ns + offset_ns > $realtime)
+        #(address_ns + offset_ns - $realtime);
+      clear_of_core_edge();
+      set_hold_pin(1'b0, 1'b0);
+      @(posedge clk_core);
+      first_edge_ns = $realtime;
+      #0.3;
+      set_hold_pin(1'b0, 1'b1);
+      ahb_wait(ticket, response, 40);
+      answer_ns = address_ns + fabric_period_ns * response.cycles;
+      executed = response.status == AHB_OKAY &&
+                 first_edge_ns + RESET_ENTRY_EDGES * core_period_ns > answer_ns - 2.0 * fabric_period_ns;
+
+      wait_core_out_of_reset();
+      ahb_read(REG_CTRL, control, okay);
+      if (!okay)
+        fail($sformatf("episode %0d: CTRL read after a one-edge core reset failed", episode));
+      if (response.status == AHB_ABORTED)
+        fail($sformatf("episode %0d: %s did not complete", episode, what));
+      else if (control != 32'h1 && !(write && !executed && control == 32'h0))
+        fail($sformatf("episode %0d: CTRL reads %h after a %s, answered %s %0.2f ns after E1",
+                       episode, control, what, response.status.name(), answer_ns - first_edge_ns));
+      if (!write && executed && response.rdata != 32'd2)
+        fail($sformatf("episode %0d: %s, answered OKAY %0.2f ns after E1, returned %h with two regions buffered",
+                       episode, what, answer_ns - first_edge_ns, response.rdata));
+      if (!write) begin
+        expect_read(occupancy_register(0), 32'd0, "OCC[0] after a one-edge core reset");
+        drain_policy[0].low_until = 0;
+      end
+      tick(10);
+    end
   endtask
 
   // ==========================================================================
@@ -1241,6 +1427,123 @@ module wcb_tb;
                      board[0].pending_scopes()));
     traffic_on = 1'b1;
     tick(20);
+  endtask
+
+  // Transfers while the fabric is held in reset
+  // The bus is driven by hand with HREADY taken from HREADYOUT, so an
+  // address phase holds while HREADYOUT is 0. Every cycle must answer
+  // HREADYOUT 1 and OKAY, and the write of 0 must leave CTRL as it was.
+  // The first access served after the reset is a CTRL read sampled at G3.
+  task automatic transfers_in_fabric_reset();
+    wcb_tb_pkg::ahb_request_t phases[$];
+    wcb_tb_pkg::ahb_request_t idle;
+    string     names[$];
+    bit [31:0] control;
+    bit        okay;
+    bit        data_write;
+    bit [31:0] data_value;
+    string     data_name;
+    int        phase;
+    int        cycles;
+    ahb_read(REG_CTRL, control, okay);
+    if (!okay)
+      fail($sformatf("fabric cycle %0d: CTRL read before the fabric reset failed", fabric_cycle));
+
+    @(posedge clk_fabric);
+    #0.3;
+    rst_fabric_n = 1'b0;
+    repeat (12)
+      @(posedge clk_fabric);
+
+    // Word reads of ID and CTRL, a halfword read, a write of 0 to CTRL
+    idle = '{write: 1'b0, addr: 12'h000, size: 3'b010, trans: 2'b00, wdata: 32'd0};
+    phases.push_back('{write: 1'b0, addr: REG_ID, size: 3'b010, trans: 2'b10, wdata: 32'd0});
+    names.push_back("ID read");
+    phases.push_back(idle);
+    names.push_back("IDLE");
+    phases.push_back('{write: 1'b0, addr: REG_CTRL, size: 3'b010, trans: 2'b10, wdata: 32'd0});
+    names.push_back("CTRL read");
+    phases.push_back(idle);
+    names.push_back("IDLE");
+    phases.push_back('{write: 1'b0, addr: 12'h01A, size: 3'b001, trans: 2'b10, wdata: 32'd0});
+    names.push_back("halfword read of 01A");
+    phases.push_back(idle);
+    names.push_back("IDLE");
+    phases.push_back('{write: 1'b1, addr: REG_CTRL, size: 3'b010, trans: 2'b10, wdata: 32'd0});
+    names.push_back("CTRL write");
+    phases.push_back(idle);
+    names.push_back("IDLE");
+    phases.push_back(idle);
+    names.push_back("IDLE");
+
+    ahb_manual = 1'b1;
+    data_write = 1'b0;
+    data_value = 32'd0;
+    data_name  = "no transfer";
+    phase  = 0;
+    cycles = 0;
+    while (phase < phases.size() && cycles < 40) begin
+      @(negedge clk_fabric);
+      #0.05;
+      ahb_hsel   = 1'b1;
+      ahb_htrans = phases[phase].trans;
+      ahb_haddr  = phases[phase].addr;
+      ahb_hwrite = phases[phase].write;
+      ahb_hsize  = phases[phase].size;
+      if (data_write)
+        ahb_hwdata = data_value;
+      @(posedge clk_fabric);
+      cycles++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("fabric cycle %0d: HREADYOUT %b HRESP %b in fabric reset, address phase %s, data phase %s",
+                       fabric_cycle, ahb_hreadyout, ahb_hresp, names[phase], data_name));
+      if (ahb_hreadyout === 1'b1) begin
+        data_write = phases[phase].write && phases[phase].trans[1];
+        data_value = phases[phase].wdata;
+        data_name  = phases[phase].trans[1] ? names[phase] : "no transfer";
+        phase++;
+      end
+    end
+    if (phase < phases.size())
+      fail($sformatf("fabric cycle %0d: transfers in fabric reset stuck at %s", fabric_cycle, names[phase]));
+    @(negedge clk_fabric);
+    #0.05;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+
+    // The first access served is the one sampled at G3
+    repeat (4)
+      @(posedge clk_fabric);
+    #0.3;
+    rst_fabric_n = 1'b1;
+    for (int edge_after = 1; edge_after <= RESET_ENTRY_EDGES; edge_after++) begin
+      @(negedge clk_fabric);
+      #0.05;
+      ahb_hsel   = 1'b1;
+      ahb_htrans = edge_after == RESET_ENTRY_EDGES ? 2'b10 : 2'b00;
+      ahb_haddr  = REG_CTRL;
+      ahb_hwrite = 1'b0;
+      ahb_hsize  = 3'b010;
+      @(posedge clk_fabric);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("fabric cycle %0d: HREADYOUT %b HRESP %b at G%0d of a fabric reset", fabric_cycle,
+                       ahb_hreadyout, ahb_hresp, edge_after));
+    end
+    @(negedge clk_fabric);
+    #0.05;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    cycles = 1;
+    @(posedge clk_fabric);
+    while (ahb_hreadyout !== 1'b1 && cycles < 40) begin
+      @(posedge clk_fabric);
+      cycles++;
+    end
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== control)
+      fail($sformatf("fabric cycle %0d: CTRL read sampled at G3 of a fabric reset answered HREADYOUT %b HRESP %b data %h after %0d cycles, expected OKAY %h",
+                     fabric_cycle, ahb_hreadyout, ahb_hresp, ahb_hrdata, cycles, control));
+    ahb_manual = 1'b0;
+    expect_read(REG_CTRL, control, "CTRL after a write in fabric reset");
   endtask
 
   task automatic test_reset_fabric();
@@ -1328,6 +1631,8 @@ module wcb_tb;
 
     traffic_on = 1'b0;
     stop_traffic();
+    expect_write(REG_CTRL, 32'h1, "CTRL");
+    transfers_in_fabric_reset();
     finish_run();
   endtask
 
@@ -1495,6 +1800,7 @@ module wcb_tb;
   // ==========================================================================
   task automatic test_release_order();
     region_t    tag[SLICES];
+    region_t    regions[$];
     wcb_tb_pkg::image_t seen;
     bit [511:0] data;
     bit [63:0]  be;
@@ -1599,6 +1905,29 @@ module wcb_tb;
                        image_difference(board[s].l2_image(32'h3420_0000 + region_t'(s)),
                                         board[s].expected_image(32'h3420_0000 + region_t'(s)))));
     end
+
+    // Open entries of a release leave oldest first
+    // Three open entries of scope 10 are named by a release, and a fourth
+    // store of scope 10 comes RELEASE_LATENCY cycles after the handshake,
+    // so its entry is allocated in the cycle the slice takes the snapshot.
+    start = cycle + 10;
+    acked = release_ack_count;
+    for (int s = 0; s < SLICES; s++)
+      for (int region = 0; region < 4; region++)
+        push_store(s, line_address(32'h3440_0000 + region_t'(s << 4) + region_t'(region), region), random_be(0), 4'd10,
+                   region < 3 ? start - 6 + region : start + RELEASE_LATENCY);
+    push_release(4'd10, start);
+    wait_release_acks(acked + 1, 80, "release of four open entries");
+    expect_cycle("release of four open entries", last_release_cycle, start);
+    for (int s = 0; s < SLICES; s++) begin
+      regions.delete();
+      for (int region = 0; region < 4; region++)
+        regions.push_back(32'h3440_0000 + region_t'(s << 4) + region_t'(region));
+      expect_cycle($sformatf("slice %0d store in the snapshot cycle", s), board[s].last_store_cycle,
+                   start + RELEASE_LATENCY);
+      expect_drain_order(s, regions, "release of four open entries");
+    end
+    tick(10);
 
     // Many releases against uneven drains, acknowledgments in order
     traffic_scopes = 6;
@@ -1812,8 +2141,10 @@ module wcb_tb;
     longint  stores_before[SLICES];
     longint  beats_before[SLICES];
     region_t last_region[SLICES];
+    region_t regions[$];
     int      waited;
     longint  acked;
+    longint  start;
     wcb_tb_pkg::image_t image;
     watchdog_cycles = 12000;
     reset_all();
@@ -1925,11 +2256,45 @@ module wcb_tb;
         fail($sformatf("slice %0d: %0d beats drained with the table at %0d entries, expected one to four regions",
                        s, board[s].beats - beats_before[s], entries - 4));
 
+    // Oldest first at the fill threshold
+    // Open regions fill all but five entries behind a stalled drain. One
+    // more brings the table to ENTRIES-4, so every entry is eligible, and
+    // another follows at the next edge. drain_ready rises 30 cycles later,
+    // and the regions must leave in allocation order.
+    drain_everything();
+    for (int s = 0; s < SLICES; s++) begin
+      drain_policy[s].low_until = 1 << 30;
+      for (int region = 0; region < entries - 5; region++)
+        push_store(s, line_address(32'h36D0_0000 + region_t'(s << 8) + region_t'(region), region % 4), random_be(0),
+                   4'd4);
+    end
+    wait_queues_empty(200, "open regions below the fill threshold");
+    tick(20);
+    start = cycle + 3;
+    for (int s = 0; s < SLICES; s++) begin
+      push_store(s, line_address(32'h36D0_0000 + region_t'(s << 8) + region_t'(entries - 5), 0), random_be(0), 4'd4,
+                 start);
+      push_store(s, line_address(32'h36D0_0000 + region_t'(s << 8) + region_t'(entries - 4), 1), random_be(0), 4'd4,
+                 start + 1);
+      drain_policy[s].low_until = start + 31;
+    end
+    tick(100);
+    for (int s = 0; s < SLICES; s++) begin
+      regions.delete();
+      for (int region = 0; region < entries - 3; region++)
+        regions.push_back(32'h36D0_0000 + region_t'(s << 8) + region_t'(region));
+      expect_cycle($sformatf("slice %0d store after the fill threshold", s), board[s].last_store_cycle, start + 1);
+      if (board[s].first_drained_cycle(regions[0]) < 0)
+        fail($sformatf("slice %0d: oldest region not drained with the table at %0d entries", s, entries - 3));
+      expect_drain_order(s, regions, "fill threshold");
+    end
+
     // Every entry, each line short in turn
     // Regions one byte short in one line fill all but the top five entries
-    // and may not drain. A release names them behind a stalled drain before
-    // five more take the top entries, since a new entry may rank as oldest
-    // in its allocation cycle, and those five stay once the release is done.
+    // and may not drain. Five more take the top entries behind a stalled
+    // drain, the first bringing the table to ENTRIES-4 and the rest
+    // following at once, before a release names the short regions. These
+    // must leave oldest first, and the top five stay once it is done.
     drain_everything();
     for (int short_line = 0; short_line < LINES; short_line++) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -1947,12 +2312,8 @@ module wcb_tb;
                          board[s].beats - beats_before[s], short_line));
 
       acked = release_ack_count;
-      for (int s = 0; s < SLICES; s++)
-        drain_policy[s].low_until = 1 << 30;
-      push_release(4'd5);
-      wait_queues_empty(20, "release of the short regions");
-      tick(10);
       for (int s = 0; s < SLICES; s++) begin
+        drain_policy[s].low_until = 1 << 30;
         stores_before[s] = board[s].stores;
         for (int region = entries - 5; region < entries; region++)
           push_store(s, line_address(short_region(s, short_line, region), (short_line + 1) % 4), '1, 4'd6);
@@ -1967,16 +2328,30 @@ module wcb_tb;
         waited++;
       end
       tick(5);
+      push_release(4'd5);
+      waited = 0;
+      while ((release_presenting || release_queue.size() != 0) && waited < 20) begin
+        tick();
+        waited++;
+      end
+      if (release_presenting || release_queue.size() != 0)
+        fail($sformatf("cycle %0d: release of the short regions not taken with the table full", cycle));
+      tick(10);
       for (int s = 0; s < SLICES; s++)
         drain_policy[s].low_until = 0;
       wait_release_acks(acked + 1, 600, "release of the short regions");
       wait_queues_empty(100, "short regions in the top entries");
       tick(60);
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < SLICES; s++) begin
+        regions.delete();
+        for (int region = 0; region < entries - 5; region++)
+          regions.push_back(short_region(s, short_line, region));
+        expect_drain_order(s, regions, $sformatf("release of regions short in line %0d", short_line));
         for (int region = entries - 5; region < entries; region++)
           if (board[s].pending_stores(short_region(s, short_line, region)) != LINES)
             fail($sformatf("slice %0d: region short in line %0d behind %0d others drained with nothing naming it", s,
                            short_line, entries - 5));
+      end
       acked = release_ack_count;
       push_release(4'd6);
       wait_release_acks(acked + 1, 200, "release of the short regions in the top entries");
