@@ -747,14 +747,19 @@ runs are listed in the following table.
 Run            Stimulus and check
 =============  ==============================================================================
 workload       power virus with full-enable stores of toggling data, probes, a drain beat
-               per cycle and releases back to back, prints the three figures below
-reset_core     core reset alone in mid-traffic and at each phase of an AHB handshake
-reset_fabric   fabric reset alone in mid-traffic and during a CTRL write
+               per cycle and releases back to back, prints the figures below
+reset_core     core reset alone in mid-traffic and at each phase of an AHB handshake, one-edge
+               core resets and BIST entries around a release's last beat, one-edge core
+               resets during a CTRL write and an OCC read
+reset_fabric   fabric reset alone in mid-traffic and during a CTRL write, every access kind
+               while rst_fabric_n is low, and the first access served after it
 backpressure   long and random lows on every ready input, probes and releases on draining regions
-release_order  two scopes in one region, a release of each scope, acknowledgment order
+release_order  two scopes in one region, a release of each scope, acknowledgment order, and
+               a store in the cycle of a release's snapshot, drained after older entries
 mbist          BIST entry with regions pending and transfers offered, every macro passes
 mbist_fault    one stuck bit in one macro of one slice, exactly that fail bit set
-full_table     table filled with drain_ready low and store_valid held, then a probe
+full_table     table filled with drain_ready low and store_valid held, then a probe, and
+               allocations across the fill threshold drained in allocation order
 retire_race    probes and releases swept from three cycles before to three after a last beat
 probe_order    store, probe, store to one region, and a missing probe stalled by probe_out_ready
 ahb            register map, reset values, ERROR cases, CTRL and counters
