@@ -209,10 +209,10 @@ Supply current                     about 0.45 A                          signoff
 The top's worst drop is at clock buffers of the core clock's tree in the
 west column, on VDD at (4.05, 454.41) um and on VSS at (4.05, 286.20) um.
 
-Run signoff-f70d5f8 counted the activity of the whole workload run, reset
-and start-up included. Power, IR drop and the hand-off activity now count
-only the run's steady-state window, which the testbench prints (223.9 to
-1,160.9 ns of the run), so the figures above are to be measured again.
+The figures above are those of run signoff-f70d5f8, whose activity covers
+the whole workload run with reset and start-up. Power, IR drop and the
+hand-off activity are taken over the virus window only (223.9 to 1,160.9 ns
+of the run), and the window's figures are not yet measured on a routed top.
 
 8 Scan and BIST
 ===============

@@ -78,7 +78,15 @@ Each mode is set by case analysis on the test inputs, as the following table
 shows. An input marked free is not set. Scan capture uses the functional
 clocks with scan_en at 0 and is timed in func.
 
-======  =========  =======  ==========  ==========================================================
+======  =========  =======  ==========  =================================================================
+Mode    test_mode  scan_en  mbist_mode  Timed paths
+======  =========  =======  ==========  =================================================================
+func    0          0        0           every functional path, the main mode
+shift   1          free     0           scan chains, reset synchronizers bypassed, scan_en timed at the
+                                        shift clock as it switches between shift and capture
+bist    0          0        1           March engines, macros, BIST controller
+======  =========  =======  ==========  =================================================================
+
 Every synchronizer is the two-flop wrapper wcb_sync2, which has no reset.
 rst_core_n and rst_fabric_n each pass wcb_reset_sync, which takes both edges
 through two flops and is bypassed in test_mode. mbist_mode is synchronized to
