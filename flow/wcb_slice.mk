@@ -37,7 +37,11 @@ slice-synth: $(MACRO_POWER)
 	cp $(SLICE_RESULT)/1_synth.odb $(SLICE_WORK)/synth.odb
 	cp $(SLICE_RESULT)/1_2_yosys.v $(SLICE_WORK)/synth.v
 
-# SLICE_HEIGHT fixes the core height once the outline is frozen.
+# The outline is frozen: die 90.450 by 157.140 um, so the core is 156.060 um
+# tall between the pin margins. Without the height the script sizes the core
+# from the synthesized cell area.
+SLICE_HEIGHT ?= 156.060
+
 slice-floorplan: slice-synth
 	openroad -python -exit -threads 4 -no_splash $(PROJECT_ROOT)/flow/wcb_slice_floorplan.py \
 	  --database $(SLICE_WORK)/synth.odb --output $(SLICE_WORK)/floorplan \
