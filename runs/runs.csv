@@ -34,3 +34,4 @@ top-e498fa3,e498fa3,wcb_top,detailed route stopped in its second pass,27.2,,-11.
 signoff-slice-12d78ed,12d78ed,wcb_slice,sign-off only (layout of signoff-dd154e7),10.5,,11.4,,0,,,slice sign-off again because its configuration reads the top RTL (C2 and L18 changes); SIGNOFF PASS 28 passed; power 36.47 mW
 top-7541334,7541334,wcb_top,detailed route stopped in its 21st pass (8 M1 violations at overlapping cells),-18.6,,-10.8,0,8,,,"clock tree of top-e498fa3; the global route's hook in the flow: 275 column nets spaced and in the guides; 0 overflow; estimate setup -18.6 ps on a wire-only leg and hold -10.8 ps; one slew pin (346 ps) on the BIST mode hop to channel 0 whose sink buffer stood at its sink (fixed 5b7f3c6; placement trial 83 to 103 ps); detailed route passes 0 and 1 56.2 and 99.2 min (5039 and 733 violations); 8 route violations from pass 6 on, each at one of 54 overlaps that the hook's sizing left (legalization added 68083ec); ECO reroute of only the touched nets on top-42171ee no faster than the whole (stopped)"
 trial-5b7f3c6,68083ec,wcb_top,global route (trial; three threads),-64.3,,-5.1,0,,,,placement of 5b7f3c6 from the floorplan of top-7541334 and global route at 68083ec: check_placement passes after the hook (largest move 1.8 um); 249 column nets spaced; sink buffer input slew 88.0 to 115.9 ps and no slew or capacitance miss; worst setup u_mbist.fail_q[42] and u_port_0/slice_release_valid (-29.8) on wire-only legs; not routed
+slice-45a453e,45a453e,wcb_slice,GDS and sign-off (FAIL: goals and record),10.5,0,10.1,0,0,34009,5450.5,"age matrix mend (508 more synthesized cells); clean clone with build/ empty; detailed route 0 violations in 21 passes in about 50 min; ECO met every margin with 46 threshold-voltage swaps; die grew to 90.450 x 158.220 um because the floorplan sized the core from cell area (frozen height given by default in 6ff9538); power 38.33 mW and IR 0.395% VDD over the virus window"
