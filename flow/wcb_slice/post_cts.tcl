@@ -167,6 +167,74 @@ dict for {macro pins} $macros {
 puts "Macro clock buffers on the register tree: [dict size $macros]"
 
 # ----------------------------------------------------------------------------
+# Tree buffers in the macro channels
+# ----------------------------------------------------------------------------
+
+# The rows between two macros end short of the straps beside the channel, so
+# the rail stubs there are fed from one side only. A tree buffer at a stub's
+# end dropped 3.7 mV on VSS, so each tree buffer in a channel row moves to
+# the nearest free place centred on a strap pair.
+set channel_width [ord::microns_to_dbu 10.0]
+set moved 0
+foreach instance [$block getInsts] {
+  if {![string match clkbuf_* [$instance getName]] || [$instance getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$instance getLocation] x y
+  set in_channel 0
+  foreach row $rows {
+    lassign $row row_y low high
+    if {$row_y == $y && $x >= $low && $x < $high && $high - $low < $channel_width} {
+      set in_channel 1
+      break
+    }
+  }
+  if {!$in_channel} {
+    continue
+  }
+
+  set width [[$instance getMaster] getWidth]
+  set best ""
+  foreach strap $straps {
+    lassign $strap edge first_row last_row
+    set centred [expr {$edge + $strap_width + $strap_spacing / 2 - $width / 2}]
+    set centred [expr {$core_x + round(double($centred - $core_x) / $site_width) * $site_width}]
+    foreach row $rows {
+      lassign $row row_y low high orient
+      if {$row_y < $first_row || $row_y > $last_row || $centred < $low || $centred + $width > $high} {
+        continue
+      }
+      set distance [expr {abs($x - $centred) + abs($y - $row_y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set free 1
+      foreach fixed $fixed_boxes {
+        lassign $fixed x0 y0 x1 y1
+        if {$x0 < $centred + $width + $site_width && $x1 > $centred - $site_width
+            && $y0 < $row_y + $row_height && $y1 > $row_y} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $distance $centred $row_y $orient]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 943 "no free place on a strap pair for [$instance getName]"
+  }
+  $instance setOrient [lindex $best 3]
+  $instance setLocation [lindex $best 1] [lindex $best 2]
+  $instance setPlacementStatus FIRM
+  set box [$instance getBBox]
+  lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  incr moved
+}
+utl::info FLW 944 "tree buffers in macro channels moved onto strap pairs: $moved"
+
+# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 
