@@ -35,3 +35,6 @@ signoff-slice-12d78ed,12d78ed,wcb_slice,sign-off only (layout of signoff-dd154e7
 top-7541334,7541334,wcb_top,detailed route stopped in its 21st pass (8 M1 violations at overlapping cells),-18.6,,-10.8,0,8,,,"clock tree of top-e498fa3; the global route's hook in the flow: 275 column nets spaced and in the guides; 0 overflow; estimate setup -18.6 ps on a wire-only leg and hold -10.8 ps; one slew pin (346 ps) on the BIST mode hop to channel 0 whose sink buffer stood at its sink (fixed 5b7f3c6; placement trial 83 to 103 ps); detailed route passes 0 and 1 56.2 and 99.2 min (5039 and 733 violations); 8 route violations from pass 6 on, each at one of 54 overlaps that the hook's sizing left (legalization added 68083ec); ECO reroute of only the touched nets on top-42171ee no faster than the whole (stopped)"
 trial-5b7f3c6,68083ec,wcb_top,global route (trial; three threads),-64.3,,-5.1,0,,,,placement of 5b7f3c6 from the floorplan of top-7541334 and global route at 68083ec: check_placement passes after the hook (largest move 1.8 um); 249 column nets spaced; sink buffer input slew 88.0 to 115.9 ps and no slew or capacitance miss; worst setup u_mbist.fail_q[42] and u_port_0/slice_release_valid (-29.8) on wire-only legs; not routed
 slice-45a453e,45a453e,wcb_slice,GDS and sign-off (FAIL: goals and record),10.5,0,10.1,0,0,34009,5450.5,"age matrix mend (508 more synthesized cells); clean clone with build/ empty; detailed route 0 violations in 21 passes in about 50 min; ECO met every margin with 46 threshold-voltage swaps; die grew to 90.450 x 158.220 um because the floorplan sized the core from cell area (frozen height given by default in 6ff9538); power 38.33 mW and IR 0.395% VDD over the virus window"
+top-6ff9538,6ff9538,wcb_top,global route (on the slice views of run slice-6ff9538),-53.4,-0.087,-17.4,0,,,,"first top at the current top RTL (core-hold pulses dropped at the slice port and sequencer; AHB in fabric reset; register crossing; scan_en free in shift); 12 threads; place 12.3 min, clock tree 13.1 min, global route 24.1 min; 0 overflow, 606,534 um, 164 column nets spaced; check_placement passes; no slew, capacitance or fanout miss; setup -53.4 ps at u_port_0/slice_release_scope[2] on the wire-only leg from the mid-column stage (SLVT repeaters already), hold -17.4 ps at u_slice_1/store_valid; slice views from a slice that fails IR, so not taken further"
+slice-6ff9538,6ff9538,wcb_slice,GDS and sign-off (FAIL: ir),11.9,0,11.4,0,0,,5429.8,"frozen outline (die 14213 um2, goals pass); ECO 10 swaps; VSS IR 0.533% against the 0.5% share at a clock-tree BUFx12 at the west end of a channel row whose rail stub is fed from one side (fixed 25c5560); hand-off SDC of the slice written from its final database and loaded alone"
+slice-25c5560,25c5560,wcb_slice,GDS and sign-off (SIGNOFF PASS),18.0,0,10.7,0,0,33745,5432.2,"placement of slice-6ff9538; 48 tree buffers moved onto strap pairs in the channel rows; ECO 27 swaps, no new wire; IR 0.32% VDD and 0.33% VSS; power 38.26 mW over the virus window; clock skew 65.5 ps; port register skew 39.7 ps; 27 checks pass; runs/signoff.csv renewed"
