@@ -38,3 +38,4 @@ slice-45a453e,45a453e,wcb_slice,GDS and sign-off (FAIL: goals and record),10.5,0
 top-6ff9538,6ff9538,wcb_top,global route (on the slice views of run slice-6ff9538),-53.4,-0.087,-17.4,0,,,,"first top at the current top RTL (core-hold pulses dropped at the slice port and sequencer; AHB in fabric reset; register crossing; scan_en free in shift); 12 threads; place 12.3 min, clock tree 13.1 min, global route 24.1 min; 0 overflow, 606,534 um, 164 column nets spaced; check_placement passes; no slew, capacitance or fanout miss; setup -53.4 ps at u_port_0/slice_release_scope[2] on the wire-only leg from the mid-column stage (SLVT repeaters already), hold -17.4 ps at u_slice_1/store_valid; slice views from a slice that fails IR, so not taken further"
 slice-6ff9538,6ff9538,wcb_slice,GDS and sign-off (FAIL: ir),11.9,0,11.4,0,0,,5429.8,"frozen outline (die 14213 um2, goals pass); ECO 10 swaps; VSS IR 0.533% against the 0.5% share at a clock-tree BUFx12 at the west end of a channel row whose rail stub is fed from one side (fixed 25c5560); hand-off SDC of the slice written from its final database and loaded alone"
 slice-25c5560,25c5560,wcb_slice,GDS and sign-off (SIGNOFF PASS),18.0,0,10.7,0,0,33745,5432.2,"placement of slice-6ff9538; 48 tree buffers moved onto strap pairs in the channel rows; ECO 27 swaps, no new wire; IR 0.32% VDD and 0.33% VSS; power 38.26 mW over the virus window; clock skew 65.5 ps; port register skew 39.7 ps; 27 checks pass; runs/signoff.csv renewed"
+top-25c5560,25c5560,wcb_top,global route (on the views of run slice-25c5560),-5.1,-0.005,-13.2,0,,,,"current RTL and flow on the signed-off slice; 12 threads; place 13.0 min, clock tree 14.6 min, global route 19.0 min; 0 overflow after the hook, 605,931 um, 149 column nets spaced; check_placement passes; no slew, capacitance or fanout miss; setup -5.1 ps at u_port_0/slice_release_scope[1] (one endpoint), hold -13.2 ps at u_slice_0/probe_in_addr[22] and -11.6 ps at the slice store_valid inputs (7 endpoints), at the estimate; not routed"

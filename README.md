@@ -56,26 +56,25 @@ virus window. The floorplan now takes the frozen outline by default, and
 the clock tree's buffers in the rows between macros stand on strap pairs,
 which cleared a VSS drop of 0.533% at the end of a channel's rail stub.
 
-No top has been signed off at the current RTL. Run top-6ff9538 placed and globally
-routed the top at the current RTL, on the views of a slice that failed
-only its IR check (run slice-6ff9538), with 12 threads: no overflow, no
-slew or capacitance miss, and at the estimate setup -53.4 ps at
-u_port_0/slice_release_scope[2], on the wire-only leg from the mid-column
-stage, and hold -17.4 ps at u_slice_1/store_valid. The top was then
-started again on the signed-off slice's views, and no top at the current
-RTL has reached detailed routing. The latest
-top sign-off is run top-42171ee, at an older RTL: SIGNOFF FAIL on setup
-(-75.8 ps at SS on the legs between the mid-column stage and the strip,
-finding L18), hold (-9.4 ps at FF at the release registers) and one slew
-pin. The changes made since for those misses are in the RTL and the flow
-(strip registers for the BIST results and release done pulses, sink
-buffers at each hop's end, the column nets' spacing rule in the global
-route's hook with legalization after its sizing, threshold-voltage swaps
-in the ECO stage), and the best estimates of them are at the global route
-of run top-7541334 (setup -18.6 ps, hold -10.8 ps) and of trial-5b7f3c6
-(setup -64.3 ps on a wire-only leg, hold -5.1 ps, no slew miss). Detailed
-routing of the top took 2.5 to 4 h on 12 threads in those runs, and the
-ECO stage's reroute about 2 h more.
+No top has been signed off at the current RTL. Run top-25c5560 placed
+and globally routed the top at commit 25c5560 on the views of the
+signed-off slice, with 12 threads, in 47 min: no overflow, check_placement
+passes, no slew, capacitance or fanout miss, and at the estimate setup
+-5.1 ps at one endpoint (u_port_0/slice_release_scope[1], the wire-only leg
+from the mid-column stage) and hold -13.2 ps at 7 endpoints
+(u_slice_0/probe_in_addr[22] and the slices' store_valid inputs). It has
+not been routed.
+
+The latest top sign-off is run top-42171ee, at an older RTL: SIGNOFF FAIL
+on setup (-75.8 ps at SS on the legs between the mid-column stage and the
+strip, finding L18), hold (-9.4 ps at FF at the release registers) and
+one slew pin. The changes made since for those misses (strip registers for
+the BIST results and release done pulses, sink buffers at each hop's end,
+the column nets' spacing rule in the global route's hook with legalization
+after its sizing, threshold-voltage swaps in the ECO stage) are all in run
+top-25c5560. Detailed routing of the top took 2.5 to 4 h on 12 threads in
+the earlier runs, on a slower machine, and the ECO stage's reroute about
+2 h more.
 
 The repair after detailed routing is a stage of its own, flow/eco.tcl,
 which make runs at both levels between detailed routing and the final
@@ -181,7 +180,7 @@ Open:
 
 - A clean rebuild of both levels from one commit, with the top's ECO
   stage in it, and its sign-off. No top at the current RTL has reached
-  detailed routing (run top-6ff9538 reached its global route).
+  detailed routing (run top-25c5560 reached its global route).
 - The top's scan_en is now timed in shift; on a routed top it is not yet
   measured (on the floorplanned top with ideal clocks its worst setup
   slack is +2,930.6 ps over 1,475 endpoints).
@@ -197,13 +196,12 @@ Open:
   (-75.8 ps at SS, 79 endpoints, finding L18, run top-42171ee). The RTL
   change and the ECO stage's threshold-voltage swaps address it; run
   top-7541334 reads -18.6 ps at its global route's estimate, on a
-  wire-only leg, and run top-6ff9538, at the current RTL, -53.4 ps on the
-  leg from the mid-column stage to u_port_0 (SLVT repeaters already);
-  neither has a sign-off.
+  wire-only leg, and run top-25c5560, at the current RTL, -5.1 ps on the
+  leg from the mid-column stage to u_port_0; neither has a sign-off.
 - The top's hold at the release registers and u_slice_0/probe_in_valid
   (-9.4 ps at FF, 8 endpoints, run top-42171ee); -10.8 ps at the global
-  route's estimate of run top-7541334 and -17.4 ps at u_slice_1/store_valid
-  in that of run top-6ff9538.
+  route's estimate of run top-7541334 and -13.2 ps at u_slice_0/probe_in_addr[22]
+  in that of run top-25c5560.
 - Detailed routing of the top, which took 3 h 5 min in run top-42171ee;
   in run top-7541334, with the spacing rule in the guides, its first two
   passes took 2 h 35 min and 8 violations at overlapping cells stayed
@@ -213,7 +211,7 @@ Open:
   route's estimate of run top-7541334 on the new sink buffer, which stood
   at its sink); each sink buffer now stands at its hop's end (5b7f3c6;
   88.0 to 115.9 ps at the global route of trial-5b7f3c6, and no slew miss
-  at that of run top-6ff9538), not yet routed.
+  at that of run top-25c5560), not yet routed.
 - The top's levels check, which needs a top signed off at a commit whose
   slice report matches it (the slice passes at 25c5560).
 - The ECO stage's repair after the swaps reroutes the whole design (about
