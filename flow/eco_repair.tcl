@@ -75,7 +75,11 @@ foreach pin_name $short_pins {
   insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin_name] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name ${base}_eco_hold -net_name ${base}_eco_hold_net
-  set delay [get_cells ${base}_eco_hold]
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+  set delay [get_cells -of_objects $driver]
+  if {[llength $delay] != 1 || ![string match "BUFx2*" [get_property $delay ref_name]]} {
+    utl::error FLW 980 "no inserted buffer drives $pin_name"
+  }
   set chosen ""
   foreach cell $delay_cells {
     replace_cell $delay $cell
@@ -88,7 +92,7 @@ foreach pin_name $short_pins {
     }
   }
   if {$chosen eq ""} {
-    remove_buffers ${base}_eco_hold
+    remove_buffers $delay
   } else {
     replace_cell $delay $chosen
     incr inserted
