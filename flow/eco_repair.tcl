@@ -74,7 +74,7 @@ foreach pin_name $short_pins {
   regsub -all {[^A-Za-z0-9_]} $pin_name _ base
   insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin_name] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${base}_eco_hold -net_name ${base}_eco_hold_net
+    -buffer_name eco_hold_${base} -net_name eco_hold_${base}_net
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
   set delay [get_cells -of_objects $driver]
   if {[llength $delay] != 1 || ![string match "BUFx2*" [get_property $delay ref_name]]} {

@@ -38,14 +38,11 @@ if {[catch {
   stamp "read netlist slice $::env(FLAT_SLICE_NETLIST)"
   link_design wcb_top
 
-  set slices [get_cells -quiet u_slice_*]
+  set slices [get_cells -quiet -filter "ref_name == wcb_slice" *]
   if {[llength $slices] != 8} {
     error "the top links [llength $slices] slice instances, not 8"
   }
   foreach slice $slices {
-    if {[get_property $slice ref_name] ne "wcb_slice"} {
-      error "[get_full_name $slice] is a [get_property $slice ref_name]"
-    }
     if {[llength [get_cells -quiet [get_full_name $slice]/*]] == 0} {
       error "[get_full_name $slice] links as a black box"
     }
@@ -87,7 +84,7 @@ if {[catch {
   # Setup
   # ----------------------------------------------------------------------------
 
-  set boundary [get_pins u_slice_*/*]
+  set boundary [get_pins -of_objects [get_cells -filter "ref_name == wcb_slice" *]]
   puts "FLAT begin setup"
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
