@@ -2,13 +2,14 @@
 # eco_common.tcl  Loading, extraction and margins of the ECO sessions
 # ============================================================================
 
-# Each ECO session loads a routed database of its own (5_3_fillcell.odb or
-# the swapped 5_4_eco_swaps.odb). The global routes are kept in it, since
-# the resizer estimates the nets that it changes from them.
-proc eco_load {database} {
+# Each ECO session loads a routed database of its own (5_3_fillcell.odb,
+# the swapped 5_4_eco_swaps.odb or the rerouted 5_route.odb). The global
+# routes are kept in it, since the resizer estimates the nets that it
+# changes from them. Swaps alone change no net, so they need none.
+proc eco_load {database {need_routes 1}} {
   uplevel #0 [list source $::env(SCRIPTS_DIR)/load.tcl]
   load_design $database 5_1_grt.sdc
-  if {![grt::have_routes]} {
+  if {$need_routes && ![grt::have_routes]} {
     utl::error FLW 970 "$database has no global routes for incremental routing"
   }
   define_process_corner -ext_model_index 0 X
@@ -34,8 +35,10 @@ proc eco_read_spef {name} {
 # read. Read before extraction, the path from mbist_mode to its
 # synchronizer came out at -436 ps against +21.9 ps in the flow's final
 # report. The SPEF is read once more after their loads.
-proc eco_constraints {name} {
-  estimate_parasitics -global_routing
+proc eco_constraints {name {estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -global_routing
+  }
   eco_read_spef $name
   uplevel #0 {source /opt/signoff/sdc.tcl}
   set ::clock_tree_built 1

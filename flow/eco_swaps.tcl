@@ -4,10 +4,19 @@
 
 # Called by flow/eco.tcl on the SPEF that it wrote. The swapped database
 # is written for the repair in every case, and as the stage's result when
-# the swaps alone meet every margin.
+# the swaps alone meet every margin. With ECO_SWAP_PASS set to rerouted,
+# the swaps run once more on the repair's rerouted database and its SPEF,
+# and write the stage's result in its place.
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
-eco_load 5_3_fillcell.odb
-eco_constraints 5_4_eco_before
+set rerouted [expr {[info exists ::env(ECO_SWAP_PASS)] && $::env(ECO_SWAP_PASS) eq "rerouted"}]
+if {$rerouted} {
+  eco_load 5_route.odb 0
+  eco_constraints 5_4_eco_after 0
+  eco_report "rerouted"
+} else {
+  eco_load 5_3_fillcell.odb
+  eco_constraints 5_4_eco_before
+}
 
 # The flavors of a cell share its footprint and pins, so a swap needs no
 # new wire. Cells on paths short of the setup margin become SLVT, and cells
@@ -89,6 +98,14 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$faster + $slower == 0 || [margins_met]} {
     break
   }
+}
+
+if {$rerouted} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  utl::info FLW 981 "[dict size $swapped] flavor swaps on the rerouted wires"
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  exit
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swaps.odb

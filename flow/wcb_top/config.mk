@@ -151,17 +151,20 @@ export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
-# Hold, slew and load left after routing can be repaired on extracted wires
-# in the routing stage, 8 ps above zero hold and 10 ps above zero setup,
-# the margins that a rebuild needs.
-# The repair is off unless ROUTE_ECO = 1. Its resizer estimated the wires
-# it changed from wire-load models (EST-0027), and after the reroute the
-# top's extracted setup, hold, slew and load were worse than before it
-# (run eco-635a708).
+# Hold, slew and load left after routing can also be repaired on extracted
+# wires inside the routing stage, which is off unless ROUTE_ECO = 1. Its
+# resizer estimated the wires it changed from wire-load models (EST-0027),
+# and after the reroute the top's extracted setup, hold, slew and load were
+# worse than before it (run eco-635a708).
 ROUTE_ECO                   ?= 0
 export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flow/route_eco.tcl)
+
+# Margins of the ECO stage, 8 ps above zero hold and 25 ps above zero
+# setup. Setup is given more than the 10 ps that sign-off needs, since the
+# stage's whole-design reroute moved a column leg by 22 ps (run
+# top-8f6ced9).
 export ECO_HOLD_MARGIN       = 8
-export ECO_SETUP_MARGIN      = 10
+export ECO_SETUP_MARGIN      = 25
 export ECO_SDC_FILE          = $(TOP_SDC_FILE)
 
 # Slew repair aims at half the limit. The column nets run side by side on
