@@ -102,6 +102,20 @@ modes  = ["func", "bist"]
 reason = "core reset pin, into the core domain's reset synchronizer and the fabric domain's copy"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_ahb.u_core_reset_sync.first_stage"]
+modes  = ["shift"]
+reason = "in shift the core reset pin is a free input on the core clock, and the fabric domain takes its copy of the core reset through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_mode"]
+to     = ["u_ahb.u_mbist_mode_sync.first_stage"]
+modes  = ["shift"]
+reason = "mbist_mode is held by case analysis in func and bist; in shift it is a free input on the core clock, which the fabric domain takes into a two-flop synchronizer"
+
+[[crossing]]
 scheme = "other"
 from   = ["scan_in"]
 to     = ["u_slice_*.scan_in"]
