@@ -48,6 +48,98 @@ set arrival [open $::env(SLICE_VIEWS)/wcb_slice_$corner.clock_arrival w]
 puts $arrival [format "%.1f" [mean_clock_arrival clk_core]]
 close $arrival
 
+# ----------------------------------------------------------------------------
+# On-chip variation in the view's checks
+# ----------------------------------------------------------------------------
+
+# write_timing_model leaves the SDC's derates out of the setup and hold
+# constraints that it writes: the fast view's hold at store_valid was
+# 98.2 ps, the slice's paths without derates, against 108.7 ps with the 5%
+# OCV of the slice's own clock and data paths, and flat timing of the top
+# read 8 to 15 ps less hold at slice inputs than the views did (run
+# top-8f6ced9). Each input's checks are therefore timed again with the
+# derates, from an ideal edge at the clock port with no uncertainty, and
+# the view keeps the larger of the two values. The top's own derate already
+# covers the view's clock-to-output arcs, which are cell delays there.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set period [get_property [get_clocks clk_core] period]
+set data_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_full_name $port] ne "clk_core"} {
+    lappend data_inputs $port
+  }
+}
+unset_input_delay $data_inputs
+set_input_delay 0 -clock clk_core $data_inputs
+
+# Worst slack from one edge of a port, or "" where no path starts there
+proc port_slack {kind edge port} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $kind -${edge}_from $port -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set derated {}
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    set hold [port_slack min $edge $port]
+    if {$hold ne ""} {
+      dict set derated $name,hold_rising,$edge [expr {-$hold}]
+    }
+    set setup [port_slack max $edge $port]
+    if {$setup ne ""} {
+      dict set derated $name,setup_rising,$edge [expr {$period - $setup}]
+    }
+  }
+}
+
+# The view's input checks are scalars, one for each data edge.
+set view $::env(SLICE_VIEWS)/wcb_slice_$corner.lib
+set stream [open $view]
+set lines [split [read $stream] "\n"]
+close $stream
+set patched {}
+set pin ""
+set check ""
+set edge ""
+set raised 0
+set largest 0.0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> check]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(([^)]*)\)} $line -> edge template]} {
+    if {$template ne "scalar" && [dict exists $derated $pin,$check,$edge]} {
+      utl::error FLW 982 "view constraint of $pin ($check, $edge) is a table, not a scalar"
+    }
+  } elseif {[regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]
+            && [dict exists $derated $pin,$check,$edge]} {
+    set timed [dict get $derated $pin,$check,$edge]
+    if {$timed > $value} {
+      set line [format "%s%.5f%s" $head $timed $tail]
+      set largest [expr {max($largest, $timed - $value)}]
+      incr raised
+    }
+    dict unset derated $pin,$check,$edge
+  }
+  lappend patched $line
+}
+if {[dict size $derated] > 0} {
+  utl::warn FLW 984 "[dict size $derated] derated checks have no constraint in the view: [lrange [dict keys $derated] 0 9]"
+}
+set stream [open $view w]
+puts -nonewline $stream [join $patched "\n"]
+close $stream
+utl::info FLW 983 [format "%s view: %d input checks raised to their derated values, by up to %.1f ps" \
+  $corner $raised $largest]
+
 # Abstract
 if {$::env(SLICE_WRITE_LEF)} {
   set lef $::env(SLICE_VIEWS)/wcb_slice.lef
