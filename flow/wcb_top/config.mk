@@ -159,12 +159,13 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 ROUTE_ECO                   ?= 0
 export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flow/route_eco.tcl)
 
-# Margins of the ECO stage, 8 ps above zero hold and 25 ps above zero
-# setup. Setup is given more than the 10 ps that sign-off needs, since the
-# stage's whole-design reroute moved a column leg by 22 ps (run
-# top-8f6ced9).
+# Margins of the ECO stage, 8 ps above zero hold and 10 ps above zero
+# setup. A 25 ps setup margin, meant to cover the whole-design reroute,
+# which moved a column leg by 22 ps in run top-8f6ced9, gained nothing on
+# that leg, which is SLVT and wire-bound (+5.0 ps at the repair's estimate
+# against +10.2 ps, then -22.2 ps after the reroute, run top-ac1e016).
 export ECO_HOLD_MARGIN       = 8
-export ECO_SETUP_MARGIN      = 25
+export ECO_SETUP_MARGIN      = 10
 export ECO_SDC_FILE          = $(TOP_SDC_FILE)
 
 # Slew repair aims at half the limit. The column nets run side by side on
