@@ -206,6 +206,21 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
      - high
      - The BIST results and the release done pulses meet a register in the strip with no logic in front of it (one cycle more to mbist_done and to each acknowledgment). The legs that are wire alone (strip to u_column, u_column to u_port_0) were RVT repeaters: made SLVT on the routed database of run top-42171ee they read +164.5 to +185.2 ps against -24.7 to -45.9 ps, and the ECO stage now makes such threshold-voltage swaps in place, with no new wire, before any repair that reroutes. A global-route estimate at the extracted 0.24 fF/um for M7 was tried and taken back: it read -300 ps at a path that sign-off had at +145.5 ps.
      - top setup at SS on the u_mbist and u_column endpoints (runs top-42171ee, top-e498fa3)
+   * - L19
+     - The slice's timing views left the slice's own 5% OCV out of their input checks, since write_timing_model ignores derates. At store_valid the fast view held 98.2 ps of hold, the slice's clock and data paths without derates, against 108.7 ps with them, and flat timing of the top read 8 to 15 ps less hold at slice inputs than sign-off through the views.
+     - high
+     - flow/wcb_slice/views.tcl times each input's setup and hold again with the derates from an ideal edge at the clock port and keeps the larger value. Hold constraints rise by 9.5 to 24.7 ps and setup constraints by 4.8 to 28.4 ps over the three corners. The top must be closed again on the new views.
+     - the views of run slice-25c5560 written again; the top of run top-ac1e016 read through them
+   * - L20
+     - The leg from the mid-column stage to u_port_0 is about 600 um of SLVT repeaters, and its launch clock arrives 129 ps after its capture clock. The ECO stage's whole-design reroute moved it from +10.2 ps to -12.1 ps, and from +5.0 ps to -22.2 ps in a second run, and swaps or sizing cannot recover it.
+     - high
+     - None yet. The release for the south slices can come from a register in the strip at the same latency, or the capturing registers can take a later clock.
+     - top setup at SS on u_port_0/slice_release_scope (runs top-8f6ced9, top-ac1e016)
+   * - L21
+     - At a slice's store_valid the setup check that binds is the enable of the ingress clock gate, whose clock arrives 64.2 ps after the slice's clock pin at FF, and the hold check is at the ingress registers, 159.1 ps after it. With 5% OCV on both clock paths from the trunk, the window at the top is short, and hold repair at the top's port gate costs setup that the pin does not have.
+     - high
+     - None yet. The ingress clock gate can take a later clock inside the slice, which lengthens the window by up to the difference.
+     - top hold at FF and setup at SS on the slices' store_valid, drain_ready and probe_out_ready (run top-ac1e016)
 
 3 Clock Plan Review
 ===================

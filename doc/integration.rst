@@ -308,5 +308,8 @@ The kit's fakeregfile_128x64 has a typical timing view only, derated by 10%
 at the slow and fast corners. Every figure of a path through a macro,
 including those in the slice's Liberty, is therefore an estimate. The macro
 power in the IR analysis is the specified 1.4 mW per macro, not a figure of
-the kit's view. The Liberty views hold port timing only. No UPF is
-delivered, since the block has one supply that is always on.
+the kit's view. The Liberty views hold port timing only. Their input
+checks include the slice's own 5% OCV, which OpenSTA's write_timing_model
+leaves out and the flow adds after it; their clock-to-output arcs take the
+top's cell derate. No UPF is delivered, since the block has one supply
+that is always on.

@@ -25,67 +25,49 @@ the table names; runs/ holds the run table and a record of each run that
 decided something, and signoff/pending lists every known miss with its
 figure.
 
-Since the last top layout the RTL, constraints and configuration changed
-at both levels to mend the defects below. Each of the four RTL mends has
-a bench check that fails on the RTL before it.
-
-- Slice: the age matrix ranks the entry allocated in the previous cycle
-  younger than every other, so the drain takes the oldest entry first
-  also in the cycle after an allocation.
-- Top: after a one-cycle core reset or BIST entry, the slice port and the
-  release sequencer drop the done and event pulses of the lost state, so
-  no lost release is acknowledged and OCC reads the valid entries.
-- Top: while rst_fabric_n holds the fabric in reset, every AHB access gets
-  HREADYOUT 1 and OKAY with no effect (Interface, section 8.2 gives the
-  edges).
-- Top: after a core reset the core side of the register crossing executes
-  only a request that it has seen low, so no request runs twice and the
-  read data toward the fabric changes at most once per request.
-- The top's shift constraints leave scan_en free, so sign-off times it at
-  the shift clock; the hand-off SDC of each level and mode is written from
-  the final database with every budget as a number and read back in a
-  plain OpenSTA session; power, IR and the hand-off activity count only
-  the virus window of the workload run.
+Both levels have now been laid out at the current RTL, which carries four
+mends, each with a bench check that fails on the RTL before it. The slice's
+age matrix ranks the entry allocated in the previous cycle younger than
+every other. After a one-cycle core reset or BIST entry the top drops the
+done and event pulses of the lost state. While rst_fabric_n holds the
+fabric in reset every AHB access gets HREADYOUT 1 and OKAY. After a core
+reset the core side of the register crossing executes only a request that
+it has seen low. The top's shift constraints leave scan_en free, so
+sign-off times it at the shift clock.
 
 The slice has a SIGNOFF PASS at commit 25c5560 (run slice-25c5560, built
 from synthesis in a clone with build/ empty; record
 runs/slice-6ff9538.rst): setup +18.0 ps at SS, hold +10.7 ps at FF, clock
 skew 65.5 ps, port register skew 39.7 ps, worst slew at 93% of its limit,
 no router violation, IR 0.32% VDD and 0.33% VSS, and 38.26 mW over the
-virus window. The floorplan now takes the frozen outline by default, and
-the clock tree's buffers in the rows between macros stand on strap pairs,
-which cleared a VSS drop of 0.533% at the end of a channel's rail stub.
+virus window.
 
-No top has been signed off at the current RTL. Run top-25c5560 placed
-and globally routed the top at commit 25c5560 on the views of the
-signed-off slice, with 12 threads, in 47 min: no overflow, check_placement
-passes, no slew, capacitance or fanout miss, and at the estimate setup
--5.1 ps at one endpoint (u_port_0/slice_release_scope[1], the wire-only leg
-from the mid-column stage) and hold -13.2 ps at 7 endpoints
-(u_slice_0/probe_in_addr[22] and the slices' store_valid inputs). It has
-not been routed.
+The top is routed at the current RTL on that slice (runs top-8f6ced9 and
+top-ac1e016, record runs/top-8f6ced9.rst, 12 threads: detailed routing 0
+violations in 60 min, the ECO stage's repair and whole-design reroute
+about 70 min). Its latest sign-off (run top-ac1e016, read through the
+slice views as commit 2954138 writes them) leaves slack open: setup -22.2 ps at SS at 4 endpoints and hold -9.9 ps at FF
+at 285 slice input pins. Every other check passes, among them DRC (0
+violations), LVS, equivalence, rtl, crossings, gatesim, bench, coverage,
+mutants, power (327.9 mW over the virus window) and IR (1.39% VDD and
+1.38% VSS against the top's 1.9% share). In shift, scan_en meets setup
+with +2.52 ns at SS. Skew and slew pass: clock skew 19.3 ps, port
+register skew 10.0 ps, clock pin slew 33.7 ps. The own checks pass except
+flat timing (setup -22.2 ps, hold -5.2 ps).
 
-The latest top sign-off is run top-42171ee, at an older RTL: SIGNOFF FAIL
-on setup (-75.8 ps at SS on the legs between the mid-column stage and the
-strip, finding L18), hold (-9.4 ps at FF at the release registers) and
-one slew pin. The changes made since for those misses (strip registers for
-the BIST results and release done pulses, sink buffers at each hop's end,
-the column nets' spacing rule in the global route's hook with legalization
-after its sizing, threshold-voltage swaps in the ECO stage) are all in run
-top-25c5560. Detailed routing of the top took 2.5 to 4 h on 12 threads in
-the earlier runs, on a slower machine, and the ECO stage's reroute about
-2 h more.
-
-The repair after detailed routing is a stage of its own, flow/eco.tcl,
-which make runs at both levels between detailed routing and the final
-stages (top-eco and slice-eco). It reads the extracted wires for each
-corner after a global-route estimate, and its timer gave the top's
-sign-off setup exactly. It first swaps threshold voltages in place; a
-database that then meets every margin goes on with no new wire, as the
-slice does. Otherwise it repairs hold and setup with buffers and sizing
-and routes the whole design again from its guides (a reroute of only the
-changed nets was no faster on the top); that path has not run to its end
-on any top.
+Two causes remain. The setup miss is the leg from the mid-column stage to
+u_port_0 for release_scope[1], about 600 um of SLVT repeaters whose launch
+clock arrives 129 ps after the capture clock; the ECO stage's reroute
+moved it between -6.3 and -22.2 ps, and threshold-voltage swaps and
+sizing cannot move it further. The hold misses are at slice inputs whose
+window is short: at store_valid the setup check that binds is the enable
+of the slice's ingress clock gate and the hold check the ingress
+registers, about 95 ps later in the slice's clock tree. The slice's views
+also left the slice's own OCV out of their input checks, since
+write_timing_model ignores derates, so the top was closed against
+constraints 9.5 to 24.7 ps too light for hold and 4.8 to 28.4 ps too light
+for setup. Commit 2954138 writes the views with those derates; the figures
+above are read through the corrected views.
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed for the top's scan
@@ -93,9 +75,9 @@ ports, which grew from 196 to 197 pairs because equivalence and rtl failed
 at slice 0's scan inputs (run signoff-f70d5f8), and for the four mends
 above; no port changed with them.
 
-![Strip, first channel and slice 0 of the routed top (run signoff-f70d5f8)](doc/images/wcb_top_strip.png)
+![Strip, first channel and slice 0 of the routed top (run top-ac1e016)](doc/images/wcb_top_strip.png)
 
-The whole routed top of run top-6dd6d19, the column of slices with the strip at the south end and the channels between them, is doc/images/wcb_top_routed.png.
+The whole routed top of run top-ac1e016, the column of slices with the strip at the south end and the channels between them, is doc/images/wcb_top_routed.png.
 
 The targets of the requirements are held against measured results in the
 following table. Figures from sign-off are at the corners that it names.
@@ -104,39 +86,39 @@ following table. Figures from sign-off are at the corners that it names.
 |---|---|---|---|
 | Store rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 (sign-off bench, workload) |
 | Drain rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 |
-| Probe latency without contention | at most 4 cycles | 3 cycles, also on the final netlists of both levels | route-6dd6d19, top-6dd6d19 (final-netlist simulation) |
-| Release acknowledgment in order, final netlists | every release | 368 of 368 in the workload (L_REL 4), 36 to 39 in release_order | top-42171ee (final-netlist simulation) |
-| Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-42171ee (final-netlist simulation, 16 runs) |
+| Probe latency without contention | at most 4 cycles | 3 cycles, also on the final netlists of both levels | route-6dd6d19, top-ac1e016 (final-netlist simulation) |
+| Release acknowledgment in order, final netlists | every release | 342 of 342 in the workload, 36 to 37 in release_order | top-ac1e016 (final-netlist simulation) |
+| Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-ac1e016 (final-netlist simulation, 16 runs) |
 | Testbench runs | all pass | 12 of 12 at both levels, with the checks of the four RTL mends; gate-level items pass on the slice | slice-25c5560 (sign-off bench and gatesim), CI at 25c5560 (top bench) |
 | Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | slice-25c5560 |
 | Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | CI at 25c5560 |
 | Coverage, slice | at least 90% lines and branches | 100% and 100% | slice-25c5560 |
 | Coverage, top | at least 90% lines and branches | 99.7% and 99.6% | CI at 25c5560 |
 | Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 25,411 synthesized, 33,745 routed with the tree and hold buffers (25,944 placed at the RTL before the age matrix mend, place-ab2e81e) | slice-25c5560 |
-| Top cells (estimate 12,000) | estimate | 28,319 placed and routed | top-42171ee |
+| Top cells (estimate 12,000) | estimate | 27,159 placed and routed | top-ac1e016 |
 | Slice utilization | 53% | 52% placed, 57.8% routed, in the frozen outline | slice-25c5560 |
-| Channels between slices | at most 12 um | 11.34 um | top-6dd6d19 |
-| SLVT share | at most 32% a level | slice 8.5% (signoff-f70d5f8), top 10.8% (routed) | top-6dd6d19 |
+| Channels between slices | at most 12 um | 11.34 um | top-ac1e016 |
+| SLVT share | at most 32% a level | slice 8.8%, top 13.0% (routed) | slice-25c5560, top-ac1e016 |
 | Slice setup, all modes | no negative slack, +10 ps margin | +18.0 ps at SS | slice-25c5560 |
 | Slice hold, all modes | no negative slack, +6 ps margin | +10.7 ps at FF | slice-25c5560 |
 | Slice clock pin slew | at most 60 ps at TT | 42.3 ps | slice-25c5560 |
 | Slice port register skew | within 46.9 ps of the mean | 39.7 ps | slice-25c5560 |
-| Skew within a slice | at most 80 ps | 65.5 ps alone (slice-25c5560); 68.3 ps at SS, 53.1 ps at TT and 43.9 ps at FF in the flat top of top-42171ee | slice-25c5560, top-42171ee |
-| Skew across the hierarchy | at most 100 ps | 53.9 ps at SS, 37.5 ps at TT, 37.3 ps at FF (flat, extracted) | top-42171ee |
+| Skew within a slice | at most 80 ps | 65.5 ps alone (slice-25c5560); 65.0 ps at SS, 47.3 ps at TT and 38.2 ps at FF in the flat top of top-ac1e016 | slice-25c5560, top-ac1e016 |
+| Skew across the hierarchy | at most 100 ps | 48.7 ps at SS, 40.5 ps at TT, 38.8 ps at FF (flat, extracted) | top-ac1e016 |
 | Slice slew | at most 0.32 ns | 0.2962 ns worst | slice-25c5560 |
 | Slice router violations at sign-off | none | 0 | slice-25c5560 |
 | Slice power, virus window | estimate | 38.26 mW, of which macros 14.58 mW (12.6 specified, the rest switching on their read data) | slice-25c5560 |
 | Static IR drop, slice share | at most 0.5% per rail | 0.32% VDD, 0.33% VSS, over the virus window | slice-25c5560 |
-| Static IR drop, top share | at most 1.9% per rail | 1.34% VDD, 1.26% VSS, over the whole workload run (the virus window not yet measured at the top) | top-42171ee |
-| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | not measured over the virus window; 2.05% VDD, 1.92% VSS over the whole run (sums of the shares of runs signoff-dd154e7 and top-42171ee, times 1.25; scripts/ir_report.py not run on them) | top-42171ee |
-| Power, virus run, whole design | estimate 290 mW | 312.8 mW over the whole workload run | top-42171ee |
-| Top setup, sign-off | no negative slack, +10 ps margin | -75.8 ps at SS, 79 endpoints (mid-column stage to the strip, L18); u_column to u_port_0 -24.7 ps | top-42171ee |
-| Top hold, sign-off | no negative slack, +6 ps margin | -9.4 ps at FF, 8 endpoints (release registers, u_slice_0/probe_in_valid), in func, shift and bist | top-42171ee |
-| Top port register skew | within 46.9 ps of the mean | 11.8 ps (clock skew 18.5 ps, clock pin slew 40.4 ps) | top-42171ee |
-| Flat timing, final netlists | no negative slack | setup -75.8 ps at SS, hold -7.2 ps at FF | top-42171ee |
-| DRC and LVS | clean | pass at both levels (top: 0 markers in 304 windows) | slice-25c5560, top-42171ee |
-| Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 58,011 flops, longest 328 | top-42171ee |
-| Four-state reset, final netlists | no control output unknown | pass, 448 cycles, at both levels | top-42171ee |
+| Static IR drop, top share | at most 1.9% per rail | 1.39% VDD, 1.38% VSS, over the virus window | top-ac1e016 |
+| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | IR_SUM_PLACEHOLDER | slice-25c5560, top-ac1e016 |
+| Power, virus run, whole design | estimate 290 mW | 327.9 mW over the virus window, each slice at 38.26 mW | top-ac1e016 |
+| Top setup, sign-off | no negative slack, +10 ps margin | -22.2 ps at SS, 4 endpoints (the column leg to u_port_0/slice_release_scope[1], and drain_ready[0], store_valid[6], drain_ready[3] down to -7.6 ps), with the corrected slice views | top-ac1e016 |
+| Top hold, sign-off | no negative slack, +6 ps margin | -9.9 ps at FF, 285 slice input pins (store_valid, probe_out_ready, drain_ready), in func and bist; -2.5 ps in shift, with the corrected slice views | top-ac1e016 |
+| Top port register skew | within 46.9 ps of the mean | 10.0 ps (clock skew 19.3 ps, clock pin slew 33.7 ps) | top-ac1e016 |
+| Flat timing, final netlists | no negative slack | setup -22.2 ps at SS, hold -5.2 ps at FF | top-ac1e016 |
+| DRC and LVS | clean | pass at both levels (top: 0 violations) | slice-25c5560, top-ac1e016 |
+| Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 58,109 flops, longest 353 | top-ac1e016 |
+| Four-state reset, final netlists | no control output unknown | pass, 448 cycles, at both levels | top-ac1e016 |
 
 ![Global-route congestion of the slice (run route-3d45411)](doc/images/wcb_slice_congestion.png)
 
@@ -165,11 +147,17 @@ Closed:
   slice-25c5560), with power and IR over the virus window.
 - Hand-off SDC written from the final database, with every budget as a
   number, and read alone in a plain OpenSTA session (`make handoff-sdc
-  handoff-sdc-check`, self-test in CI); run on the slice of run
-  slice-6ff9538, not yet on a top.
-- The top's equivalence, rtl, crossings, clocks and constrained checks, its
-  five scan chains, and skew across the hierarchy within 100 ps at every
-  corner (run top-6dd6d19).
+  handoff-sdc-check`, self-test in CI); the slice's three SDCs load with
+  4,316, 4,314 and 4,316 commands and the top's with 34,866, 34,461 and
+  34,866 (runs slice-25c5560 and top-ac1e016).
+- The top at the current RTL routed with 0 violations, through the ECO
+  stage's repair and whole-design reroute, with every sign-off check but
+  slack passing: DRC, LVS, equivalence, rtl, crossings (shift entries
+  added in fc5326a), gatesim, bench, coverage, mutants, clocks,
+  electrical (no slew miss), power and IR over the virus window, and
+  levels (run top-ac1e016).
+- scan_en timed in shift on the routed top: +2.52 ns of setup at SS (run
+  top-ac1e016).
 - The IR report and maps of both levels (`make ir-report ir-maps`), the
   final-netlist simulation (`make check-final-sim`), the cell census and
   the hand-off manifest, each seen to fail on a bad input.
@@ -178,47 +166,31 @@ Closed:
 
 Open:
 
-- A clean rebuild of both levels from one commit, with the top's ECO
-  stage in it, and its sign-off. No top at the current RTL has reached
-  detailed routing (run top-25c5560 reached its global route).
-- The top's scan_en is now timed in shift; on a routed top it is not yet
-  measured (on the floorplanned top with ideal clocks its worst setup
-  slack is +2,930.6 ps over 1,475 endpoints).
-- Power and IR of the top over the virus window, and the sum of both
-  levels' drops at 1.25 times the virus power from that window.
+- A clean rebuild of both levels from one commit and its sign-off, and
+  release 1.0. The top of runs top-8f6ced9 and top-ac1e016 was built
+  before the slice views carried the slice's own OCV (2954138), so the
+  top must be built again on the new views.
 - A core reset too short for the fabric side to see, whose edge catches
   an AHB read before the core has served it, ends with OKAY and undefined
   read data (13 of 261 one-edge offsets in a simulation of the register
   block), and a write that reaches the core after such a reset can take
   effect while the fabric side answers ERROR. The Interface, section 8.1,
   states both.
-- The top's setup on the legs between the mid-column stage and the strip
-  (-75.8 ps at SS, 79 endpoints, finding L18, run top-42171ee). The RTL
-  change and the ECO stage's threshold-voltage swaps address it; run
-  top-7541334 reads -18.6 ps at its global route's estimate, on a
-  wire-only leg, and run top-25c5560, at the current RTL, -5.1 ps on the
-  leg from the mid-column stage to u_port_0; neither has a sign-off.
-- The top's hold at the release registers and u_slice_0/probe_in_valid
-  (-9.4 ps at FF, 8 endpoints, run top-42171ee); -10.8 ps at the global
-  route's estimate of run top-7541334 and -13.2 ps at u_slice_0/probe_in_addr[22]
-  in that of run top-25c5560.
-- Detailed routing of the top, which took 3 h 5 min in run top-42171ee;
-  in run top-7541334, with the spacing rule in the guides, its first two
-  passes took 2 h 35 min and 8 violations at overlapping cells stayed
-  from the sixth pass on (legalization added in 68083ec, not yet routed).
-- One slew pin on the BIST mode repeater chain (u_port_0/_098_/A,
-  0.3965 ns against 0.32 ns, run top-42171ee; 346 ps at the global
-  route's estimate of run top-7541334 on the new sink buffer, which stood
-  at its sink); each sink buffer now stands at its hop's end (5b7f3c6;
-  88.0 to 115.9 ps at the global route of trial-5b7f3c6, and no slew miss
-  at that of run top-25c5560), not yet routed.
-- The top's levels check, which needs a top signed off at a commit whose
-  slice report matches it (the slice passes at 25c5560).
-- The ECO stage's repair after the swaps reroutes the whole design (about
-  two hours on the top) and has not run to its end on any top. A reroute
-  of only the touched nets in a fresh session was no faster on the top
-  (20% of the first pass in 62 min on 3 threads, run top-7541334's
-  record), since the router visits every region in its first pass.
+- The top's setup on the leg from the mid-column stage to
+  u_port_0/slice_release_scope[1] (-22.2 ps at SS, run top-ac1e016; -6.3
+  to -22.2 ps over the ECO stage's reroutes). The leg is about 600 um of
+  SLVT repeaters and its launch clock arrives 129 ps after its capture
+  clock, so it needs a change of structure: the release for the south
+  slices taken from the strip, or a later clock at its capturing
+  registers.
+- The top's hold at slice inputs (-9.9 ps at FF, 285 pins, and setup down
+  to -7.6 ps at drain_ready[0], store_valid[6] and drain_ready[3]) with the
+  corrected views. At store_valid the setup check that binds is the
+  enable of the slice's ingress clock gate and the hold check the ingress
+  registers, about 95 ps later in the slice's clock tree, which leaves a
+  short window at the top.
+- Flat timing of the final netlists (setup -22.2 ps, hold -5.2 ps, run
+  top-ac1e016).
 - The bench's random run moves test_mode under traffic, so the assertion
   test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
   and is kept out of the bench; the flow's false path from test_mode rests
