@@ -110,7 +110,7 @@ following table. Figures from sign-off are at the corners that it names.
 | Slice power, virus window | estimate | 38.26 mW, of which macros 14.58 mW (12.6 specified, the rest switching on their read data) | slice-25c5560 |
 | Static IR drop, slice share | at most 0.5% per rail | 0.32% VDD, 0.33% VSS, over the virus window | slice-25c5560 |
 | Static IR drop, top share | at most 1.9% per rail | 1.39% VDD, 1.38% VSS, over the virus window | top-ac1e016 |
-| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | IR_SUM_PLACEHOLDER | slice-25c5560, top-ac1e016 |
+| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.14% VDD and 2.14% VSS (slice 0.32% and 0.33%, top 1.39% and 1.38%, times 1.25; scripts/ir_report.py, runs/ir-top-ac1e016.rst) | slice-25c5560, top-ac1e016 |
 | Power, virus run, whole design | estimate 290 mW | 327.9 mW over the virus window, each slice at 38.26 mW | top-ac1e016 |
 | Top setup, sign-off | no negative slack, +10 ps margin | -22.2 ps at SS, 4 endpoints (the column leg to u_port_0/slice_release_scope[1], and drain_ready[0], store_valid[6], drain_ready[3] down to -7.6 ps), with the corrected slice views | top-ac1e016 |
 | Top hold, sign-off | no negative slack, +6 ps margin | -9.9 ps at FF, 285 slice input pins (store_valid, probe_out_ready, drain_ready), in func and bist; -2.5 ps in shift, with the corrected slice views | top-ac1e016 |
@@ -122,7 +122,7 @@ following table. Figures from sign-off are at the corners that it names.
 
 ![Global-route congestion of the slice (run route-3d45411)](doc/images/wcb_slice_congestion.png)
 
-The static drop maps of both rails, drawn by scripts/ir_map.py from sign-off's voltage files, are in doc/images: the slice's from run route-6dd6d19 (wcb_slice_vdd_ir.png, wcb_slice_vss_ir.png) and the top's from run signoff-f70d5f8, with the bumps and slice outlines (wcb_top_vdd_ir.png, wcb_top_vss_ir.png).
+The static drop maps of both rails, drawn by scripts/ir_map.py from sign-off's voltage files over the virus window, are in doc/images: the slice's from run slice-25c5560 (wcb_slice_vdd_ir.png, wcb_slice_vss_ir.png) and the top's from run top-ac1e016, with the bumps and slice outlines (wcb_top_vdd_ir.png, wcb_top_vss_ir.png).
 
 Closed and open items are listed below.
 
