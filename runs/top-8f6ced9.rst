@@ -236,6 +236,7 @@ signoff/wcb_top.toml --record`` renewed runs/signoff.csv:
                 285 of 8595 endpoints miss, by 0.3883 ns in all
            fail hold/shift/FF: -0.002477 ns (at least 0), store_data[2814] to u_slice_5/store_data[254];
                 261 of 9982 endpoints miss, by 0.2668 ns in all
+   SIGNOFF OPEN wcb_top (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 The other setup misses are drain_ready[0], store_valid[6] and
 drain_ready[3] into their slices (-7.6, -3.1 and -1.4 ps); the worst hold
