@@ -73,28 +73,18 @@ foreach port [get_ports -filter "direction == input" *] {
 unset_input_delay $data_inputs
 set_input_delay 0 -clock clk_core $data_inputs
 
-# Worst slack from one edge of a port, or "" where no path starts there
-proc port_slack {kind edge port} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $kind -${edge}_from $port -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
+# Worst slacks at each port's own vertex, one edge at a time: the worst
+# path that starts there. Unconstrained ports read as infinite.
 set derated {}
 foreach port $data_inputs {
   set name [get_full_name $port]
   foreach edge {rise fall} {
-    set hold [port_slack min $edge $port]
-    if {$hold ne ""} {
+    set hold [get_property $port slack_min_$edge]
+    if {[string is double -strict $hold] && abs($hold) < 1e9} {
       dict set derated $name,hold_rising,$edge [expr {-$hold}]
     }
-    set setup [port_slack max $edge $port]
-    if {$setup ne ""} {
+    set setup [get_property $port slack_max_$edge]
+    if {[string is double -strict $setup] && abs($setup) < 1e9} {
       dict set derated $name,setup_rising,$edge [expr {$period - $setup}]
     }
   }
