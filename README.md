@@ -46,8 +46,10 @@ The top is routed at the current RTL on that slice (runs top-8f6ced9 and
 top-ac1e016, record runs/top-8f6ced9.rst, 12 threads: detailed routing 0
 violations in 60 min, the ECO stage's repair and whole-design reroute
 about 70 min). Its latest sign-off (run top-ac1e016, read through the
-slice views as commit 2954138 writes them) leaves slack open: setup -22.2 ps at SS at 4 endpoints and hold -9.9 ps at FF
-at 285 slice input pins. Every other check passes, among them DRC (0
+slice views as commit 2954138 writes them) is SIGNOFF OPEN on slack:
+setup -22.2 ps at SS at 4 endpoints (the column leg below and three slice
+inputs down to -7.6 ps) and hold -9.9 ps at FF at 285 slice input pins.
+The other 27 checks pass, among them DRC (0
 violations), LVS, equivalence, rtl, crossings, gatesim, bench, coverage,
 mutants, power (327.9 mW over the virus window) and IR (1.39% VDD and
 1.38% VSS against the top's 1.9% share). In shift, scan_en meets setup
