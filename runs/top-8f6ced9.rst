@@ -260,3 +260,25 @@ OpenSTA session (slice 4,316, 4,314 and 4,316 commands; top 34,866,
 check-clock-skew passes on the flat netlists: within a slice 65.0 ps at
 SS, 47.3 ps at TT and 38.2 ps at FF, across the hierarchy 48.7, 40.5 and
 38.8 ps, insertion 837 to 913 ps at SS.
+
+Trial on the corrected views
+============================
+
+The top flow was run again from synthesis to its global route on the
+slice views of run slice-25c5560 written with the slice's OCV (12 threads,
+beside CI, trial top-6d1e625). Hold repair after the clock tree inserted
+1,182 buffers (1 on the old views) and swapped 5,336 slice input port
+buffers for delay cells (2,218). At the global route's estimate there is
+no overflow (608,029 um), and:
+
+.. code-block:: text
+
+   u_port_0/slice_release_valid$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1794.89 1854.61  -59.72 (VIOLATED)
+   u_slice_2/drain_ready (wcb_slice)    1417.21 1410.37    6.84 (MET)
+   u_slice_1/probe_in_addr[31] (wcb_slice)  641.79  617.62  -24.16 (VIOLATED)
+   u_slice_1/store_valid (wcb_slice)     635.31  613.94  -21.37 (VIOLATED)
+
+Both misses are those of findings L20 and L21: the column leg to u_port_0,
+and slice inputs left short of hold by the flow's repair, while the next
+setup after the column leg is +6.8 ps at drain_ready. The trial was not
+routed.

@@ -69,7 +69,10 @@ also left the slice's own OCV out of their input checks, since
 write_timing_model ignores derates, so the top was closed against
 constraints 9.5 to 24.7 ps too light for hold and 4.8 to 28.4 ps too light
 for setup. Commit 2954138 writes the views with those derates; the figures
-above are read through the corrected views.
+above are read through the corrected views. A trial of the top flow from
+synthesis on the corrected views (top-6d1e625) reached its global route
+with no overflow, setup -59.7 ps on the same column leg and hold -24.2 ps
+at slice inputs at the estimate.
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed for the top's scan
