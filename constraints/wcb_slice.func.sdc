@@ -64,12 +64,16 @@ set core [at_mean_arrival clk_core]
 # West interfaces: store and probe ingress
 # ----------------------------------------------------------------------------
 
-# Crossbar budget of 450 ps plus 100 ps of top wiring to the slice pin
+# Crossbar budget of 450 ps, plus 100 ps of top wiring and port gate to the
+# slice pin and 50 ps for the variation of the top's clock tree. The top's
+# input delays count from its registers' clock, about 0.9 ns down its tree
+# at SS, and the 5% OCV on that path gets no pessimism removal against the
+# slice pin's clock.
 set west_inputs  [get_ports {store_valid store_addr* store_data* store_be* store_scope*
                              probe_in_valid probe_in_addr* probe_in_tag*}]
 set west_outputs [get_ports {store_ready probe_in_ready}]
 
-set_input_delay  {*}$core -max 550 $west_inputs
+set_input_delay  {*}$core -max 600 $west_inputs
 set_input_delay  {*}$core -min 0   $west_inputs
 set_output_delay {*}$core -max 550 $west_outputs
 set_output_delay {*}$core -min 0   $west_outputs
@@ -78,15 +82,30 @@ set_output_delay {*}$core -min 0   $west_outputs
 # East interfaces: drain and probe egress
 # ----------------------------------------------------------------------------
 
-# L2 budget of 380 ps plus 100 ps of top wiring from the slice pin
+# L2 budget of 380 ps, plus 100 ps of top wiring and 60 ps for the variation
+# of the top's clock tree, as at the west inputs
 set east_inputs  [get_ports {drain_ready probe_out_ready}]
 set east_outputs [get_ports {drain_valid drain_addr* drain_data* drain_be* drain_scope*
                              probe_out_valid probe_out_addr* probe_out_tag*}]
 
-set_input_delay  {*}$core -max 480 $east_inputs
+set_input_delay  {*}$core -max 540 $east_inputs
 set_input_delay  {*}$core -min 0   $east_inputs
 set_output_delay {*}$core -max 480 $east_outputs
 set_output_delay {*}$core -min 0   $east_outputs
+
+# ----------------------------------------------------------------------------
+# Handshake inputs
+# ----------------------------------------------------------------------------
+
+# At each handshake input the setup and the hold check that bind lie at
+# different registers. store_valid and probe_in_valid enable ingress clock
+# gates, clocked about 95 ps before the registers behind them. Hold delay at
+# the top would spend that setup, so these inputs may arrive 40 ps before
+# the mean clock, and the slice's own hold repair delays them on the way to
+# the hold-bound registers alone.
+set handshake_inputs [get_ports {store_valid probe_in_valid drain_ready probe_out_ready}]
+
+set_input_delay  {*}$core -min -40 $handshake_inputs
 
 # ----------------------------------------------------------------------------
 # South interfaces: reset, release, events, BIST and scan

@@ -132,7 +132,11 @@ The slice has the ports of the following table. All run on clk_core except
 scan_in and scan_out, which shift at 10 ns. Every input except drain_ready
 and probe_out_ready is registered inside the slice before it reaches logic,
 and no combinational path crosses the slice. The slice has the parameter
-ENTRIES, 30 by default, which the top does not override.
+ENTRIES, 30 by default, which the top does not override. A budget is the
+longest delay outside the slice, counted from the mean clock arrival at its
+registers. The shortest is 0, except at store_valid, probe_in_valid,
+drain_ready and probe_out_ready, which may arrive 40 ps before that clock.
+The input budgets hold 50 to 60 ps for the variation of the top's clock tree.
 
 ===============  ===  =====  ======  ==================================================================
 Port             Dir  Width  Budget  Meaning
@@ -140,24 +144,24 @@ Port             Dir  Width  Budget  Meaning
 clk_core         in   1              core clock
 rst_core_n       in   1      600 ps  synchronous reset, active low, from a top register. 0 also clears
                                      the March engine and its results
-store_valid      in   1      550 ps  as at the top
+store_valid      in   1      600 ps  as at the top
 store_ready      out  1      550 ps  flop output
-store_addr       in   40     550 ps  bits 5:0 are not read
-store_data       in   512    550 ps  as at the top
-store_be         in   64     550 ps  as at the top
-store_scope      in   4      550 ps  as at the top
-probe_in_valid   in   1      550 ps  as at the top
+store_addr       in   40     600 ps  bits 5:0 are not read
+store_data       in   512    600 ps  as at the top
+store_be         in   64     600 ps  as at the top
+store_scope      in   4      600 ps  as at the top
+probe_in_valid   in   1      600 ps  as at the top
 probe_in_ready   out  1      550 ps  flop output
-probe_in_addr    in   40     550 ps  passes through whole
-probe_in_tag     in   16     550 ps  passes through
+probe_in_addr    in   40     600 ps  passes through whole
+probe_in_tag     in   16     600 ps  passes through
 drain_valid      out  1      480 ps  flop output
-drain_ready      in   1      480 ps  feeds the egress queue pointers only
+drain_ready      in   1      540 ps  feeds the egress queue pointers only
 drain_addr       out  40     480 ps  as at the top
 drain_data       out  512    480 ps  as at the top
 drain_be         out  64     480 ps  as at the top
 drain_scope      out  4      480 ps  as at the top
 probe_out_valid  out  1      480 ps  flop output
-probe_out_ready  in   1      480 ps  feeds the probe queue pointers only
+probe_out_ready  in   1      540 ps  feeds the probe queue pointers only
 probe_out_addr   out  40     480 ps  as at the top
 probe_out_tag    out  16     480 ps  as at the top
 release_valid    in   1      600 ps  one-cycle pulse, same cycle in every slice. At most four releases

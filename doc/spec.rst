@@ -635,16 +635,19 @@ Write path to the macro     854 ps    909 - 55, from the write-stage register
 Every slice input except the two ready inputs is registered inside the slice,
 and no combinational path crosses a slice. The slice budgets add about 100
 ps for the top's port buffer, wire and gate to the top's budgets, as the
-following table shows. A budget is the delay outside the level, counted from
-the mean clock arrival.
+following table shows. The west and east inputs add 50 to 60 ps more for the
+variation of the top's clock tree, because the top's input delays count from
+a register clock about 0.9 ns down that tree at SS, and its 5% OCV there is
+not removed against the slice pin's clock. A budget is the delay outside the
+level, counted from the mean clock arrival.
 
 ================================  ==========  ==========  ============  ===========
 Slice ports                       Top budget  Top share   Slice budget  Slice share
 ================================  ==========  ==========  ============  ===========
-store_*, probe_in_* inputs        450 ps      100 ps      550 ps        359 ps
+store_*, probe_in_* inputs        450 ps      150 ps      600 ps        309 ps
 store_ready, probe_in_ready       450 ps      100 ps      550 ps        359 ps
 drain_*, probe_out_* outputs      380 ps      100 ps      480 ps        429 ps
-drain_ready, probe_out_ready      380 ps      100 ps      480 ps        429 ps
+drain_ready, probe_out_ready      380 ps      160 ps      540 ps        369 ps
 south-edge ports                  500 ps      100 ps      600 ps        309 ps
 scan_in, scan_out in shift        3.0 ns                  3.0 ns
 ================================  ==========  ==========  ============  ===========
@@ -652,6 +655,14 @@ scan_in, scan_out in shift        3.0 ns                  3.0 ns
 The slice share is 909 ps less the slice budget. The south-edge ports
 (rst_core_n, release_*, event_*, mbist_*) meet top registers in the channel
 below the slice and take the release budget plus the same 100 ps.
+
+The earliest arrival is the mean clock edge, except at store_valid,
+probe_in_valid, drain_ready and probe_out_ready, which may arrive 40 ps before
+it. At each of these the setup and the hold check that bind lie at different
+registers (store_valid and probe_in_valid enable the ingress clock gates,
+clocked about 95 ps before the registers behind them), so hold delay at the
+top would spend setup that the pin does not have. The slice repairs their
+hold on the way to the hold-bound registers instead.
 
 11.3 Egress Queue Depth
 -----------------------

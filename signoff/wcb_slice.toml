@@ -62,17 +62,29 @@ reason = "scan flops are swapped in after floorplan and chains stitched after gl
 # Partition port budgets
 # ----------------------------------------------------------------------------
 # The top's budgets less about 100 ps of top wiring and port buffer between
-# its edge and the slice pin; the south ports meet registers at both ends.
+# its edge and the slice pin, and at the inputs less the variation of the
+# top's clock tree; the south ports meet registers at both ends. The
+# handshake inputs may arrive early, since their hold is repaired inside.
+[[timing.port]]
+name      = ["store_valid", "probe_in_valid"]
+modes     = ["func", "bist"]
+input_ns  = [-0.04, 0.6]
+
+[[timing.port]]
+name      = ["drain_ready", "probe_out_ready"]
+modes     = ["func", "bist"]
+input_ns  = [-0.04, 0.54]
+
 [[timing.port]]
 name      = ["store_*", "probe_in_*"]
 modes     = ["func", "bist"]
-input_ns  = [0.0, 0.55]
+input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name      = ["drain_*", "probe_out_*"]
 modes     = ["func", "bist"]
-input_ns  = [0.0, 0.48]
+input_ns  = [0.0, 0.54]
 output_ns = [0.0, 0.48]
 
 [[timing.port]]
