@@ -238,9 +238,10 @@ ack_shown_q    release_ack_valid   0
 
 The sequencer takes a release in the cycle in which valid_q and
 ready_shown_q are both 1, the cycle after its handshake. Its scope is
-broadcast through a register in the south strip, a stage near the middle of
-the column and a register at the slice end, so every slice sees
-release_valid L_REL = 4 cycles after the handshake. The slice registers it
+broadcast through a register in the south strip, a second stage and a
+register at the slice end, so every slice sees release_valid L_REL = 4 cycles
+after the handshake. The second stage stands in the strip for slices 0 to 3
+and near the middle of the column for slices 4 to 7. The slice registers it
 once more before it takes the snapshot.
 
 release_ready is a flop gated by open. Because a handshake in cycle t is
@@ -396,7 +397,9 @@ nets run north on M7 and cross a slice east to west on M6. The hold and
 slice-end registers of each slice stand in the channel below it, and the
 mid-column stage and the core reset and BIST synchronizers in the channel
 between slices 3 and 4, so no column net spans more than about 600 um in
-one cycle. During global placement the release sequencer, counters, BIST
+one cycle. The broadcast stage of slices 0 to 3 stands in the strip, which
+spares their release a leg down the column from the middle and a launch
+clock on the other branch of the tree. During global placement the release sequencer, counters, BIST
 control and register blocks are held in the strip and each slice's port
 registers in the channel below the slice. The cell rows stand 0.81 um from
 the slices, one row more than the grid's halo, so that every rail with

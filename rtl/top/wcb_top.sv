@@ -107,6 +107,9 @@ module wcb_top (
   logic [71:0]   port_mbist_fail;
 
   // Mid-column stage
+  logic          south_release_valid;
+  logic [3:0]    south_release_scope;
+  logic          south_mbist_start;
   logic          column_release_valid;
   logic [3:0]    column_release_scope;
   logic          column_mbist_start;
@@ -502,14 +505,14 @@ module wcb_top (
     .pin_drain_ready       (drain_ready[0]),
     .pin_probe_out_valid   (probe_out_valid[0]),
     .pin_probe_out_ready   (probe_out_ready[0]),
-    .release_valid         (column_release_valid),
-    .release_scope         (column_release_scope),
+    .release_valid         (south_release_valid),
+    .release_scope         (south_release_scope),
     .release_done          (port_release_done[0]),
     .event_alloc           (port_event_alloc[0]),
     .event_merge           (port_event_merge[0]),
     .event_retire          (port_event_retire[0]),
     .event_beat            (port_event_beat[0]),
-    .mbist_start           (column_mbist_start),
+    .mbist_start           (south_mbist_start),
     .mbist_done            (port_mbist_done[0]),
     .mbist_fail            (port_mbist_fail[8:0]),
     .slice_rst_core_n      (slice_rst_core_n[0]),
@@ -547,14 +550,14 @@ module wcb_top (
     .pin_drain_ready       (drain_ready[1]),
     .pin_probe_out_valid   (probe_out_valid[1]),
     .pin_probe_out_ready   (probe_out_ready[1]),
-    .release_valid         (column_release_valid),
-    .release_scope         (column_release_scope),
+    .release_valid         (south_release_valid),
+    .release_scope         (south_release_scope),
     .release_done          (port_release_done[1]),
     .event_alloc           (port_event_alloc[1]),
     .event_merge           (port_event_merge[1]),
     .event_retire          (port_event_retire[1]),
     .event_beat            (port_event_beat[1]),
-    .mbist_start           (column_mbist_start),
+    .mbist_start           (south_mbist_start),
     .mbist_done            (port_mbist_done[1]),
     .mbist_fail            (port_mbist_fail[17:9]),
     .slice_rst_core_n      (slice_rst_core_n[1]),
@@ -592,14 +595,14 @@ module wcb_top (
     .pin_drain_ready       (drain_ready[2]),
     .pin_probe_out_valid   (probe_out_valid[2]),
     .pin_probe_out_ready   (probe_out_ready[2]),
-    .release_valid         (column_release_valid),
-    .release_scope         (column_release_scope),
+    .release_valid         (south_release_valid),
+    .release_scope         (south_release_scope),
     .release_done          (port_release_done[2]),
     .event_alloc           (port_event_alloc[2]),
     .event_merge           (port_event_merge[2]),
     .event_retire          (port_event_retire[2]),
     .event_beat            (port_event_beat[2]),
-    .mbist_start           (column_mbist_start),
+    .mbist_start           (south_mbist_start),
     .mbist_done            (port_mbist_done[2]),
     .mbist_fail            (port_mbist_fail[26:18]),
     .slice_rst_core_n      (slice_rst_core_n[2]),
@@ -637,14 +640,14 @@ module wcb_top (
     .pin_drain_ready       (drain_ready[3]),
     .pin_probe_out_valid   (probe_out_valid[3]),
     .pin_probe_out_ready   (probe_out_ready[3]),
-    .release_valid         (column_release_valid),
-    .release_scope         (column_release_scope),
+    .release_valid         (south_release_valid),
+    .release_scope         (south_release_scope),
     .release_done          (port_release_done[3]),
     .event_alloc           (port_event_alloc[3]),
     .event_merge           (port_event_merge[3]),
     .event_retire          (port_event_retire[3]),
     .event_beat            (port_event_beat[3]),
-    .mbist_start           (column_mbist_start),
+    .mbist_start           (south_mbist_start),
     .mbist_done            (port_mbist_done[3]),
     .mbist_fail            (port_mbist_fail[35:27]),
     .slice_rst_core_n      (slice_rst_core_n[3]),
@@ -850,11 +853,25 @@ module wcb_top (
   );
 
   // --------------------------------------------------------------------------
-  // Mid-column stage
+  // Broadcast stages
   // --------------------------------------------------------------------------
 
-  // The broadcast passes this stage for every slice, so the release reaches
-  // all slices in the same cycle. Only slices 4 to 7 return through it.
+  // The broadcast passes one stage on its way to every slice, in the strip
+  // for slices 0 to 3 and in the middle of the column for slices 4 to 7, so
+  // the release reaches all slices in the same cycle. Only slices 4 to 7
+  // return through the mid-column stage.
+  wcb_broadcast_stage u_south_stage (
+    .clk               (clk_core),
+    .hold              (strip_hold),
+    .reset             (strip_reset),
+    .release_valid_in  (broadcast_valid),
+    .release_scope_in  (broadcast_scope),
+    .mbist_start_in    (mbist_start),
+    .release_valid_out (south_release_valid),
+    .release_scope_out (south_release_scope),
+    .mbist_start_out   (south_mbist_start)
+  );
+
   wcb_column_stage u_column (
     .clk               (clk_core),
     .reset_sync        (core_reset_sync),
