@@ -159,12 +159,15 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 ROUTE_ECO                   ?= 0
 export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flow/route_eco.tcl)
 
-# Margins of the ECO stage, 8 ps above zero hold and 10 ps above zero
-# setup. A 25 ps setup margin, meant to cover the whole-design reroute,
-# which moved a column leg by 22 ps in run top-8f6ced9, gained nothing on
-# that leg, which is SLVT and wire-bound (+5.0 ps at the repair's estimate
-# against +10.2 ps, then -22.2 ps after the reroute, run top-ac1e016).
-export ECO_HOLD_MARGIN       = 8
+# Margins of the ECO stage, 15 ps above zero hold and 10 ps above zero
+# setup. The whole-design reroute took about 7 ps of hold from the slice
+# inputs (8 ps margin, +0.7 ps at sign-off, run top-8f6ced9), and those
+# inputs have setup to spare. A 25 ps setup margin, meant to cover the
+# reroute, which moved a column leg by 22 ps in run top-8f6ced9, gained
+# nothing on that leg, which is SLVT and wire-bound (+5.0 ps at the repair's
+# estimate against +10.2 ps, then -22.2 ps after the reroute, run
+# top-ac1e016).
+export ECO_HOLD_MARGIN       = 15
 export ECO_SETUP_MARGIN      = 10
 export ECO_SDC_FILE          = $(TOP_SDC_FILE)
 
