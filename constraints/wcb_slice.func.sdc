@@ -100,12 +100,11 @@ set_output_delay {*}$core -min 0   $east_outputs
 # At each handshake input the setup and the hold check that bind lie at
 # different registers. store_valid and probe_in_valid enable ingress clock
 # gates, clocked about 95 ps before the registers behind them. Hold delay at
-# the top would spend that setup, so these inputs may arrive 40 ps before
-# the mean clock, and the slice's own hold repair delays them on the way to
-# the hold-bound registers alone.
-set handshake_inputs [get_ports {store_valid probe_in_valid drain_ready probe_out_ready}]
-
-set_input_delay  {*}$core -min -40 $handshake_inputs
+# the top would spend that setup, so these inputs may arrive early, and the
+# slice's own hold repair delays them on the way to the hold-bound registers
+# alone. The ready inputs' registers have less setup to give.
+set_input_delay  {*}$core -min -40 [get_ports {store_valid probe_in_valid}]
+set_input_delay  {*}$core -min -30 [get_ports {drain_ready probe_out_ready}]
 
 # ----------------------------------------------------------------------------
 # South interfaces: reset, release, events, BIST and scan

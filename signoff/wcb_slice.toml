@@ -73,7 +73,7 @@ input_ns  = [-0.04, 0.6]
 [[timing.port]]
 name      = ["drain_ready", "probe_out_ready"]
 modes     = ["func", "bist"]
-input_ns  = [-0.04, 0.54]
+input_ns  = [-0.03, 0.54]
 
 [[timing.port]]
 name      = ["store_*", "probe_in_*"]

@@ -248,5 +248,11 @@ unset_dont_use [get_lib_cells */HB*xp67*]
 
 set ::env(SETUP_SLACK_MARGIN) $::env(SLICE_SETUP_MARGIN)
 repair_timing_helper
+
+# The repair stalled at the registers behind the handshake inputs, which may
+# arrive 40 ps early (u_store_ingress.ingress_valid at -25.9 ps, with 213 ps
+# of setup at FF), so these get delay cells of their own.
+source [file join [file dirname $::env(SLICE_FLOW)] hold_cells.tcl]
+add_hold_cells [hold_short_pins . 0] $::env(HOLD_SLACK_MARGIN) $::env(SLICE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
