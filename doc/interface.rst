@@ -389,11 +389,13 @@ AHB during the reset                   core registers ERROR, also an access alre
                                        read normally, STATUS bit 0 reads 1.
 Access caught by the reset             ends with OKAY if the acknowledge comes first, as after a reset
                                        too short for the fabric to see. A request that the core side
-                                       sees at a reset edge is not executed after the reset, so a write
-                                       is lost with CTRL and a read returns the value served before the
-                                       reset, or undefined data if none was served. A request that
-                                       reaches the core side after its reset is executed, even if the
-                                       fabric then sees the reset and ends the access with ERROR.
+                                       executed before the reset is not executed again, and one that it
+                                       had not yet executed is executed after the reset, so a read
+                                       returns its register's value from before or after the reset, and
+                                       a write is lost with CTRL or takes effect after the reset. A
+                                       request that reaches the core side after its reset is executed,
+                                       even if the fabric then sees the reset and ends the access with
+                                       ERROR.
 Exit                                   let R1 be the first edge at which rst_core_n is high. The hold
                                        registers clear at R3. The slice port gates open at R4, one edge
                                        later, so that even a hold of one cycle ends after the slices' own

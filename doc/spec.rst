@@ -96,12 +96,14 @@ by a four-phase handshake, with the request and the acknowledge each crossing
 two flops. The address, data and write flops toward the core and the read
 data flops toward the fabric have no reset and hold while their handshake
 signal is high. They are bounded by set_max_delay of one period of the
-receiving clock, with the hold check removed. After a core reset the core
-side executes a request only once it has seen the synchronized request low,
-at its last reset edge or later. A request that is high at a core reset edge
-is acknowledged after the reset but not executed, so the read data flops
-change at most once per request and never while the fabric side may sample
-them. An acknowledge of a request withdrawn by a core reset may be short,
+receiving clock, with the hold check removed. The core side marks a
+request as served when it executes it, and the mark clears only once the
+synchronized request is low, so a core reset leaves it as it is. A request
+served before a core reset is acknowledged again after it but not executed
+again, and one not yet served is executed after the reset. The read data
+flops therefore change at most once per request and never while the fabric
+side may sample them, and a read that ends with OKAY returns its register's
+value from before or after the reset. An acknowledge of a request withdrawn by a core reset may be short,
 so the fabric side raises its next request only once it sees the core out
 of reset and the acknowledge low. After a fabric reset the first request
 waits four fabric cycles.

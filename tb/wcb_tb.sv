@@ -1253,6 +1253,7 @@ module wcb_tb;
 
     one_edge_holds();
     one_edge_resets_in_register_access();
+    one_edge_resets_across_occupancy_read();
     finish_run();
   endtask
 
@@ -1401,6 +1402,85 @@ module wcb_tb;
       end
       tick(10);
     end
+  endtask
+
+  // One-edge core resets across an OCC[0] read
+  // MERGE[0] is read just before, so that its 5 shows apart from OCC[0],
+  // which reads 2 before the reset and 0 after it.
+  task automatic one_edge_resets_across_occupancy_read();
+    wcb_tb_pkg::ahb_response_t response;
+    region_t tag;
+    real     offset_ns;
+    real     fall_ns;
+    real     first_edge_ns;
+    int      ticket;
+    int      okay_before;
+    int      okay_after;
+    int      error_answers;
+    string   what;
+    set_ready_all(100);
+    okay_before   = 0;
+    okay_after    = 0;
+    error_answers = 0;
+
+    // Counters from zero
+    @(posedge clk_core);
+    #0.3;
+    set_hold_pin(1'b0, 1'b0);
+    repeat (4)
+      @(posedge clk_core);
+    #0.3;
+    set_hold_pin(1'b0, 1'b1);
+    wait_core_out_of_reset();
+
+    for (int point = 0; point < 50; point++) begin
+      offset_ns = 1.25 + 0.1 * point;
+
+      // Two regions in slice 0, five merges into the first
+      tag = 32'h3C00_0000 + region_t'(point << 4);
+      drain_policy[0].low_until = 1 << 30;
+      push_store(0, line_address(tag, 0), 64'h1, 4'd3);
+      push_store(0, line_address(tag + 1, 0), 64'h1, 4'd3);
+      for (int merge = 1; merge <= 5; merge++)
+        push_store(0, line_address(tag, 0), 64'h1 << merge, 4'd3);
+      wait_queues_empty(40, "OCC and MERGE setup");
+      expect_read(occupancy_register(0), 32'd2, "OCC[0] with two regions buffered");
+      expect_read(merge_register(0), 32'd5, "MERGE[0] after five merges");
+      tick(6);
+
+      // OCC[0] read under a one-edge reset
+      @(posedge clk_fabric);
+      ticket = ahb_submit(1'b0, occupancy_register(0), 32'd0);
+      #(offset_ns);
+      clear_of_core_edge();
+      fall_ns = $realtime;
+      set_hold_pin(1'b0, 1'b0);
+      @(posedge clk_core);
+      first_edge_ns = $realtime;
+      #0.3;
+      set_hold_pin(1'b0, 1'b1);
+      ahb_wait(ticket, response, 40);
+      what = $sformatf("point %0d: OCC[0] read with rst_core_n low %0.2f ns after its address phase, E1 %0.2f ns after it",
+                       point, fall_ns - ahb_accepted_ns, first_edge_ns - ahb_accepted_ns);
+
+      // OKAY only with OCC[0] from before or after the reset
+      if (response.status == AHB_ABORTED)
+        fail($sformatf("%s: did not complete", what));
+      else if (response.status == AHB_ERROR)
+        error_answers++;
+      else if (response.rdata == 32'd2)
+        okay_before++;
+      else if (response.rdata == 32'd0)
+        okay_after++;
+      else
+        fail($sformatf("%s: answered OKAY with %h, expected 2 from before the reset or 0 after it", what,
+                       response.rdata));
+
+      wait_core_out_of_reset();
+      drain_policy[0].low_until = 0;
+    end
+    $display("%s: OCC[0] reads across one-edge core resets: %0d OKAY with 2, %0d OKAY with 0, %0d ERROR", test_name,
+             okay_before, okay_after, error_answers);
   endtask
 
   // ==========================================================================

@@ -36,7 +36,7 @@ module wcb_register_core (
   localparam logic [2:0] MBIST_FAIL2  = 3'd6;
 
   logic        request_sync;
-  logic        armed;
+  logic        served;
   logic        execute;
   logic        write_control;
   logic [2:0]  slice_select;
@@ -54,22 +54,23 @@ module wcb_register_core (
     .data_out (request_sync)
   );
 
-  assign execute       = request_sync & ~acknowledge & armed & ~reset;
+  assign execute       = request_sync & ~served & ~reset;
   assign write_control = held_write & ~held_address[5] & (held_address[2:0] == CONTROL);
 
   // --------------------------------------------------------------------------
   // Acknowledge
   // --------------------------------------------------------------------------
 
-  // A core reset clears acknowledge while the fabric side may still hold the
-  // request and be sampling read_data. A request that is high at a reset
-  // edge is therefore acknowledged again but not executed, and the next one
-  // runs only after request_sync has been seen low.
+  // served tells a repeat of a held request from its first sight, so a core
+  // reset leaves it alone. A request executed before the reset is only
+  // acknowledged again after it, and one not yet executed runs after it. The
+  // flag clears in the first cycle with request_sync low, which also sets it
+  // after power-up.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      armed <= ~request_sync;
-    end else if (~request_sync) begin
-      armed <= 1'b1;
+    if (~request_sync) begin
+      served <= 1'b0;
+    end else if (execute) begin
+      served <= 1'b1;
     end
   end
 
@@ -77,7 +78,7 @@ module wcb_register_core (
     if (reset) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
+      acknowledge <= request_sync & (served | execute);
     end
   end
 

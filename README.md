@@ -175,12 +175,9 @@ Open:
   release 1.0. The top of runs top-8f6ced9 and top-ac1e016 was built
   before the slice views carried the slice's own OCV (2954138), so the
   top must be built again on the new views.
-- A core reset too short for the fabric side to see, whose edge catches
-  an AHB read before the core has served it, ends with OKAY and undefined
-  read data (13 of 261 one-edge offsets in a simulation of the register
-  block), and a write that reaches the core after such a reset can take
-  effect while the fabric side answers ERROR. The Interface, section 8.1,
-  states both.
+- A write that reaches the core side just after a core reset too short
+  for the fabric side to see can take effect while the fabric side
+  answers ERROR. The Interface, section 8.1, states it.
 - The top's setup on the leg from the mid-column stage to
   u_port_0/slice_release_scope[1] (-22.2 ps at SS, run top-ac1e016; -6.3
   to -22.2 ps over the ECO stage's reroutes). The leg is about 600 um of
