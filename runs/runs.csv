@@ -42,3 +42,4 @@ top-25c5560,25c5560,wcb_top,global route (on the views of run slice-25c5560),-5.
 top-8f6ced9,8f6ced9,wcb_top,GDS and sign-off (FAIL: slack; crossings in shift; stale pending rows and record),-12.1,-0.024,0.7,0,0,27158,3110.0,"routed database of top-25c5560 (detailed route 0 violations in 60 min, 12 threads); ECO: 1372 swaps, 479 hold buffers, 2 delay cells ahead of slice inputs that the resizer left short (8c4ae75, 8f6ced9), whole-design reroute 54 min; setup misses on the column legs (u_port_0/slice_release_scope[0] -12.1 ps), hold +0.7 ps; IR 1.39% VDD and 1.38% VSS, power 327.9 mW over the virus window; shift setup +2.638 ns; crossings listed for shift in fc5326a; flat timing setup -12.1 hold -7.7 ps; views found to leave out the slice's OCV (2954138); swaps on the rerouted wires afterwards -6.3 ps (not finished)"
 top-ac1e016,ac1e016,wcb_top,GDS and sign-off (OPEN: slack),-22.2,-0.034,-9.9,0,0,27159,3110.8,"ECO stage again from the routed database of top-8f6ced9 with a 25 ps setup margin and swaps after the reroute: the column leg to u_port_0/slice_release_scope[1] +5.0 ps at the repair's estimate and -22.2 ps rerouted (margin back to 10 in 30f7ac2); sign-off read through views with the slice's OCV: setup -22.2 ps at 4 endpoints, hold -9.9 ps at 285 slice inputs; every other check passes; flat timing setup -22.2 hold -5.2 ps; hand-off SDCs of both levels load alone; runs/signoff.csv renewed"
 top-6d1e625,6d1e625,wcb_top,global route (trial on the views with the slice's OCV),-59.7,,-24.2,0,,,,"the current top flow from synthesis on the views of slice-25c5560 written with the slice's OCV (the top stages of commit 3284ce9 equal those of 6d1e625); 12 threads, niced beside CI; post-CTS hold repair 1182 buffers (1 with the old views) and 5336 port buffers swapped for delay cells (2218); at the global route's estimate 0 overflow, 608029 um, setup -59.7 ps at u_port_0/slice_release_valid (the column leg, L20) and +6.8 ps next at drain_ready, hold -24.2 ps at u_slice_1/probe_in_addr[31] and -21.4 ps at store_valid (L21); not routed"
+top-eb08b0f,eb08b0f,wcb_top,"global route failed (GRT-0116, trial on the views of slice-25c5560)",-10.1,,-21.7,10,,,,"strip broadcast stage for slices 0 to 3 (L20), 6 threads beside the slice run; global route left 10 overflow on M6 (max 2 a gcell) under the straps of the east port-buffer column beside slice 0, where 22 repeaters of the BIST result nets were legalized; with M6 and M7 at a 0.1 adjustment the same placement routed with none (6eb1727); at the placement's wire estimate setup -10.1 ps and hold -21.7 ps overall, the release legs from the strip stage to u_port_0..3 +324 to +621 ps at SS"
