@@ -17,12 +17,6 @@ report_checks -path_delay min -group_path_count 5 -format end
 # copied, since the one in memory now holds the extraction.
 file delete -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_swaps.odb \
   $::env(RESULTS_DIR)/5_4_eco_after.spef
-if {[margins_met]} {
-  utl::info FLW 974 "every margin met, no repair"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-  exit
-}
-
 # Swaps and repair run in sessions of their own. Swaps made in this session
 # left the resizer's estimates stale for the repair (EST-0104), so the
 # repair loads the swapped database instead.
@@ -30,18 +24,28 @@ proc eco_session {script} {
   exec openroad -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
 }
 
-eco_session $eco_dir/eco_swaps.tcl
-if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
-  eco_session $eco_dir/eco_repair.tcl
-}
-
-# The whole-design reroute moves the column legs' wires, by 22 ps on one
-# (setup +10.2 ps at the repair's estimate, -12.1 ps on the rerouted wires
-# in run top-8f6ced9), so the swaps run once more on the rerouted database.
-if {[file exists $::env(RESULTS_DIR)/5_4_eco_after.spef]} {
-  set ::env(ECO_SWAP_PASS) rerouted
+if {[margins_met]} {
+  utl::info FLW 974 "every margin met, no repair"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+} else {
   eco_session $eco_dir/eco_swaps.tcl
+  if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
+    eco_session $eco_dir/eco_repair.tcl
+  }
+
+  # The whole-design reroute moves the column legs' wires, by 22 ps on one
+  # (setup +10.2 ps at the repair's estimate, -12.1 ps on the rerouted
+  # wires in run top-8f6ced9), so the swaps run once more on the rerouted
+  # database.
+  if {[file exists $::env(RESULTS_DIR)/5_4_eco_after.spef]} {
+    set ::env(ECO_SWAP_PASS) rerouted
+    eco_session $eco_dir/eco_swaps.tcl
+  }
 }
 if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
   utl::error FLW 977 "the ECO stage wrote no routed database"
+}
+
+if {[info exists ::env(ECO_CLOCK_PIN_REACH)]} {
+  eco_session $eco_dir/eco_clock_drivers.tcl
 }

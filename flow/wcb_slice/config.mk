@@ -134,6 +134,10 @@ export ECO_HOLD_MARGIN       = 10
 export ECO_SETUP_MARGIN      = 10
 export ECO_SDC_FILE          = $(SDC_FILE)
 
+# An inner clock tree buffer with a register farther than this from it
+# takes its SLVT cell (flow/eco_clock_drivers.tcl), in um.
+export ECO_CLOCK_PIN_REACH   = 15
+
 # Slew and load repair aims 20% inside the limits, which 13 pins of run
 # route-33251ab broke on extracted wires. The placement's repair reads
 # these margins too, so a change here needs the slice placed again.
