@@ -4,18 +4,18 @@ wcb_slice,bench_probe_latency_cycles,3
 wcb_slice,bench_store_rate_pct,100
 wcb_slice,bench_virus_window_end_ns,1160.94
 wcb_slice,bench_virus_window_start_ns,223.943
-wcb_slice,cell_area_um2,5432.23
+wcb_slice,cell_area_um2,5441.42
 wcb_slice,core_area_um2,13947.1
 wcb_slice,die_area_um2,14213.3
 wcb_slice,excepted_endpoints,0
 wcb_slice,exceptions,3
-wcb_slice,hold_slack_ns,0.010698
+wcb_slice,hold_slack_ns,0.010314
 wcb_slice,period_ns,0.937
-wcb_slice,power_mw,38.2565
-wcb_slice,setup_slack_ns,0.01796
+wcb_slice,power_mw,38.5304
+wcb_slice,setup_slack_ns,0.014037
 wcb_slice,synth_cells,25411
 wcb_slice,timed_endpoints,55774
-wcb_slice,wire_length_um,309167
+wcb_slice,wire_length_um,317107
 wcb_top,bench_drain_rate_pct,100
 wcb_top,bench_probe_latency_cycles,3
 wcb_top,bench_store_rate_pct,100
