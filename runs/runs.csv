@@ -44,3 +44,4 @@ top-ac1e016,ac1e016,wcb_top,GDS and sign-off (OPEN: slack),-22.2,-0.034,-9.9,0,0
 top-6d1e625,6d1e625,wcb_top,global route (trial on the views with the slice's OCV),-59.7,,-24.2,0,,,,"the current top flow from synthesis on the views of slice-25c5560 written with the slice's OCV (the top stages of commit 3284ce9 equal those of 6d1e625); 12 threads, niced beside CI; post-CTS hold repair 1182 buffers (1 with the old views) and 5336 port buffers swapped for delay cells (2218); at the global route's estimate 0 overflow, 608029 um, setup -59.7 ps at u_port_0/slice_release_valid (the column leg, L20) and +6.8 ps next at drain_ready, hold -24.2 ps at u_slice_1/probe_in_addr[31] and -21.4 ps at store_valid (L21); not routed"
 top-eb08b0f,eb08b0f,wcb_top,"global route failed (GRT-0116, trial on the views of slice-25c5560)",-10.1,,-21.7,10,,,,"strip broadcast stage for slices 0 to 3 (L20), 6 threads beside the slice run; global route left 10 overflow on M6 (max 2 a gcell) under the straps of the east port-buffer column beside slice 0, where 22 repeaters of the BIST result nets were legalized; with M6 and M7 at a 0.1 adjustment the same placement routed with none (6eb1727); at the placement's wire estimate setup -10.1 ps and hold -21.7 ps overall, the release legs from the strip stage to u_port_0..3 +324 to +621 ps at SS"
 slice-6eb1727,6eb1727,wcb_slice,GDS and sign-off (PASS),14.0,0,10.3,0,0,33813,5441.4,"input budgets with the top clock's variation (600 ps west, 540 ps ready inputs; handshake inputs 40 and 30 ps early); delay cells ahead of pins the resizer left short of hold (3 after the tree); detailed route 0 violations in 58 min (8 threads); ECO 50 swaps, 22 repaired, reroute; one inner tree buffer to SLVT for clock pin slew (62.6 to 59.66 ps at TT); IR 0.35% VDD 0.27% VSS; 38.53 mW; runs/signoff.csv renewed with --record"
+top-6eb1727,6eb1727,wcb_top,GDS and sign-off (OPEN: slack),9.7,0,-15.7,0,0,29677,3315.6,"strip broadcast stage for slices 0 to 3 (L20) and slice views on the new budgets (L21, slice-6eb1727); place to global route on the slice's views from before its ECO reroute, ECO and sign-off on its final views; 12 threads; detailed route 0 violations in 64 min; ECO: 1291 swaps, 6017 cells repaired, reroute 57.5 min, 1308 swaps after it; setup met in every mode, hold -15.7 ps at FF at 168 endpoints (release port scope register and slice data inputs); IR 1.55% VDD 1.36% VSS (both levels 2.38% and 2.04% at 1.25x); 331.3 mW; shift setup +2.32 ns; flat timing setup -1.7 hold -11.7 ps; runs/signoff.csv renewed with --record"

@@ -108,8 +108,9 @@ Router violations          0                   0
 =========================  ==================  ==================
 
 Sign-off's clock skew figure, the spread of the register clocks at SS,
-reads 82.1 ps against 65.5 ps before; the specification's 80 ps within a
-slice is held by the own clock skew check on the flat top. Not checked
+reads 82.1 ps against 65.5 ps before, and the own clock skew check on the
+flat top of run top-6eb1727 reads the same 82.1 ps within each slice at
+SS, against the specification's 80 ps (listed open). Not checked
 here: the slice inside the top (flat timing, skew across the
 hierarchy), which run top-6eb1727 reads. The slice's clock pin slew now
 stands 0.34 ps inside its limit.

@@ -25,59 +25,55 @@ the table names; runs/ holds the run table and a record of each run that
 decided something, and signoff/pending lists every known miss with its
 figure.
 
-Both levels have now been laid out at the current RTL, which carries four
+Both levels have been laid out at the current RTL, which carries five
 mends, each with a bench check that fails on the RTL before it. The slice's
 age matrix ranks the entry allocated in the previous cycle younger than
 every other. After a one-cycle core reset or BIST entry the top drops the
 done and event pulses of the lost state. While rst_fabric_n holds the
-fabric in reset every AHB access gets HREADYOUT 1 and OKAY. After a core
-reset the core side of the register crossing executes only a request that
-it has seen low. The top's shift constraints leave scan_en free, so
-sign-off times it at the shift clock.
+fabric in reset every AHB access gets HREADYOUT 1 and OKAY. The core side
+of the register crossing marks a request served when it executes it and
+keeps the mark through a core reset, so a request is neither repeated nor
+dropped and a read caught by a one-edge core reset returns its register's
+value. The top's shift constraints leave scan_en free, so sign-off times
+it at the shift clock.
 
-The slice has a SIGNOFF PASS at commit 25c5560 (run slice-25c5560, built
-from synthesis in a clone with build/ empty; record
-runs/slice-6ff9538.rst): setup +18.0 ps at SS, hold +10.7 ps at FF, clock
-skew 65.5 ps, port register skew 39.7 ps, worst slew at 93% of its limit,
-no router violation, IR 0.32% VDD and 0.33% VSS, and 38.26 mW over the
-virus window.
+The slice has a SIGNOFF PASS at commit 6eb1727 (run slice-6eb1727, record
+runs/slice-6eb1727.rst): setup +14.0 ps at SS, hold +10.3 ps at FF, clock
+pin slew 59.66 ps at TT, port register skew 36.8 ps, no router violation,
+IR 0.35% VDD and 0.27% VSS, and 38.53 mW over the virus window. Its input
+budgets now carry the variation of the top's clock tree (600 ps at the
+west inputs, 540 ps at the ready inputs), and its handshake inputs may
+arrive 30 to 40 ps early, so that the slice repairs their hold itself
+(finding L21).
 
-The top is routed at the current RTL on that slice (runs top-8f6ced9 and
-top-ac1e016, record runs/top-8f6ced9.rst, 12 threads: detailed routing 0
-violations in 60 min, the ECO stage's repair and whole-design reroute
-about 70 min). Its latest sign-off (run top-ac1e016, read through the
-slice views as commit 2954138 writes them) is SIGNOFF OPEN on slack:
-setup -22.2 ps at SS at 4 endpoints (the column leg below and three slice
-inputs down to -7.6 ps) and hold -9.9 ps at FF at 285 slice input pins.
-The other 27 checks pass, among them DRC (0
-violations), LVS, equivalence, rtl, crossings, gatesim, bench, coverage,
-mutants, power (327.9 mW over the virus window) and IR (1.39% VDD and
-1.38% VSS against the top's 1.9% share). In shift, scan_en meets setup
-with +2.52 ns at SS. Skew and slew pass: clock skew 19.3 ps, port
-register skew 10.0 ps, clock pin slew 33.7 ps. The own checks pass except
-flat timing (setup -22.2 ps, hold -5.2 ps).
+The top was built on that slice at commit 6eb1727 (run top-6eb1727, record
+runs/top-6eb1727.rst, 12 threads), with the release for slices 0 to 3
+taken from a second strip register instead of the mid-column stage
+(finding L20). Its sign-off is SIGNOFF OPEN on slack alone: setup is met
+in every mode (+9.7 ps at SS), and hold misses by up to 15.7 ps at FF at
+168 endpoints, at the release port's scope register and at slice data
+inputs, whose hold the ECO stage met at its repair's estimate and its
+whole-design reroute took back. The other 27 checks pass, among them DRC (0
+violations), LVS, equivalence, crossings, gatesim, power (331.3 mW over the
+virus window) and IR (1.55% VDD and 1.36% VSS against the top's 1.9%
+share; both levels 2.38% and 2.04% at 1.25 times the virus power against
+3%). The own checks pass on the final netlists of both levels except flat
+timing (setup -1.7 ps, hold -11.7 ps) and clock skew (82.1 ps within a
+slice at SS, against 80): SLVT share, channels, pin sides,
+scan shift (197 chains), four-state reset and the final-netlist
+simulation (342 of 342 releases in order, probe latency 3 cycles, BIST
+faults found in all 72 macros).
 
-Two causes remain. The setup miss is the leg from the mid-column stage to
-u_port_0 for release_scope[1], about 600 um of SLVT repeaters whose launch
-clock arrives 129 ps after the capture clock; the ECO stage's reroute
-moved it between -6.3 and -22.2 ps, and threshold-voltage swaps and
-sizing cannot move it further. The hold misses are at slice inputs whose
-window is short: at store_valid the setup check that binds is the enable
-of the slice's ingress clock gate and the hold check the ingress
-registers, about 95 ps later in the slice's clock tree. The slice's views
-also left the slice's own OCV out of their input checks, since
-write_timing_model ignores derates, so the top was closed against
-constraints 9.5 to 24.7 ps too light for hold and 4.8 to 28.4 ps too light
-for setup. Commit 2954138 writes the views with those derates; the figures
-above are read through the corrected views. A trial of the top flow from
-synthesis on the corrected views (top-6d1e625) reached its global route
-with no overflow, setup -59.7 ps on the same column leg and hold -24.2 ps
-at slice inputs at the estimate.
+The place, clock tree and global route of run top-6eb1727 read views of
+the slice from before its ECO reroute, and the ECO stage, final stages
+and sign-off read its final views; the top's stages were called one by
+one. A clean rebuild of both levels from one commit with make alone has
+not been run.
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed for the top's scan
 ports, which grew from 196 to 197 pairs because equivalence and rtl failed
-at slice 0's scan inputs (run signoff-f70d5f8), and for the four mends
+at slice 0's scan inputs (run signoff-f70d5f8), and for the five mends
 above; no port changed with them.
 
 ![Strip, first channel and slice 0 of the routed top (run top-ac1e016)](doc/images/wcb_top_strip.png)
@@ -91,43 +87,43 @@ following table. Figures from sign-off are at the corners that it names.
 |---|---|---|---|
 | Store rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 (sign-off bench, workload) |
 | Drain rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 |
-| Probe latency without contention | at most 4 cycles | 3 cycles, also on the final netlists of both levels | route-6dd6d19, top-ac1e016 (final-netlist simulation) |
-| Release acknowledgment in order, final netlists | every release | 342 of 342 in the workload, 36 to 37 in release_order | top-ac1e016 (final-netlist simulation) |
-| Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-ac1e016 (final-netlist simulation, 16 runs) |
-| Testbench runs | all pass | 12 of 12 at both levels, with the checks of the four RTL mends; gate-level items pass on the slice | slice-25c5560 (sign-off bench and gatesim), CI at 25c5560 (top bench) |
-| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | slice-25c5560 |
-| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | CI at 25c5560 |
-| Coverage, slice | at least 90% lines and branches | 100% and 100% | slice-25c5560 |
-| Coverage, top | at least 90% lines and branches | 99.7% and 99.6% | CI at 25c5560 |
-| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 25,411 synthesized, 33,745 routed with the tree and hold buffers (25,944 placed at the RTL before the age matrix mend, place-ab2e81e) | slice-25c5560 |
-| Top cells (estimate 12,000) | estimate | 27,159 placed and routed | top-ac1e016 |
-| Slice utilization | 53% | 52% placed, 57.8% routed, in the frozen outline | slice-25c5560 |
-| Channels between slices | at most 12 um | 11.34 um | top-ac1e016 |
-| SLVT share | at most 32% a level | slice 8.8%, top 13.0% (routed) | slice-25c5560, top-ac1e016 |
-| Slice setup, all modes | no negative slack, +10 ps margin | +18.0 ps at SS | slice-25c5560 |
-| Slice hold, all modes | no negative slack, +6 ps margin | +10.7 ps at FF | slice-25c5560 |
-| Slice clock pin slew | at most 60 ps at TT | 42.3 ps | slice-25c5560 |
-| Slice port register skew | within 46.9 ps of the mean | 39.7 ps | slice-25c5560 |
-| Skew within a slice | at most 80 ps | 65.5 ps alone (slice-25c5560); 65.0 ps at SS, 47.3 ps at TT and 38.2 ps at FF in the flat top of top-ac1e016 | slice-25c5560, top-ac1e016 |
-| Skew across the hierarchy | at most 100 ps | 48.7 ps at SS, 40.5 ps at TT, 38.8 ps at FF (flat, extracted) | top-ac1e016 |
-| Slice slew | at most 0.32 ns | 0.2962 ns worst | slice-25c5560 |
-| Slice router violations at sign-off | none | 0 | slice-25c5560 |
-| Slice power, virus window | estimate | 38.26 mW, of which macros 14.58 mW (12.6 specified, the rest switching on their read data) | slice-25c5560 |
-| Static IR drop, slice share | at most 0.5% per rail | 0.32% VDD, 0.33% VSS, over the virus window | slice-25c5560 |
-| Static IR drop, top share | at most 1.9% per rail | 1.39% VDD, 1.38% VSS, over the virus window | top-ac1e016 |
-| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.14% VDD and 2.14% VSS (slice 0.32% and 0.33%, top 1.39% and 1.38%, times 1.25; scripts/ir_report.py, runs/ir-top-ac1e016.rst) | slice-25c5560, top-ac1e016 |
-| Power, virus run, whole design | estimate 290 mW | 327.9 mW over the virus window, each slice at 38.26 mW | top-ac1e016 |
-| Top setup, sign-off | no negative slack, +10 ps margin | -22.2 ps at SS, 4 endpoints (the column leg to u_port_0/slice_release_scope[1], and drain_ready[0], store_valid[6], drain_ready[3] down to -7.6 ps), with the corrected slice views | top-ac1e016 |
-| Top hold, sign-off | no negative slack, +6 ps margin | -9.9 ps at FF, 285 slice input pins (store_valid, probe_out_ready, drain_ready), in func and bist; -2.5 ps in shift, with the corrected slice views | top-ac1e016 |
-| Top port register skew | within 46.9 ps of the mean | 10.0 ps (clock skew 19.3 ps, clock pin slew 33.7 ps) | top-ac1e016 |
-| Flat timing, final netlists | no negative slack | setup -22.2 ps at SS, hold -5.2 ps at FF | top-ac1e016 |
-| DRC and LVS | clean | pass at both levels (top: 0 violations) | slice-25c5560, top-ac1e016 |
-| Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 58,109 flops, longest 353 | top-ac1e016 |
-| Four-state reset, final netlists | no control output unknown | pass, 448 cycles, at both levels | top-ac1e016 |
+| Probe latency without contention | at most 4 cycles | 3 cycles, also on the final netlists of both levels | route-6dd6d19, top-6eb1727 (final-netlist simulation) |
+| Release acknowledgment in order, final netlists | every release | 342 of 342 in the workload, 36 to 37 in release_order | top-6eb1727 (final-netlist simulation) |
+| Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-6eb1727 (final-netlist simulation, 16 runs) |
+| Testbench runs | all pass | 12 of 12 at both levels, with the checks of the five RTL mends; gate-level items pass at both levels | slice-6eb1727, top-6eb1727 (sign-off bench and gatesim) |
+| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | slice-6eb1727 |
+| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-6eb1727 |
+| Coverage, slice | at least 90% lines and branches | 100% and 100% | slice-6eb1727 |
+| Coverage, top | at least 90% lines and branches | 99.7% and 99.6% | top-6eb1727 |
+| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 25,411 synthesized, 33,813 routed with the tree and hold buffers (25,944 placed at the RTL before the age matrix mend, place-ab2e81e) | slice-6eb1727 |
+| Top cells (estimate 12,000) | estimate | 29,677 placed and routed | top-6eb1727 |
+| Slice utilization | 53% | 57.9% routed, in the frozen outline | slice-6eb1727 |
+| Channels between slices | at most 12 um | 11.34 um | top-6eb1727 |
+| SLVT share | at most 32% a level | slice 8.9%, top 14.2% (routed) | slice-6eb1727, top-6eb1727 |
+| Slice setup, all modes | no negative slack, +10 ps margin | +14.0 ps at SS | slice-6eb1727 |
+| Slice hold, all modes | no negative slack, +6 ps margin | +10.3 ps at FF | slice-6eb1727 |
+| Slice clock pin slew | at most 60 ps at TT | 59.66 ps | slice-6eb1727 |
+| Slice port register skew | within 46.9 ps of the mean | 36.8 ps | slice-6eb1727 |
+| Skew within a slice | at most 80 ps | 82.1 ps at SS, 60.3 ps at TT and 48.6 ps at FF in the flat top (sign-off of the slice alone: 82.1 ps) | top-6eb1727, slice-6eb1727 |
+| Skew across the hierarchy | at most 100 ps | 65.7 ps at SS, 54.2 ps at TT, 52.9 ps at FF (flat, extracted) | top-6eb1727 |
+| Slice slew | at most 0.32 ns | 0.2846 ns worst | slice-6eb1727 |
+| Slice router violations at sign-off | none | 0 | slice-6eb1727 |
+| Slice power, virus window | estimate | 38.53 mW, of which macros 14.65 mW (12.6 specified, the rest switching on their read data) | slice-6eb1727 |
+| Static IR drop, slice share | at most 0.5% per rail | 0.35% VDD, 0.27% VSS, over the virus window | slice-6eb1727 |
+| Static IR drop, top share | at most 1.9% per rail | 1.55% VDD, 1.36% VSS, over the virus window | top-6eb1727 |
+| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.38% VDD and 2.04% VSS (slice 0.35% and 0.27%, top 1.55% and 1.36%, times 1.25; scripts/ir_report.py, runs/ir-top-6eb1727.rst) | slice-6eb1727, top-6eb1727 |
+| Power, virus run, whole design | estimate 290 mW | 331.3 mW over the virus window, each slice at 38.53 mW | top-6eb1727 |
+| Top setup, sign-off | no negative slack, +10 ps margin | +9.7 ps at SS in every mode (0.3 ps short of the margin); shift +2.32 ns | top-6eb1727 |
+| Top hold, sign-off | no negative slack, +6 ps margin | -15.7 ps at FF, 168 endpoints (release_scope[1] to u_release.scope_q[1], slice data inputs), in every mode; -0.7 ps at TT at one | top-6eb1727 |
+| Top port register skew | within 46.9 ps of the mean | 18.2 ps (clock skew 26.9 ps, clock pin slew 36.8 ps) | top-6eb1727 |
+| Flat timing, final netlists | no negative slack | setup -1.7 ps at SS, hold -11.7 ps at FF | top-6eb1727 |
+| DRC and LVS | clean | pass at both levels (top: 0 violations) | slice-6eb1727, top-6eb1727 |
+| Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 58,115 flops, longest 354 | top-6eb1727 |
+| Four-state reset, final netlists | no control output unknown | pass, 448 cycles, at both levels | top-6eb1727 |
 
 ![Global-route congestion of the slice (run route-3d45411)](doc/images/wcb_slice_congestion.png)
 
-The static drop maps of both rails, drawn by scripts/ir_map.py from sign-off's voltage files over the virus window, are in doc/images: the slice's from run slice-25c5560 (wcb_slice_vdd_ir.png, wcb_slice_vss_ir.png) and the top's from run top-ac1e016, with the bumps and slice outlines (wcb_top_vdd_ir.png, wcb_top_vss_ir.png).
+The static drop maps of both rails, drawn by scripts/ir_map.py from sign-off's voltage files over the virus window, are in doc/images: the slice's from run slice-6eb1727 (wcb_slice_vdd_ir.png, wcb_slice_vss_ir.png) and the top's from run top-6eb1727, with the bumps and slice outlines (wcb_top_vdd_ir.png, wcb_top_vss_ir.png).
 
 Closed and open items are listed below.
 
@@ -143,13 +139,14 @@ Closed:
   twelve runs pass at both levels. RTL freeze.
 - Bench checks of a one-cycle core reset or BIST entry around a release's
   last beat, of AHB accesses while rst_fabric_n is low, of the drain's age
-  order across an allocation, and of register accesses under a one-edge
-  core reset, each seen to fail on the RTL before its mend.
+  order across an allocation, of register accesses under a one-edge core
+  reset, and of a read caught by a one-edge core reset before the core
+  side served it, each seen to fail on the RTL before its mend.
 - Constraints of both levels in the modes func, shift and bist. Every
   exception inside one clock names its proof (SymbiYosys, `make
   formal-exceptions`) or a bench assertion (tb/wcb_exception_checks.sv).
-- The slice: SIGNOFF PASS with every margin at 25c5560 (run
-  slice-25c5560), with power and IR over the virus window.
+- The slice: SIGNOFF PASS at 6eb1727 (run slice-6eb1727), with power and
+  IR over the virus window.
 - Hand-off SDC written from the final database, with every budget as a
   number, and read alone in a plain OpenSTA session (`make handoff-sdc
   handoff-sdc-check`, self-test in CI); the slice's three SDCs load with
@@ -157,12 +154,16 @@ Closed:
   34,866 (runs slice-25c5560 and top-ac1e016).
 - The top at the current RTL routed with 0 violations, through the ECO
   stage's repair and whole-design reroute, with every sign-off check but
-  slack passing: DRC, LVS, equivalence, rtl, crossings (shift entries
-  added in fc5326a), gatesim, bench, coverage, mutants, clocks,
-  electrical (no slew miss), power and IR over the virus window, and
-  levels (run top-ac1e016).
-- scan_en timed in shift on the routed top: +2.52 ns of setup at SS (run
-  top-ac1e016).
+  slack passing: DRC, LVS, equivalence, rtl, crossings, gatesim, bench,
+  coverage, mutants, clocks, electrical, power and IR over the virus
+  window, and levels (run top-6eb1727). Setup is met in every mode.
+- The release leg from the mid-column stage to u_port_0 (finding L20):
+  slices 0 to 3 take the release from a second strip register.
+- The short window at the slice's handshake inputs (finding L21): the
+  slice's budgets carry the top clock's variation and the slice repairs
+  their hold.
+- scan_en timed in shift on the routed top: +2.32 ns of setup at SS (run
+  top-6eb1727).
 - The IR report and maps of both levels (`make ir-report ir-maps`), the
   final-netlist simulation (`make check-final-sim`), the cell census and
   the hand-off manifest, each seen to fail on a bad input.
@@ -171,28 +172,24 @@ Closed:
 
 Open:
 
-- A clean rebuild of both levels from one commit and its sign-off, and
-  release 1.0. The top of runs top-8f6ced9 and top-ac1e016 was built
-  before the slice views carried the slice's own OCV (2954138), so the
-  top must be built again on the new views.
+- A clean rebuild of both levels from one commit with make alone, its
+  sign-off, and release 1.0. Run top-6eb1727 started on the slice's views
+  from before its ECO reroute, and its stages were called one by one.
 - A write that reaches the core side just after a core reset too short
   for the fabric side to see can take effect while the fabric side
   answers ERROR. The Interface, section 8.1, states it.
-- The top's setup on the leg from the mid-column stage to
-  u_port_0/slice_release_scope[1] (-22.2 ps at SS, run top-ac1e016; -6.3
-  to -22.2 ps over the ECO stage's reroutes). The leg is about 600 um of
-  SLVT repeaters and its launch clock arrives 129 ps after its capture
-  clock, so it needs a change of structure: the release for the south
-  slices taken from the strip, or a later clock at its capturing
-  registers.
-- The top's hold at slice inputs (-9.9 ps at FF, 285 pins, and setup down
-  to -7.6 ps at drain_ready[0], store_valid[6] and drain_ready[3]) with the
-  corrected views. At store_valid the setup check that binds is the
-  enable of the slice's ingress clock gate and the hold check the ingress
-  registers, about 95 ps later in the slice's clock tree, which leaves a
-  short window at the top.
-- Flat timing of the final netlists (setup -22.2 ps, hold -5.2 ps, run
-  top-ac1e016).
+- The top's hold: -15.7 ps at FF at 168 endpoints (950 ps in all) in
+  every mode, at release_scope[1] to u_release.scope_q[1] and at slice
+  data inputs such as u_slice_0/probe_in_tag[14] (run top-6eb1727). The
+  ECO stage met hold at its repair's estimate, having spent those inputs'
+  setup down to 0.1 ps, and its whole-design reroute took it back. Top
+  setup is +9.7 ps at SS, 0.3 ps inside the 10 ps margin of the targets.
+- Flat timing of the final netlists (setup -1.7 ps at u_slice_3's
+  store_data[1719] boundary, hold -11.7 ps, run top-6eb1727).
+- Clock skew within a slice: 82.1 ps at SS against 80, from
+  u_merge_path.u_mbist.mismatch_stage[0] to u_region_table.g_entry[8].tail
+  (run top-6eb1727; 65.0 ps in run top-ac1e016). The cause has not been
+  traced.
 - The bench's random run moves test_mode under traffic, so the assertion
   test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
   and is kept out of the bench; the flow's false path from test_mode rests
@@ -202,7 +199,7 @@ Open:
   AHB state machine recoded to one-hot and the done counts packed by the
   memory pass had no partner); it passes now, and synthesis keeps those
   structures as they were.
-- Macro power counts 14.58 mW against the 12.6 mW of R8: the Liberty copy
+- Macro power counts 14.65 mW against the 12.6 mW of R8: the Liberty copy
   gives no macro power of its own, and the rest is the switching of the
   nets that the macros drive.
 - Mutant survivors. The slice's wcb_mbist.sv line 57 (bit 2 of the element
