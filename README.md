@@ -76,9 +76,9 @@ ports, which grew from 196 to 197 pairs because equivalence and rtl failed
 at slice 0's scan inputs (run signoff-f70d5f8), and for the five mends
 above; no port changed with them.
 
-![Strip, first channel and slice 0 of the routed top (run top-ac1e016)](doc/images/wcb_top_strip.png)
+![Strip, first channel and slice 0 of the routed top (run top-6eb1727)](doc/images/wcb_top_strip.png)
 
-The whole routed top of run top-ac1e016, the column of slices with the strip at the south end and the channels between them, is doc/images/wcb_top_routed.png.
+The whole routed top of run top-6eb1727, the column of slices with the strip at the south end and the channels between them, is doc/images/wcb_top_routed.png.
 
 The targets of the requirements are held against measured results in the
 following table. Figures from sign-off are at the corners that it names.
