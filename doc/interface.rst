@@ -134,8 +134,9 @@ and probe_out_ready is registered inside the slice before it reaches logic,
 and no combinational path crosses the slice. The slice has the parameter
 ENTRIES, 30 by default, which the top does not override. A budget is the
 longest delay outside the slice, counted from the mean clock arrival at its
-registers. The shortest is 0, except at store_valid, probe_in_valid,
-drain_ready and probe_out_ready, which may arrive 40 ps before that clock.
+registers. The shortest is 0, except at store_valid and probe_in_valid,
+which may arrive 40 ps before that clock, and at drain_ready and
+probe_out_ready, which may arrive 30 ps before it.
 The input budgets hold 50 to 60 ps for the variation of the top's clock tree.
 
 ===============  ===  =====  ======  ==================================================================

@@ -661,13 +661,14 @@ The slice share is 909 ps less the slice budget. The south-edge ports
 (rst_core_n, release_*, event_*, mbist_*) meet top registers in the channel
 below the slice and take the release budget plus the same 100 ps.
 
-The earliest arrival is the mean clock edge, except at store_valid,
-probe_in_valid, drain_ready and probe_out_ready, which may arrive 40 ps before
-it. At each of these the setup and the hold check that bind lie at different
-registers (store_valid and probe_in_valid enable the ingress clock gates,
-clocked about 95 ps before the registers behind them), so hold delay at the
-top would spend setup that the pin does not have. The slice repairs their
-hold on the way to the hold-bound registers instead.
+The earliest arrival is the mean clock edge, except at store_valid and
+probe_in_valid, which may arrive 40 ps before it, and at drain_ready and
+probe_out_ready, which may arrive 30 ps before it. At each of these the
+setup and the hold check that bind lie at different registers (store_valid
+and probe_in_valid enable the ingress clock gates, clocked about 95 ps before
+the registers behind them), so hold delay at the top would spend setup that
+the pin does not have. The slice repairs their hold on the way to the
+hold-bound registers instead.
 
 11.3 Egress Queue Depth
 -----------------------
