@@ -49,3 +49,7 @@ if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
 if {[info exists ::env(ECO_CLOCK_PIN_REACH)]} {
   eco_session $eco_dir/eco_clock_drivers.tcl
 }
+
+if {[info exists ::env(ECO_CLOCK_SKEW_TARGET)]} {
+  eco_session $eco_dir/eco_clock_skew.tcl
+}

@@ -138,6 +138,12 @@ export ECO_SDC_FILE          = $(SDC_FILE)
 # takes its SLVT cell (flow/eco_clock_drivers.tcl), in um.
 export ECO_CLOCK_PIN_REACH   = 15
 
+# Skew that the tree buffers above the latest registers are made faster
+# to meet (flow/eco_clock_skew.tcl), in ps of late arrival at SS. The
+# requirement is 80 ps within a slice on the mean of early and late
+# arrival, which read 6% below the late arrival in run slice-6eb1727.
+export ECO_CLOCK_SKEW_TARGET = 72
+
 # Slew and load repair aims 20% inside the limits, which 13 pins of run
 # route-33251ab broke on extracted wires. The placement's repair reads
 # these margins too, so a change here needs the slice placed again.
