@@ -12,8 +12,8 @@
 # their margins, or what they had. Latencies are the late arrivals at the
 # slow corner, macro clock pins left out.
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+eco_extract_apart 5_route.odb 5_4_eco_skew
 eco_load 5_route.odb 0
-eco_extract 5_4_eco_skew
 eco_constraints 5_4_eco_skew 0
 eco_report "before skew repair"
 

@@ -24,6 +24,17 @@ proc eco_extract {name} {
   write_spef $::env(RESULTS_DIR)/$name.spef
 }
 
+# Extraction leaves the wires in a form that write_def takes without their
+# shortest stubs: the GDS of a slice written after it lacked five 3 nm M2
+# stubs that its database kept, and LVS failed. A database that is to be
+# written later is therefore extracted in a session of its own.
+set ::eco_dir [file dirname [file normalize [info script]]]
+proc eco_extract_apart {database name} {
+  set ::env(ECO_EXTRACT_DATABASE) $database
+  set ::env(ECO_EXTRACT_SPEF) $name
+  exec openroad -no_splash -exit -threads $::env(NUM_CORES) $::eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
+}
+
 proc eco_read_spef {name} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
