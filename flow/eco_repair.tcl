@@ -23,10 +23,12 @@ remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 
-# Slew and load 10% inside their limits, hold to the stage's margin. Setup
-# is repaired by sizing only, which moves no wire far.
+# Slew and load 10% inside their limits, hold to the stage's margin where
+# setup keeps its own. Setup is repaired by sizing only, which moves no
+# wire far.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_buffer_percent 10
 
 # ----------------------------------------------------------------------------
 # Pins left short of hold
@@ -42,19 +44,37 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,sw
 detailed_placement
 check_placement
 
-# Changed cells
-set changed 0
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {![dict exists $before $name]} {
-    incr changed
-    continue
+# Cells added, moved or resized since the placements in 'before', and the
+# signal nets on their pins
+proc changed_cells {before} {
+  set cells {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    set name [$instance getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] location master
+      if {$location eq [$instance getLocation] && $master eq [[$instance getMaster] getName]} {
+        continue
+      }
+    }
+    lappend cells $instance
   }
-  lassign [dict get $before $name] location master
-  if {$location ne [$instance getLocation] || $master ne [[$instance getMaster] getName]} {
-    incr changed
-  }
+  return $cells
 }
+
+proc cell_nets {cells} {
+  set nets {}
+  foreach instance $cells {
+    foreach terminal [$instance getITerms] {
+      set net [$terminal getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set changed [llength [changed_cells $before]]
 utl::info FLW 972 "$changed cells added, moved or resized"
 
 # ----------------------------------------------------------------------------
@@ -74,6 +94,44 @@ if {$changed > 0} {
     }
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Hold on the rerouted wires
+# ----------------------------------------------------------------------------
+
+# The reroute moves clock and data wires alike. In run top-6eb1727 it took
+# the release port and slice 0's inputs from +5.0 ps at the repair's
+# estimate to -15.5 ps. Pins short of the final margin get delay cells of
+# their own, and only the nets of the changed cells are routed again, in
+# this session, where the router keeps its state; in a session of its own
+# it stopped on pins of untouched nets (DRT-1231, run eco-a640967).
+if {$changed > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_rerouted.odb
+  eco_extract_apart 5_4_eco_rerouted.odb 5_4_eco_rerouted
+  eco_constraints 5_4_eco_rerouted
+  eco_report "rerouted"
+  set short [hold_short_pins . $::env(ECO_FINAL_HOLD_MARGIN)]
+  if {[llength $short] > 0} {
+    set before {}
+    foreach instance [$block getInsts] {
+      dict set before [$instance getName] [list [$instance getLocation] [[$instance getMaster] getName]]
+    }
+    global_route -start_incremental
+    add_hold_cells $short $::env(ECO_FINAL_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+    detailed_placement
+    check_placement
+    set cells [changed_cells $before]
+    set nets [cell_nets $cells]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 988 "[llength $cells] cells added or moved for hold, [llength $nets] nets to route again"
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt -verbose 1
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

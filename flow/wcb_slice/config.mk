@@ -134,6 +134,10 @@ export ECO_HOLD_MARGIN       = 10
 export ECO_SETUP_MARGIN      = 10
 export ECO_SDC_FILE          = $(SDC_FILE)
 
+# Hold margin on the rerouted wires, below which pins get delay cells of
+# their own and only their nets are routed again (flow/eco_repair.tcl)
+export ECO_FINAL_HOLD_MARGIN = 5
+
 # An inner clock tree buffer with a register farther than this from it
 # takes its SLVT cell (flow/eco_clock_drivers.tcl), in um.
 export ECO_CLOCK_PIN_REACH   = 15

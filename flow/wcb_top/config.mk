@@ -159,17 +159,20 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 ROUTE_ECO                   ?= 0
 export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_ECO)),$(PROJECT_ROOT)/flow/route_eco.tcl)
 
-# Margins of the ECO stage, 15 ps above zero hold and 10 ps above zero
+# Margins of the ECO stage, 15 ps above zero hold and 25 ps above zero
 # setup. The whole-design reroute took about 7 ps of hold from the slice
 # inputs (8 ps margin, +0.7 ps at sign-off, run top-8f6ced9), and those
-# inputs have setup to spare. A 25 ps setup margin, meant to cover the
-# reroute, which moved a column leg by 22 ps in run top-8f6ced9, gained
-# nothing on that leg, which is SLVT and wire-bound (+5.0 ps at the repair's
-# estimate against +10.2 ps, then -22.2 ps after the reroute, run
-# top-ac1e016).
+# inputs have setup to spare. Setup at the slice's west inputs read 12 ps
+# less in flat timing than through the slice's timing view (+10.3 ps
+# against -1.7 ps at u_slice_3/store_data[183], run top-6eb1727), so the
+# setup margin covers that as well.
 export ECO_HOLD_MARGIN       = 15
-export ECO_SETUP_MARGIN      = 10
+export ECO_SETUP_MARGIN      = 25
 export ECO_SDC_FILE          = $(TOP_SDC_FILE)
+
+# Hold margin on the rerouted wires, below which pins get delay cells of
+# their own and only their nets are routed again (flow/eco_repair.tcl)
+export ECO_FINAL_HOLD_MARGIN = 5
 
 # Slew repair aims at half the limit. The column nets run side by side on
 # M7, where the extraction rules give about 0.28 fF/um for a wire with
