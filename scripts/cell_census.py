@@ -22,7 +22,8 @@ import odb
 # clkbuf_*, clkload* and delaybuf_*, and the project's hooks name the top's
 # trunk and taps clock_*, the slice's macro clock buffers *_clock_buffer,
 # the scan port buffers scan_in_buffer_N and scan_out_buffer_N, the delay
-# cells ahead of port registers *_hold_N and the reset repeaters
+# cells ahead of port registers *_hold_N and ahead of other pins
+# hold_cell_*, and the reset repeaters
 # *_north_repeater_N, *_south_repeater_N and their sink buffers *_local_buffer_N.
 RULES = [
     ("macro",        lambda name, master, block: block),
@@ -37,6 +38,7 @@ RULES = [
     ("port buffer",  lambda name, master, block: bool(re.fullmatch(r"scan_(in|out)_buffer_\d+", name))),
     ("hold buffer",  lambda name, master, block: bool(re.fullmatch(r"hold\d+", name))),
     ("hold buffer",  lambda name, master, block: bool(re.fullmatch(r".+_hold_\d+", name))),
+    ("hold buffer",  lambda name, master, block: name.startswith("hold_cell_")),
     ("repeater",     lambda name, master, block: bool(re.fullmatch(r"(wire|load_slew|rebuffer|split|place)\d+", name))),
     ("repeater",     lambda name, master, block: bool(re.fullmatch(r".+_(north|south)_repeater_\d+", name))),
     ("repeater",     lambda name, master, block: bool(re.fullmatch(r".+_local_buffer_\d+", name))),
