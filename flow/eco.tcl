@@ -41,6 +41,9 @@ if {[margins_met]} {
     set ::env(ECO_SWAP_PASS) rerouted
     eco_session $eco_dir/eco_swaps.tcl
   }
+  if {[info exists ::env(ECO_HOLD_CLOCK_SETUP_MARGIN)]} {
+    eco_session $eco_dir/eco_hold_clock.tcl
+  }
 }
 if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
   utl::error FLW 977 "the ECO stage wrote no routed database"

@@ -16,11 +16,12 @@ proc pin_slack {kind corner pin} {
 }
 
 # A timing query frees the paths of the one before it, so the pins are
-# listed first.
+# listed first. The bound is given in the session's time unit, the
+# library's ps.
 proc hold_short_pins {pattern margin} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+                  -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]] {
     set pin [get_property $path endpoint]
     if {[llength [get_cells -quiet -of_objects $pin]] == 1 && [regexp $pattern [get_full_name $pin]]} {
       lappend pins [get_full_name $pin]

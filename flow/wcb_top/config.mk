@@ -174,6 +174,11 @@ export ECO_SDC_FILE          = $(TOP_SDC_FILE)
 # their own and only their nets are routed again (flow/eco_repair.tcl)
 export ECO_FINAL_HOLD_MARGIN = 5
 
+# Setup that a slice's capture clock may leave when its driver is made
+# faster for hold (flow/eco_hold_clock.tcl), in ps. Flat timing reads 12 ps
+# less setup at the west inputs than the views.
+export ECO_HOLD_CLOCK_SETUP_MARGIN = 15
+
 # Slew repair aims at half the limit. The column nets run side by side on
 # M7, where the extraction rules give about 0.28 fF/um for a wire with
 # neighbours at minimum spacing against the 0.147 fF/um of the estimate, so
