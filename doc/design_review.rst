@@ -214,13 +214,13 @@ review and S1 to S4 from the second. L1 to L3 were found later by the protocol m
    * - L20
      - The leg from the mid-column stage to u_port_0 is about 600 um of SLVT repeaters, and its launch clock arrives 129 ps after its capture clock. The ECO stage's whole-design reroute moved it from +10.2 ps to -12.1 ps, and from +5.0 ps to -22.2 ps in a second run, and swaps or sizing cannot recover it.
      - high
-     - The release for slices 0 to 3 passes a second register in the strip (wcb_broadcast_stage) at the same latency as the mid-column stage, so its launch clock shares the south branch of the tree with the capturing registers and its longest leg, to u_port_3, is about 500 um. In a trial placement these legs read +324 to +621 ps at SS, and the top of run top-6eb1727 meets setup in every mode (+9.7 ps at SS).
-     - top setup at SS on u_port_0 to u_port_3 (runs top-8f6ced9, top-ac1e016; trial at eb08b0f; run top-6eb1727)
+     - The release for slices 0 to 3 passes a second register in the strip (wcb_broadcast_stage) at the same latency as the mid-column stage, so its launch clock shares the south branch of the tree with the capturing registers and its longest leg, to u_port_3, is about 500 um. In a trial placement these legs read +324 to +621 ps at SS, and the top meets setup in every mode (+9.7 ps at SS in run top-6eb1727, +16.7 ps in run top-3437e37).
+     - top setup at SS on u_port_0 to u_port_3 (runs top-8f6ced9, top-ac1e016; trial at eb08b0f; runs top-6eb1727 and top-3437e37)
    * - L21
      - At a slice's store_valid the setup check that binds is the enable of the ingress clock gate, whose clock arrives 64.2 ps after the slice's clock pin at FF, and the hold check is at the ingress registers, 159.1 ps after it. With 5% OCV on both clock paths from the trunk, the window at the top is short, and hold repair at the top's port gate costs setup that the pin does not have.
      - high
-     - The slice's input budgets hold 50 to 60 ps for the variation of the top's clock tree (600 ps at the west inputs, 540 ps at the ready inputs), since the top's input delays count from a register clock about 0.9 ns down its tree whose 5% OCV gets no pessimism removal against the slice pin. store_valid and probe_in_valid may arrive 40 ps before the mean clock and drain_ready and probe_out_ready 30 ps, so the slice repairs their hold on the way to its hold-bound registers, with delay cells of their own where the resizer stalls (flow/hold_cells.tcl), and the top's repair need not spend the clock gates' setup. The slice passes sign-off on these budgets (run slice-6eb1727) and the top meets setup at every slice input; its hold misses at FF (-15.7 ps, 168 endpoints, run top-6eb1727) lie at data inputs and the release port, which the ECO stage's reroute took back from its repair.
-     - top hold at FF and setup at SS on the slices' store_valid, drain_ready and probe_out_ready (run top-ac1e016; runs slice-6eb1727 and top-6eb1727)
+     - The slice's input budgets hold 50 to 60 ps for the variation of the top's clock tree (600 ps at the west inputs, 540 ps at the ready inputs), since the top's input delays count from a register clock about 0.9 ns down its tree whose 5% OCV gets no pessimism removal against the slice pin. store_valid and probe_in_valid may arrive 40 ps before the mean clock and drain_ready and probe_out_ready 30 ps, so the slice repairs their hold on the way to its hold-bound registers, with delay cells of their own where the resizer stalls (flow/hold_cells.tcl), and the top's repair need not spend the clock gates' setup. The slice passes sign-off on these budgets (runs slice-6eb1727 and slice-97de6ce). The top's hold misses of run top-6eb1727 (-15.7 ps at FF, 168 endpoints) lay at data inputs and the release port, which the ECO stage's whole-design reroute took back from its repair; with a hold pass on the rerouted wires the top passes sign-off (hold +1.07 ps at FF, run top-3437e37).
+     - top hold at FF and setup at SS on the slices' store_valid, drain_ready and probe_out_ready (run top-ac1e016; runs slice-6eb1727, top-6eb1727, slice-97de6ce and top-3437e37)
 
 3 Clock Plan Review
 ===================

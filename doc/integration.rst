@@ -13,8 +13,8 @@ Silene-WCB is delivered as one hard block, wcb_top, a column between the GPU
 crossbar on its west edge and the eight L2 banks on its east edge. It holds
 eight hardened slices, wcb_slice, with nine fakeregfile_128x64 macros each,
 slice 0 at the south end. The interface description gives its ports and
-registers, and the specification its sizes and budgets. Every measured
-figure below is from run signoff-f70d5f8 unless another run is named.
+registers, and the specification its sizes and budgets. Each measured
+figure below names the run that measured it.
 
 The outline is given in the following table.
 
@@ -102,22 +102,23 @@ at the registers from the pin.
 ======================================  ===========  ===========  ===========  ===============
 Figure                                  SS           TT           FF           Run
 ======================================  ===========  ===========  ===========  ===============
-clk_core insertion, top registers       876.1 ps     700.7 ps     596.9 ps     top-6dd6d19
-clk_fabric insertion                    64.3 ps      47.8 ps      38.3 ps      top-6dd6d19
-clk_core insertion inside a slice       272.4 ps     201.2 ps     160.8 ps     route-6dd6d19
-Top port register skew, clk_core        21.0 ps      19.6 ps      19.3 ps      top-6dd6d19
-Top port register skew, clk_fabric      0.8 ps       0.7 ps       0.7 ps       top-6dd6d19
-Skew across the hierarchy, flat         95.0 ps      81.2 ps      75.7 ps      top-6dd6d19
-Skew within a slice, alone              67.2 ps                                route-6dd6d19
-Skew within a slice, flat               95.7 ps                                top-6dd6d19
-Clock pin slew, top                                  30.8 ps                   top-6dd6d19
+clk_core insertion, top registers       871.1 ps     694.5 ps     589.9 ps     top-3437e37
+clk_core insertion, slice registers     860.3 ps     692.5 ps     594.0 ps     top-3437e37
+clk_fabric insertion, port registers    64.5 ps      48.0 ps      38.5 ps      top-3437e37
+clk_core insertion inside a slice       261.4 ps     196.9 ps     159.9 ps     slice-97de6ce
+Top port register skew, clk_core        17.8 ps      12.8 ps      9.6 ps       top-3437e37
+Top port register skew, clk_fabric      1.1 ps       0.9 ps       0.8 ps       top-3437e37
+Skew across the hierarchy, flat         65.8 ps      44.7 ps      44.6 ps      top-3437e37
+Skew within a slice, flat               60.4 ps      47.7 ps      41.2 ps      top-3437e37
+Clock pin slew, top                                  35.4 ps                   top-3437e37
 ======================================  ===========  ===========  ===========  ===============
 
 The skew limits are 80 ps within a slice and 100 ps across the hierarchy
 (specification, section 2), and a port register may stand 46.9 ps from the
-mean. The flat figures of run top-6dd6d19 use the slice of run
-signoff-f70d5f8, whose own spread is 95 ps, so skew within a slice is open
-(section 10).
+mean. The flat figures are read on the final netlists of both levels with
+their extracted parasitics. The clock taps of slices 0 to 3 are SLVT
+buffers, which bring those slices' clocks a few ps forward for hold at
+their inputs.
 
 5 Resets
 ========
@@ -152,7 +153,7 @@ Each port budget is the delay outside the block, counted from the mean clock
 arrival at the block's registers, which the hand-off SDC gives as the clock
 arrival at its reference register (section 2). The budgets assume a BUFx4_ASAP7_75t_L
 driver and a 5 fF load on every port. The flow places 10,796 port buffers
-beside the pins (run signoff-f70d5f8). The budgets are given in the
+beside the pins (11,383 in run top-3437e37). The budgets are given in the
 following table.
 
 ======================================  ===========  ============  ========
@@ -169,8 +170,8 @@ scan_en, scan_in, scan_out              shift        3.0 ns        south
 ======================================  ===========  ============  ========
 
 A drain beat is line aligned, so drain_addr bits 5:0 of every slice are tied
-to 0, and store_addr bits 5:0 are not read. The sign-off slack at the
-ports is open (section 10).
+to 0, and store_addr bits 5:0 are not read. Sign-off meets every port
+budget in run top-3437e37.
 
 7 Supply, Bumps and IR Drop
 ===========================
@@ -198,27 +199,26 @@ the package and the bumps is outside the block's budget.
 =================================  ============  ============  ========  ===============
 Item                               VDD           VSS           Limit     Run
 =================================  ============  ============  ========  ===============
-Slice share                        0.300%        0.276%        0.5%      signoff-f70d5f8
-Top share                          1.49%         1.21%         1.9%      signoff-f70d5f8
-Sum of both levels                 1.79%         1.49%         2.4%      signoff-f70d5f8
-Power, workload, whole block       317.3 mW                              signoff-f70d5f8
-Power, workload, one slice         36.95 mW                              signoff-f70d5f8
-Supply current                     about 0.45 A                          signoff-f70d5f8
+Slice share                        0.35%         0.27%         0.5%      slice-97de6ce
+Top share                          1.55%         1.36%         1.9%      top-3437e37
+Sum of both levels                 1.90%         1.63%         2.4%      top-3437e37
+Power, virus window, whole block   329.3 mW                              top-3437e37
+Power, virus window, one slice     38.53 mW                              slice-97de6ce
+Supply current                     about 0.47 A                          top-3437e37
 =================================  ============  ============  ========  ===============
 
-The top's worst drop is at clock buffers of the core clock's tree in the
-west column, on VDD at (4.05, 454.41) um and on VSS at (4.05, 286.20) um.
-
-The figures above are those of run signoff-f70d5f8, whose activity covers
-the whole workload run with reset and start-up. Power, IR drop and the
-hand-off activity are taken over the virus window only (223.9 to 1,160.9 ns
-of the run), and the window's figures are not yet measured on a routed top.
+The top's worst drop is on VDD at (5.70, 454.41) um, at a delay cell in
+the west port-buffer column, and on VSS at (102.95, 468.18) um, at an
+output port buffer in the east column. Power and IR drop are taken over
+the virus window of the workload run (223.9 to 1,160.9 ns), and the sum
+at 1.25 times the virus power is 2.38% on VDD and 2.04% on VSS against
+3% (runs/ir-top-3437e37.rst).
 
 8 Scan and BIST
 ===============
 
 The block is fully scanned with 197 chains of at most 400 flops, one clock
-domain per chain, 57,995 flops in all (run top-6dd6d19). Chain 24s+c is
+domain per chain, 58,115 flops in all (run top-3437e37). Chain 24s+c is
 chain c of slice s, and chains 192 to 196 belong to the top. Each slice has
 7,079 flops on its 24 chains, the longest of 295. The following table gives
 the chains.
@@ -226,9 +226,9 @@ the chains.
 ===============  ======  ==========  ==========================================  ===============
 Chains           Count   Clock       Flops                                       Run
 ===============  ======  ==========  ==========================================  ===============
-0 to 191         192     clk_core    slices 0 to 7                               top-6dd6d19
-192 to 195       4       clk_core    324 top flops each                          top-6dd6d19
-196              1       clk_fabric  67 top flops                                top-6dd6d19
+0 to 191         192     clk_core    slices 0 to 7                               top-3437e37
+192 to 195       4       clk_core    354 top flops each                          top-3437e37
+196              1       clk_fabric  67 top flops                                top-3437e37
 ===============  ======  ==========  ==========================================  ===============
 
 Shift runs with test_mode and scan_en at 1 and both clock ports at 100
@@ -261,45 +261,37 @@ table. They are counted by scripts/cell_census.py.
 ===================  ===========  ===========  ===============
 Class                One slice    Top          Run
 ===================  ===========  ===========  ===============
-Logic                22,905       8,539        signoff-f70d5f8
-Port buffers         1,420        10,796       signoff-f70d5f8
-Repeaters            1,661        1,586        signoff-f70d5f8
-Clock tree           1,348        361          signoff-f70d5f8
-Hold buffers         6,254        5,130        signoff-f70d5f8
-Cells                33,588       26,412       signoff-f70d5f8
-Macros               9            8 slices     signoff-f70d5f8
+Logic                23,437       8,632        top-3437e37
+Port buffers         1,420        11,383       top-3437e37
+Repeaters            1,655        3,047        top-3437e37
+Clock tree           1,139        372          top-3437e37
+Hold buffers         6,162        3,132        top-3437e37
+Cells                33,813       26,566       top-3437e37
+Macros               9            8 slices     top-3437e37
 ===================  ===========  ===========  ===============
 
 10 Open Items
 =============
 
-The block is not signed off. The slice passes sign-off in run
-route-6dd6d19, and the following table lists what the top's run
-top-6dd6d19 leaves open. The top of that run stands on the slice views of
-run signoff-f70d5f8.
+Both levels pass sign-off and the project's own checks, the slice in run
+slice-97de6ce and the top in run top-3437e37, whose slice stands in it.
+The block is not yet released: those runs were made stage by stage from
+earlier runs' databases, and a clean rebuild of both levels from one
+commit has not been run. The following table lists what stays open.
 
 =================================  ==========================================================
-Item                               State in run top-6dd6d19
+Item                               State in run top-3437e37
 =================================  ==========================================================
-Top setup                          -126.9 ps at SS, 88 endpoints, on column nets, and -39.5 ps
-                                   from rst_core_n to its synchronizer's first stage
-Top hold                           -7.5 ps at FF, 3 endpoints at scan_in[196]
-Skew within a slice                95.7 ps at SS in flat timing against 80 ps, on the slice
-                                   of run signoff-f70d5f8 (67.2 ps alone in route-6dd6d19)
-Top slew                           113 pins over 0.32 ns at SS, worst 0.466 ns, and 5 output
-                                   port buffers over their capacitance limit
-Top DRC                            4 M4.S.1 markers near x = 76 um, y = 321 and 489 um
-Top power and IR                   this run counted no slice power; the valid figures are
-                                   those of run signoff-f70d5f8
+Top hold margin                    +1.07 ps at FF at sign-off and +4.7 ps in flat timing,
+                                   inside the 6 ps margin that the project aims at
+Slice view at the west inputs      flat setup reads up to 19 ps less than through the
+                                   slice's Liberty view (+1.5 ps flat at
+                                   u_slice_2/store_data[131])
 Release port                       an input's reference clock gets no credit for the path it
                                    shares with the capture clock (Design Review, C2)
 test_mode at speed                 the testbench's random run moves test_mode with traffic
                                    offered, which the timing does not cover
 =================================  ==========================================================
-
-Skew across the hierarchy is 95.0 ps at SS, 81.2 ps at TT and 75.7 ps at
-FF in run top-6dd6d19, within 100 ps, and the top's port register skew is
-21.0 ps.
 
 11 What the Views Leave Out
 ===========================

@@ -45,3 +45,5 @@ top-6d1e625,6d1e625,wcb_top,global route (trial on the views with the slice's OC
 top-eb08b0f,eb08b0f,wcb_top,"global route failed (GRT-0116, trial on the views of slice-25c5560)",-10.1,,-21.7,10,,,,"strip broadcast stage for slices 0 to 3 (L20), 6 threads beside the slice run; global route left 10 overflow on M6 (max 2 a gcell) under the straps of the east port-buffer column beside slice 0, where 22 repeaters of the BIST result nets were legalized; with M6 and M7 at a 0.1 adjustment the same placement routed with none (6eb1727); at the placement's wire estimate setup -10.1 ps and hold -21.7 ps overall, the release legs from the strip stage to u_port_0..3 +324 to +621 ps at SS"
 slice-6eb1727,6eb1727,wcb_slice,GDS and sign-off (PASS),14.0,0,10.3,0,0,33813,5441.4,"input budgets with the top clock's variation (600 ps west, 540 ps ready inputs; handshake inputs 40 and 30 ps early); delay cells ahead of pins the resizer left short of hold (3 after the tree); detailed route 0 violations in 58 min (8 threads); ECO 50 swaps, 22 repaired, reroute; one inner tree buffer to SLVT for clock pin slew (62.6 to 59.66 ps at TT); IR 0.35% VDD 0.27% VSS; 38.53 mW; runs/signoff.csv renewed with --record"
 top-6eb1727,6eb1727,wcb_top,GDS and sign-off (OPEN: slack),9.7,0,-15.7,0,0,29677,3315.6,"strip broadcast stage for slices 0 to 3 (L20) and slice views on the new budgets (L21, slice-6eb1727); place to global route on the slice's views from before its ECO reroute, ECO and sign-off on its final views; 12 threads; detailed route 0 violations in 64 min; ECO: 1291 swaps, 6017 cells repaired, reroute 57.5 min, 1308 swaps after it; setup met in every mode, hold -15.7 ps at FF at 168 endpoints (release port scope register and slice data inputs); IR 1.55% VDD 1.36% VSS (both levels 2.38% and 2.04% at 1.25x); 331.3 mW; shift setup +2.32 ns; flat timing setup -1.7 hold -11.7 ps; runs/signoff.csv renewed with --record"
+slice-97de6ce,97de6ce,wcb_slice,GDS and sign-off (PASS),15.5,0,10.3,0,0,33813,5441.4,"the routed database of slice-6eb1727 with the skew step of the ECO stage (8a0f44c, extraction apart 97de6ce): clkbuf_leaf_8 and clkbuf_4_11_0 to SLVT, late-arrival skew at SS 87.6 to 64.1 ps; final stages, views and sign-off again (8 threads); sign-off clock skew 60.4 ps (82.1 before), port skew 32.7 ps; a first try that extracted in the writing session lost five 3 nm M2 stubs from the GDS and failed LVS; IR 0.35% VDD 0.27% VSS; 38.53 mW; runs/signoff.csv renewed with --record"
+top-3437e37,3437e37,wcb_top,GDS and sign-off (PASS),16.7,0,1.07,0,0,26566,3094.3,"ECO stage of 3437e37 on the routed database of top-6eb1727 with the views of slice-97de6ce, 12 threads, then the capture clock step of 237d2f2 (slice clock taps 0 to 3 to SLVT); hold repair keeping the 25 ps setup margin: 1321 swaps, 1749 hold buffers, 2289 cells changed, whole reroute 47.7 min (hold back to -20.1 ps), hold pass on the rerouted wires 81 delay cells, 267 nets routed again in the same session in 43.7 min (hold -0.1 ps), 319 swaps (setup +20.7 ps), clock step hold +1.2 ps; sign-off 28 passed: setup +16.7 ps SS, hold +1.07 ps FF, shift setup +2.30 ns, 329.3 mW, IR 1.55% VDD 1.36% VSS (both levels 2.38% and 2.04% at 1.25x); own checks: flat setup +1.5 hold +4.7 ps, skew 60.4 ps within a slice and 65.8 ps across at SS; runs/signoff.csv renewed with --record"

@@ -175,8 +175,9 @@ export ECO_SDC_FILE          = $(TOP_SDC_FILE)
 export ECO_FINAL_HOLD_MARGIN = 5
 
 # Setup that a slice's capture clock may leave when its driver is made
-# faster for hold (flow/eco_hold_clock.tcl), in ps. Flat timing reads 12 ps
-# less setup at the west inputs than the views.
+# faster for hold (flow/eco_hold_clock.tcl), in ps. Flat timing read 12 ps
+# (run top-6eb1727) and 19 ps (run top-3437e37) less setup at the west
+# inputs than the views, and +1.5 ps in the second.
 export ECO_HOLD_CLOCK_SETUP_MARGIN = 15
 
 # Slew repair aims at half the limit. The column nets run side by side on
