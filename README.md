@@ -20,10 +20,13 @@ Review table, and the Integration Notes for the GPU top-level owner.
 
 ## Status
 
-The design is **not signed off**. Figures below come from the runs that
-the table names; runs/ holds the run table and a record of each run that
-decided something, and signoff/pending lists every known miss with its
-figure.
+Both levels pass sign-off and the project's own checks on the runs below,
+but the block is **not released**: these runs were made stage by stage
+from the databases of earlier runs, and the clean rebuild of both levels
+from one commit with make alone, which is the exit criterion, has not been
+run. Figures below come from the runs that the table names; runs/ holds
+the run table and a record of each run that decided something, and
+signoff/pending lists every known miss with its figure (none at present).
 
 Both levels have been laid out at the current RTL, which carries five
 mends, each with a bench check that fails on the RTL before it. The slice's
@@ -37,38 +40,39 @@ dropped and a read caught by a one-edge core reset returns its register's
 value. The top's shift constraints leave scan_en free, so sign-off times
 it at the shift clock.
 
-The slice has a SIGNOFF PASS at commit 6eb1727 (run slice-6eb1727, record
-runs/slice-6eb1727.rst): setup +14.0 ps at SS, hold +10.3 ps at FF, clock
-pin slew 59.66 ps at TT, port register skew 36.8 ps, no router violation,
-IR 0.35% VDD and 0.27% VSS, and 38.53 mW over the virus window. Its input
-budgets now carry the variation of the top's clock tree (600 ps at the
-west inputs, 540 ps at the ready inputs), and its handshake inputs may
-arrive 30 to 40 ps early, so that the slice repairs their hold itself
-(finding L21).
+The slice has a SIGNOFF PASS at commit 97de6ce (run slice-97de6ce, record
+runs/slice-97de6ce.rst): setup +15.5 ps at SS, hold +10.3 ps at FF, clock
+skew 60.4 ps, clock pin slew 59.66 ps at TT, port register skew 32.7 ps, no
+router violation, IR 0.35% VDD and 0.27% VSS, and 38.53 mW over the virus
+window. It is the routed slice of run slice-6eb1727 with the ECO stage's
+skew step, which gave two clock tree buffers above the late branch their
+SLVT cells (skew 82.1 ps before). Its input budgets carry the variation of
+the top's clock tree (600 ps at the west inputs, 540 ps at the ready
+inputs), and its handshake inputs may arrive 30 to 40 ps early, so that
+the slice repairs their hold itself (finding L21).
 
-The top was built on that slice at commit 6eb1727 (run top-6eb1727, record
-runs/top-6eb1727.rst, 12 threads), with the release for slices 0 to 3
-taken from a second strip register instead of the mid-column stage
-(finding L20). Its sign-off is SIGNOFF OPEN on slack alone: setup is met
-in every mode (+9.7 ps at SS), and hold misses by up to 15.7 ps at FF at
-168 endpoints, at the release port's scope register and at slice data
-inputs, whose hold the ECO stage met at its repair's estimate and its
-whole-design reroute took back. The other 27 checks pass, among them DRC (0
-violations), LVS, equivalence, crossings, gatesim, power (331.3 mW over the
-virus window) and IR (1.55% VDD and 1.36% VSS against the top's 1.9%
-share; both levels 2.38% and 2.04% at 1.25 times the virus power against
-3%). The own checks pass on the final netlists of both levels except flat
-timing (setup -1.7 ps, hold -11.7 ps) and clock skew (82.1 ps within a
-slice at SS, against 80): SLVT share, channels, pin sides,
-scan shift (197 chains), four-state reset and the final-netlist
-simulation (342 of 342 releases in order, probe latency 3 cycles, BIST
-faults found in all 72 macros).
+The top has a SIGNOFF PASS (run top-3437e37, record runs/top-3437e37.rst,
+28 passed): setup +16.7 ps at SS in every mode, hold +1.07 ps at FF, scan_en
++2.30 ns in shift, DRC 0 violations, LVS, equivalence, crossings, gatesim,
+power 329.3 mW over the virus window, and IR 1.55% VDD and 1.36% VSS against
+the top's 1.9% share; both levels read 2.38% and 2.04% at 1.25 times the
+virus power against 3%. The release for slices 0 to 3 comes from a second
+strip register (finding L20). The run is the ECO stage of commit 3437e37
+on the routed database of run top-6eb1727 with the views of run
+slice-97de6ce: the hold repair keeps a 25 ps setup margin, and after the
+whole-design reroute, which moved hold by 20 ps again, pins short of hold
+get delay cells of their own and only their nets are routed again. The
+last step of commit 237d2f2 then gave the clock taps of slices 0 to 3
+their SLVT cells for hold. The own checks pass on the final netlists of
+both levels: flat timing (setup +1.5 ps, hold +4.7 ps), clock skew (60.4 ps
+within a slice and 65.8 ps across the hierarchy at SS), SLVT share,
+channels, pin sides, scan shift (197 chains), four-state reset and the
+final-netlist simulation (342 of 342 releases in order, probe latency 3
+cycles, BIST faults found in all 72 macros).
 
-The place, clock tree and global route of run top-6eb1727 read views of
-the slice from before its ECO reroute, and the ECO stage, final stages
-and sign-off read its final views; the top's stages were called one by
-one. A clean rebuild of both levels from one commit with make alone has
-not been run.
+The place, clock tree and global route of the top read views of the slice
+from before its ECO reroute. The top's hold stands 4.9 ps inside the
+project's 6 ps margin (flat timing 1.3 ps inside it).
 
 RTL freeze is declared, with the slice outline of 90.450 by 157.140 um in
 the locked limits. Since the freeze the RTL changed for the top's scan
@@ -76,54 +80,54 @@ ports, which grew from 196 to 197 pairs because equivalence and rtl failed
 at slice 0's scan inputs (run signoff-f70d5f8), and for the five mends
 above; no port changed with them.
 
-![Strip, first channel and slice 0 of the routed top (run top-6eb1727)](doc/images/wcb_top_strip.png)
+![Strip, first channel and slice 0 of the routed top (run top-3437e37)](doc/images/wcb_top_strip.png)
 
-The whole routed top of run top-6eb1727, the column of slices with the strip at the south end and the channels between them, is doc/images/wcb_top_routed.png.
+The whole routed top of run top-3437e37, the column of slices with the strip at the south end and the channels between them, is doc/images/wcb_top_routed.png.
 
 The targets of the requirements are held against measured results in the
 following table. Figures from sign-off are at the corners that it names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Store rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 (sign-off bench, workload) |
-| Drain rate, lowest slice | at least 98% | 100% | route-6dd6d19, top-6dd6d19 |
-| Probe latency without contention | at most 4 cycles | 3 cycles, also on the final netlists of both levels | route-6dd6d19, top-6eb1727 (final-netlist simulation) |
-| Release acknowledgment in order, final netlists | every release | 342 of 342 in the workload, 36 to 37 in release_order | top-6eb1727 (final-netlist simulation) |
-| Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-6eb1727 (final-netlist simulation, 16 runs) |
-| Testbench runs | all pass | 12 of 12 at both levels, with the checks of the five RTL mends; gate-level items pass at both levels | slice-6eb1727, top-6eb1727 (sign-off bench and gatesim) |
-| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | slice-6eb1727 |
-| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-6eb1727 |
-| Coverage, slice | at least 90% lines and branches | 100% and 100% | slice-6eb1727 |
-| Coverage, top | at least 90% lines and branches | 99.7% and 99.6% | top-6eb1727 |
-| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 25,411 synthesized, 33,813 routed with the tree and hold buffers (25,944 placed at the RTL before the age matrix mend, place-ab2e81e) | slice-6eb1727 |
-| Top cells (estimate 12,000) | estimate | 29,677 placed and routed | top-6eb1727 |
-| Slice utilization | 53% | 57.9% routed, in the frozen outline | slice-6eb1727 |
-| Channels between slices | at most 12 um | 11.34 um | top-6eb1727 |
-| SLVT share | at most 32% a level | slice 8.9%, top 14.2% (routed) | slice-6eb1727, top-6eb1727 |
-| Slice setup, all modes | no negative slack, +10 ps margin | +14.0 ps at SS | slice-6eb1727 |
-| Slice hold, all modes | no negative slack, +6 ps margin | +10.3 ps at FF | slice-6eb1727 |
-| Slice clock pin slew | at most 60 ps at TT | 59.66 ps | slice-6eb1727 |
-| Slice port register skew | within 46.9 ps of the mean | 36.8 ps | slice-6eb1727 |
-| Skew within a slice | at most 80 ps | 82.1 ps at SS, 60.3 ps at TT and 48.6 ps at FF in the flat top (sign-off of the slice alone: 82.1 ps) | top-6eb1727, slice-6eb1727 |
-| Skew across the hierarchy | at most 100 ps | 65.7 ps at SS, 54.2 ps at TT, 52.9 ps at FF (flat, extracted) | top-6eb1727 |
-| Slice slew | at most 0.32 ns | 0.2846 ns worst | slice-6eb1727 |
-| Slice router violations at sign-off | none | 0 | slice-6eb1727 |
-| Slice power, virus window | estimate | 38.53 mW, of which macros 14.65 mW (12.6 specified, the rest switching on their read data) | slice-6eb1727 |
-| Static IR drop, slice share | at most 0.5% per rail | 0.35% VDD, 0.27% VSS, over the virus window | slice-6eb1727 |
-| Static IR drop, top share | at most 1.9% per rail | 1.55% VDD, 1.36% VSS, over the virus window | top-6eb1727 |
-| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.38% VDD and 2.04% VSS (slice 0.35% and 0.27%, top 1.55% and 1.36%, times 1.25; scripts/ir_report.py, runs/ir-top-6eb1727.rst) | slice-6eb1727, top-6eb1727 |
-| Power, virus run, whole design | estimate 290 mW | 331.3 mW over the virus window, each slice at 38.53 mW | top-6eb1727 |
-| Top setup, sign-off | no negative slack, +10 ps margin | +9.7 ps at SS in every mode (0.3 ps short of the margin); shift +2.32 ns | top-6eb1727 |
-| Top hold, sign-off | no negative slack, +6 ps margin | -15.7 ps at FF, 168 endpoints (release_scope[1] to u_release.scope_q[1], slice data inputs), in every mode; -0.7 ps at TT at one | top-6eb1727 |
-| Top port register skew | within 46.9 ps of the mean | 18.2 ps (clock skew 26.9 ps, clock pin slew 36.8 ps) | top-6eb1727 |
-| Flat timing, final netlists | no negative slack | setup -1.7 ps at SS, hold -11.7 ps at FF | top-6eb1727 |
-| DRC and LVS | clean | pass at both levels (top: 0 violations) | slice-6eb1727, top-6eb1727 |
-| Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 58,115 flops, longest 354 | top-6eb1727 |
-| Four-state reset, final netlists | no control output unknown | pass, 448 cycles, at both levels | top-6eb1727 |
+| Store rate, lowest slice | at least 98% | 100% | slice-97de6ce, top-3437e37 (sign-off bench, workload) |
+| Drain rate, lowest slice | at least 98% | 100% | slice-97de6ce, top-3437e37 |
+| Probe latency without contention | at most 4 cycles | 3 cycles, also on the final netlists of both levels | route-6dd6d19, top-3437e37 (final-netlist simulation) |
+| Release acknowledgment in order, final netlists | every release | 342 of 342 in the workload, 36 to 37 in release_order | top-3437e37 (final-netlist simulation) |
+| Memory BIST, final netlists | passes on all 72 macros, finds the planted faults | passes, faults found | top-3437e37 (final-netlist simulation, 16 runs) |
+| Testbench runs | all pass | 12 of 12 at both levels, with the checks of the five RTL mends; gate-level items pass at both levels | slice-97de6ce, top-3437e37 (sign-off bench and gatesim) |
+| Mutants, slice | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | slice-97de6ce |
+| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top-3437e37 |
+| Coverage, slice | at least 90% lines and branches | 100% and 100% | slice-97de6ce |
+| Coverage, top | at least 90% lines and branches | 99.7% and 99.6% | top-3437e37 |
+| Slice cells at ENTRIES = 30 (estimate 26,000) | nearest 26,000 placed | 25,411 synthesized, 33,813 routed with the tree and hold buffers (25,944 placed at the RTL before the age matrix mend, place-ab2e81e) | slice-97de6ce |
+| Top cells (estimate 12,000) | estimate | 26,566 placed and routed, of which 11,383 port buffers and 3,132 hold buffers | top-3437e37 |
+| Slice utilization | 53% | 57.9% routed, in the frozen outline | slice-97de6ce |
+| Channels between slices | at most 12 um | 11.34 um | top-3437e37 |
+| SLVT share | at most 32% a level | slice 8.9%, top 12.1% (routed) | slice-97de6ce, top-3437e37 |
+| Slice setup, all modes | no negative slack, +10 ps margin | +15.5 ps at SS | slice-97de6ce |
+| Slice hold, all modes | no negative slack, +6 ps margin | +10.3 ps at FF | slice-97de6ce |
+| Slice clock pin slew | at most 60 ps at TT | 59.66 ps | slice-97de6ce |
+| Slice port register skew | within 46.9 ps of the mean | 32.7 ps | slice-97de6ce |
+| Skew within a slice | at most 80 ps | 60.4 ps at SS, 47.7 ps at TT and 41.2 ps at FF in the flat top (sign-off of the slice alone: 60.4 ps) | top-3437e37, slice-97de6ce |
+| Skew across the hierarchy | at most 100 ps | 65.8 ps at SS, 44.7 ps at TT, 44.6 ps at FF (flat, extracted) | top-3437e37 |
+| Slice slew | at most 0.32 ns | 0.2846 ns worst | slice-97de6ce |
+| Slice router violations at sign-off | none | 0 | slice-97de6ce |
+| Slice power, virus window | estimate | 38.53 mW, of which macros 14.65 mW (12.6 specified, the rest switching on their read data) | slice-97de6ce |
+| Static IR drop, slice share | at most 0.5% per rail | 0.35% VDD, 0.27% VSS, over the virus window | slice-97de6ce |
+| Static IR drop, top share | at most 1.9% per rail | 1.55% VDD, 1.36% VSS, over the virus window | top-3437e37 |
+| Static IR, both levels at 1.25 times the virus power | at most 3% per rail | 2.38% VDD and 2.04% VSS (slice 0.35% and 0.27%, top 1.55% and 1.36%, times 1.25; scripts/ir_report.py, runs/ir-top-3437e37.rst) | slice-97de6ce, top-3437e37 |
+| Power, virus run, whole design | estimate 290 mW | 329.3 mW over the virus window, each slice at 38.53 mW | top-3437e37 |
+| Top setup, sign-off | no negative slack, +10 ps margin | +16.7 ps at SS in every mode; shift +2.30 ns | top-3437e37 |
+| Top hold, sign-off | no negative slack, +6 ps margin | +1.07 ps at FF in every mode, at u_slice_1/probe_in_tag[5] (4.9 ps short of the margin) | top-3437e37 |
+| Top port register skew | within 46.9 ps of the mean | 18.3 ps (clock skew 27.0 ps, clock pin slew 35.4 ps) | top-3437e37 |
+| Flat timing, final netlists | no negative slack | setup +1.5 ps at SS, hold +4.7 ps at FF | top-3437e37 |
+| DRC and LVS | clean | pass at both levels (top: 0 violations) | slice-97de6ce, top-3437e37 |
+| Scan shift through the top | every chain shifts, at most 400 flops | 197 chains pass, 58,115 flops, longest 354 | top-3437e37 |
+| Four-state reset, final netlists | no control output unknown | pass, 448 cycles, at both levels | top-3437e37 |
 
 ![Global-route congestion of the slice (run route-3d45411)](doc/images/wcb_slice_congestion.png)
 
-The static drop maps of both rails, drawn by scripts/ir_map.py from sign-off's voltage files over the virus window, are in doc/images: the slice's from run slice-6eb1727 (wcb_slice_vdd_ir.png, wcb_slice_vss_ir.png) and the top's from run top-6eb1727, with the bumps and slice outlines (wcb_top_vdd_ir.png, wcb_top_vss_ir.png).
+The static drop maps of both rails, drawn by scripts/ir_map.py from sign-off's voltage files over the virus window, are in doc/images: the slice's from run slice-97de6ce (wcb_slice_vdd_ir.png, wcb_slice_vss_ir.png) and the top's from run top-3437e37, with the bumps and slice outlines (wcb_top_vdd_ir.png, wcb_top_vss_ir.png).
 
 Closed and open items are listed below.
 
@@ -145,25 +149,31 @@ Closed:
 - Constraints of both levels in the modes func, shift and bist. Every
   exception inside one clock names its proof (SymbiYosys, `make
   formal-exceptions`) or a bench assertion (tb/wcb_exception_checks.sv).
-- The slice: SIGNOFF PASS at 6eb1727 (run slice-6eb1727), with power and
+- The slice: SIGNOFF PASS at 97de6ce (run slice-97de6ce), with power and
   IR over the virus window.
+- The top: SIGNOFF PASS (run top-3437e37, ECO stage of 3437e37 and last
+  step of 237d2f2 on the routed database of run top-6eb1727), with power
+  and IR over the virus window; flat timing and clock skew across the
+  hierarchy pass on the final netlists of both levels.
 - Hand-off SDC written from the final database, with every budget as a
   number, and read alone in a plain OpenSTA session (`make handoff-sdc
   handoff-sdc-check`, self-test in CI); the slice's three SDCs load with
   4,316, 4,314 and 4,316 commands and the top's with 34,866, 34,461 and
   34,866 (runs slice-25c5560 and top-ac1e016).
-- The top at the current RTL routed with 0 violations, through the ECO
-  stage's repair and whole-design reroute, with every sign-off check but
-  slack passing: DRC, LVS, equivalence, rtl, crossings, gatesim, bench,
-  coverage, mutants, clocks, electrical, power and IR over the virus
-  window, and levels (run top-6eb1727). Setup is met in every mode.
+- Hold after the ECO stage's whole-design reroute: pins short of hold on
+  the rerouted wires get delay cells of their own and only their nets are
+  routed again in the same session (3437e37), and a last step makes the
+  capture clock driver of an endpoint still short faster (237d2f2).
+- Clock skew within a slice (82.1 ps at SS in run top-6eb1727): the ECO
+  stage gives the tree buffers above the latest registers their SLVT
+  cells while the skew falls (8a0f44c), 60.4 ps in run slice-97de6ce.
 - The release leg from the mid-column stage to u_port_0 (finding L20):
   slices 0 to 3 take the release from a second strip register.
 - The short window at the slice's handshake inputs (finding L21): the
   slice's budgets carry the top clock's variation and the slice repairs
   their hold.
-- scan_en timed in shift on the routed top: +2.32 ns of setup at SS (run
-  top-6eb1727).
+- scan_en timed in shift on the routed top: +2.30 ns of setup at SS (run
+  top-3437e37).
 - The IR report and maps of both levels (`make ir-report ir-maps`), the
   final-netlist simulation (`make check-final-sim`), the cell census and
   the hand-off manifest, each seen to fail on a bad input.
@@ -173,23 +183,27 @@ Closed:
 Open:
 
 - A clean rebuild of both levels from one commit with make alone, its
-  sign-off, and release 1.0. Run top-6eb1727 started on the slice's views
-  from before its ECO reroute, and its stages were called one by one.
+  sign-off, and release 1.0. The signed-off runs were made stage by stage:
+  the top's place, clock tree and routes are those of run top-6eb1727, on
+  the slice's views from before its ECO reroute, and the slice of run
+  slice-97de6ce is the routed slice of run slice-6eb1727 with the skew
+  step. The routing and ECO scripts have changed since those stages ran
+  (commits 8a0f44c to 237d2f2), so a rebuild may differ.
+- The top's hold margin: +1.07 ps at FF at sign-off and +4.7 ps in flat
+  timing, against the project's margin of 6 ps (run top-3437e37). The
+  repair's last pass took only pins below 0 ps in that run (mended in
+  237d2f2).
 - A write that reaches the core side just after a core reset too short
   for the fabric side to see can take effect while the fabric side
   answers ERROR. The Interface, section 8.1, states it.
-- The top's hold: -15.7 ps at FF at 168 endpoints (950 ps in all) in
-  every mode, at release_scope[1] to u_release.scope_q[1] and at slice
-  data inputs such as u_slice_0/probe_in_tag[14] (run top-6eb1727). The
-  ECO stage met hold at its repair's estimate, having spent those inputs'
-  setup down to 0.1 ps, and its whole-design reroute took it back. Top
-  setup is +9.7 ps at SS, 0.3 ps inside the 10 ps margin of the targets.
-- Flat timing of the final netlists (setup -1.7 ps at u_slice_3's
-  store_data[1719] boundary, hold -11.7 ps, run top-6eb1727).
-- Clock skew within a slice: 82.1 ps at SS against 80, from
-  u_merge_path.u_mbist.mismatch_stage[0] to u_region_table.g_entry[8].tail
-  (run top-6eb1727; 65.0 ps in run top-ac1e016). The cause has not been
-  traced.
+- Flat setup at the slice's west inputs reads up to 19 ps less than
+  through the slice's timing view (+1.5 ps flat against +20.4 ps at
+  u_slice_2/store_data[131], run top-3437e37; 12 ps in run top-6eb1727).
+  The top's ECO setup margin of 25 ps covers it; the cause in the view has
+  not been traced.
+- The ECO stage's incremental route of 267 nets took 43.7 min, about the
+  time of a whole-design reroute, since the router's passes walk the whole
+  die.
 - The bench's random run moves test_mode under traffic, so the assertion
   test_mode_moves_on_quiet_ports (tb/wcb_test_mode_checks.sv) fails there
   and is kept out of the bench; the flow's false path from test_mode rests
@@ -235,4 +249,9 @@ the design. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | `make formal-exceptions` | the proofs behind the timing exceptions, each with a mutant that must fail |
 
 `.ci/run` installs pytest when it is missing and runs `make ci`.
+
+flow/route_eco.tcl, an earlier repair inside the routing stage, is kept
+but off (ROUTE_ECO = 0) and outside CI; it last ran at commit 635a708
+(run eco-635a708) and was changed at 7ccf219 without a run since. The
+ECO stage (flow/eco.tcl) replaced it.
 build/ holds every generated file and is never committed.
