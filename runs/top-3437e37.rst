@@ -118,6 +118,9 @@ inside the project's 6 ps margin. Flat setup at the west inputs read 19 ps
 less than through the views (+1.5 ps flat at u_slice_2/store_data[131],
 +20.4 ps through the view), against 12 ps in run top-6eb1727; the 25 ps
 setup margin covered it. Both levels read 2.38% VDD and 2.04% VSS at 1.25
-times the virus power (runs/ir-top-3437e37.rst). Not run: a rebuild of the
-top from placement with these scripts, and the hand-off views and SDC of
-this run.
+times the virus power (runs/ir-top-3437e37.rst). The hand-off SDC of both
+levels and every mode was written from the final databases of runs
+slice-97de6ce and top-3437e37 and loads alone in a plain sta session
+(slice 4,316, 4,314 and 4,316 commands; top 34,866, 34,461 and 34,866).
+Not run: a rebuild of the top from placement with these scripts, and the
+rest of the hand-off (make handoff).

@@ -159,7 +159,7 @@ Closed:
   number, and read alone in a plain OpenSTA session (`make handoff-sdc
   handoff-sdc-check`, self-test in CI); the slice's three SDCs load with
   4,316, 4,314 and 4,316 commands and the top's with 34,866, 34,461 and
-  34,866 (runs slice-25c5560 and top-ac1e016).
+  34,866 (runs slice-97de6ce and top-3437e37).
 - Hold after the ECO stage's whole-design reroute: pins short of hold on
   the rerouted wires get delay cells of their own and only their nets are
   routed again in the same session (3437e37), and a last step makes the
