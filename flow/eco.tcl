@@ -19,9 +19,12 @@ file delete -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_s
   $::env(RESULTS_DIR)/5_4_eco_after.spef
 # Swaps and repair run in sessions of their own. Swaps made in this session
 # left the resizer's estimates stale for the repair (EST-0104), so the
-# repair loads the swapped database instead.
+# repair loads the swapped database instead. A session that stops on an
+# error stops the stage, under the name of its script.
 proc eco_session {script} {
-  exec openroad -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  if {[catch {exec openroad -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 989 "[file tail $script] stopped: $message"
+  }
 }
 
 if {[margins_met]} {

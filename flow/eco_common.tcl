@@ -32,7 +32,9 @@ set ::eco_dir [file dirname [file normalize [info script]]]
 proc eco_extract_apart {database name} {
   set ::env(ECO_EXTRACT_DATABASE) $database
   set ::env(ECO_EXTRACT_SPEF) $name
-  exec openroad -no_splash -exit -threads $::env(NUM_CORES) $::eco_dir/eco_extract.tcl >@ stdout 2>@ stderr
+  if {[catch {exec openroad -no_splash -exit -threads $::env(NUM_CORES) $::eco_dir/eco_extract.tcl >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 993 "extraction of $database stopped: $message"
+  }
 }
 
 proc eco_read_spef {name} {

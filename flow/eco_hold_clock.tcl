@@ -2,16 +2,12 @@
 # eco_hold_clock.tcl  Earlier capture clocks for endpoints short of hold
 # ============================================================================
 
-# In run top-3437e37 the repair's last pass took only pins below 0 ps, not
-# below its 5 ps margin, since the bound was given in seconds where the
-# session counts ps, and two slice inputs that it left out came out of the
-# incremental route at -0.12 and -0.07 ps, behind an HB4 delay cell and a
-# buffer that were RVT already. Such pins cannot be slowed without new
-# wires. While the worst hold is short of the final hold margin, the buffer
-# that drives the capture clock pin of an endpoint short of it takes the
-# SLVT cell of its size, which moves no wire and brings the capture edge
-# forward. A swap stays only when the worst hold improves and setup keeps
-# ECO_HOLD_CLOCK_SETUP_MARGIN.
+# Pins whose data path cells are RVT already cannot be slowed without new
+# wires. While the worst hold is short of the final hold margin, the
+# buffer that drives the capture clock pin of an endpoint short of it takes
+# the SLVT cell of its size, which brings the capture edge forward and
+# moves no wire. A swap stays only when the worst hold improves and setup
+# keeps ECO_HOLD_CLOCK_SETUP_MARGIN.
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 eco_extract_apart 5_route.odb 5_4_eco_hold_clock
 eco_load 5_route.odb 0

@@ -30,6 +30,25 @@ proc hold_short_pins {pattern margin} {
   return $pins
 }
 
+# A pin that has no setup path in the session's mode, such as a slice scan
+# input, whose setup only shift times, is bounded by the hold margin alone.
+proc setup_short {pin margin} {
+  set slack [pin_slack max slow $pin]
+  return [expr {$slack ne "none" && $slack < $margin}]
+}
+
+proc hold_met {pin margin} {
+  set slack [pin_slack min fast $pin]
+  return [expr {$slack eq "none" || $slack >= $margin}]
+}
+
+proc slack_text {slack} {
+  if {$slack eq "none"} {
+    return "not timed"
+  }
+  return [format "%.1f ps" $slack]
+}
+
 proc add_hold_cells {pin_names hold_margin setup_margin} {
   unset_dont_use [get_lib_cells */HB*xp67*]
   set delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
@@ -39,8 +58,7 @@ proc add_hold_cells {pin_names hold_margin setup_margin} {
   foreach pin_name $pin_names {
     regsub -all {[^A-Za-z0-9_]} $pin_name _ base
     for {set stage 0} {$stage < 4} {incr stage} {
-      set setup [pin_slack max slow $pin_name]
-      if {$setup eq "none" || $setup < $setup_margin || [pin_slack min fast $pin_name] >= $hold_margin} {
+      if {[setup_short $pin_name $setup_margin] || [hold_met $pin_name $hold_margin]} {
         break
       }
       lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
@@ -55,11 +73,11 @@ proc add_hold_cells {pin_names hold_margin setup_margin} {
       set chosen ""
       foreach cell $delay_cells {
         replace_cell $delay $cell
-        if {[pin_slack max slow $pin_name] < $setup_margin} {
+        if {[setup_short $pin_name $setup_margin]} {
           break
         }
         set chosen $cell
-        if {[pin_slack min fast $pin_name] >= $hold_margin} {
+        if {[hold_met $pin_name $hold_margin]} {
           break
         }
       }
@@ -71,8 +89,8 @@ proc add_hold_cells {pin_names hold_margin setup_margin} {
       incr inserted
     }
     set hold [pin_slack min fast $pin_name]
-    utl::info FLW 978 [format "%s: hold %.1f ps, setup %.1f ps" $pin_name $hold [pin_slack max slow $pin_name]]
-    if {$hold < 0} {
+    utl::info FLW 978 "$pin_name: hold [slack_text $hold], setup [slack_text [pin_slack max slow $pin_name]]"
+    if {$hold ne "none" && $hold < 0} {
       incr still_short
     }
   }
