@@ -20,13 +20,18 @@ Review table, and the Integration Notes for the GPU top-level owner.
 
 ## Status
 
+The block is **not signed off** and not released. The exit criterion is
+one clean rebuild of both levels from a checkout with `make signoff`, and
+no such rebuild has passed. At commit 0ca4868 it stopped in the top's ECO
+stage, so the top got no sign-off from make (run rebuild-0ca4868, record
+runs/rebuild-0ca4868.rst); commit 61e3fc6 mends the cause found, and the
+clean rebuild at 61e3fc6 (run rebuild-61e3fc6) has not reached the top.
 Both levels pass sign-off and the project's own checks on the runs below,
-but the block is **not released**: these runs were made stage by stage
-from the databases of earlier runs, and the clean rebuild of both levels
-from one commit with make alone, which is the exit criterion, has not been
-run. Figures below come from the runs that the table names; runs/ holds
-the run table and a record of each run that decided something, and
-signoff/pending lists every known miss with its figure (none at present).
+slice-97de6ce and top-3437e37, which were made stage by stage from the
+databases of earlier runs; runs/signoff.csv records their figures, and no
+clean rebuild has reproduced them. runs/ holds the run table and a record
+of each run that decided something, and signoff/pending lists every known
+miss with its figure.
 
 Both levels have been laid out at the current RTL, which carries five
 mends, each with a bench check that fails on the RTL before it. The slice's
@@ -151,10 +156,11 @@ Closed:
   formal-exceptions`) or a bench assertion (tb/wcb_exception_checks.sv).
 - The slice: SIGNOFF PASS at 97de6ce (run slice-97de6ce), with power and
   IR over the virus window.
-- The top: SIGNOFF PASS (run top-3437e37, ECO stage of 3437e37 and last
-  step of 237d2f2 on the routed database of run top-6eb1727), with power
-  and IR over the virus window; flat timing and clock skew across the
-  hierarchy pass on the final netlists of both levels.
+- The top: SIGNOFF PASS in run top-3437e37 (ECO stage of 3437e37 and
+  last step of 237d2f2 on the routed database of run top-6eb1727), with
+  power and IR over the virus window; flat timing and clock skew across
+  the hierarchy pass on the final netlists of both levels. A clean rebuild
+  has not reproduced it (open).
 - Hand-off SDC written from the final database, with every budget as a
   number, and read alone in a plain OpenSTA session (`make handoff-sdc
   handoff-sdc-check`, self-test in CI); the slice's three SDCs load with
@@ -183,16 +189,21 @@ Closed:
 Open:
 
 - A clean rebuild of both levels from one commit with make alone, its
-  sign-off, and release 1.0. The signed-off runs were made stage by stage:
-  the top's place, clock tree and routes are those of run top-6eb1727, on
-  the slice's views from before its ECO reroute, and the slice of run
-  slice-97de6ce is the routed slice of run slice-6eb1727 with the skew
-  step. The routing and ECO scripts have changed since those stages ran
-  (commits 8a0f44c to 237d2f2), so a rebuild may differ.
+  sign-off, and release 1.0. At 0ca4868 the rebuild stopped in the top's
+  ECO stage (run rebuild-0ca4868), where the last hold pass stopped on a
+  pin without a setup path; 61e3fc6 mends it, but no rebuild has yet shown
+  the top's ECO stage running to its end at that commit, nor the top
+  meeting setup from the -91.4 ps that the stage read before repair. The
+  clean rebuild at 61e3fc6 (run rebuild-61e3fc6) has not reached the top.
+  The signed-off runs were made stage by stage: the top's place, clock
+  tree and routes are those of run top-6eb1727, on the slice's views from
+  before its ECO reroute, and the slice of run slice-97de6ce is the routed
+  slice of run slice-6eb1727 with the skew step.
+- The ECO stage runs again only after a new detailed route (its done file
+  is compared with the routed database's date), so a build directory kept
+  from an earlier commit keeps the ECO result of its scripts.
 - The top's hold margin: +1.07 ps at FF at sign-off and +4.7 ps in flat
-  timing, against the project's margin of 6 ps (run top-3437e37). The
-  repair's last pass took only pins below 0 ps in that run (mended in
-  237d2f2).
+  timing, against the project's margin of 6 ps (run top-3437e37).
 - A write that reaches the core side just after a core reset too short
   for the fabric side to see can take effect while the fabric side
   answers ERROR. The Interface, section 8.1, states it.
