@@ -273,11 +273,13 @@ Macros               9            8 slices     top-3437e37
 10 Open Items
 =============
 
-Both levels pass sign-off and the project's own checks, the slice in run
-slice-97de6ce and the top in run top-3437e37, whose slice stands in it.
-The block is not yet released: those runs were made stage by stage from
-earlier runs' databases, and a clean rebuild of both levels from one
-commit has not been run. The following table lists what stays open.
+Both levels pass sign-off and the project's own checks in runs made stage
+by stage from earlier runs' databases, the slice in run slice-97de6ce and
+the top in run top-3437e37, whose slice stands in it. The block is not
+signed off or released, since no clean rebuild of both levels from one
+commit has passed: at commit 0ca4868 the rebuild stopped in the top's ECO
+stage (run rebuild-0ca4868), and the rebuild at 61e3fc6 has not reached
+the top. The following table lists what stays open in run top-3437e37.
 
 =================================  ==========================================================
 Item                               State in run top-3437e37
