@@ -1,0 +1,63 @@
+.. ======================================================================
+.. rebuild-61e3fc6.rst  Clean rebuild with the hold cell mend, slice part
+.. ======================================================================
+
+================================================
+Run rebuild-61e3fc6: Clean Rebuild, Slice Stages
+================================================
+
+``make signoff`` was started at 20:24 on a clean clone of commit 0ca4868,
+with build/ on an empty folder, at the thread counts of the configuration
+(8 for the slice, 12 for the top). At 22:44, while the slice was in
+detailed routing, the clone was moved to commit 61e3fc6, so the slice's
+ECO stage and every stage after it run the scripts of 61e3fc6. Of the
+files that the stages before read, only flow/hold_cells.tcl differs
+between the two commits, and its change acts only on a pin without a
+setup path; the slice's post-clock-tree pass took two pins, both with
+setup paths:
+
+.. code-block:: text
+
+   [INFO FLW-0978] u_store_ingress.ingress_valid$_SDFF_PP0_/D: hold 18.1 ps, setup 37.3 ps
+   [INFO FLW-0978] u_egress_queue.occupancy[0]$_SDFF_PP0_/D: hold 21.7 ps, setup 98.0 ps
+   [INFO FLW-0979] 3 delay cells ahead of 2 pins short of hold, 0 still short
+
+Slice stages
+============
+
+The slice stages repeat those of run slice-6eb1727, whose inputs they
+share: the post-clock-tree lines above, the global route's setup
+(``Clock clk_core slack 26.487``) and the ECO stage's first report are the
+same. Detailed routing reached 0 violations in 2 h 6 min (``Took 7558
+seconds``), against 58 min in run slice-6eb1727 on an earlier build
+machine, so a whole rebuild of both levels takes longer than one working
+session on this machine.
+
+The slice's ECO stage, the first to run the scripts of 61e3fc6, ran to its
+end from 23:16 to 01:40. Its whole-design reroute took 2 h 0 min to 0
+violations, and the hold pass on the rerouted wires found no pin below
+5 ps, so no net was routed again:
+
+.. code-block:: text
+
+   [INFO FLW-0971] before repair: setup 5.6 ps, hold -3.5 ps, 0 slew, 0 capacitance
+   [INFO FLW-0976] 50 flavor swaps leave a margin short, repair follows
+   [INFO FLW-0979] 0 delay cells ahead of 0 pins short of hold, 0 still short
+   [INFO FLW-0972] 22 cells added, moved or resized
+   [INFO FLW-0971] rerouted: setup 19.6 ps, hold 8.3 ps, 0 slew, 0 capacitance
+   [INFO FLW-0981] 6 flavor swaps on the rerouted wires
+   [INFO FLW-0985] clkbuf_4_2_0_clk_core_regs to BUFx8_ASAP7_75t_SL, for u_store_ingress.store_ready$_SDFF_PP0_
+   [INFO FLW-0991] clkbuf_leaf_8_clk_core_regs to BUFx12_ASAP7_75t_SL: skew 87.6 to 76.5 ps
+   [INFO FLW-0991] clkbuf_4_11_0_clk_core_regs to BUFx8_ASAP7_75t_SL: skew 76.5 to 64.1 ps
+   [INFO FLW-0971] after skew repair: setup 13.7 ps, hold 10.0 ps, 0 slew, 0 capacitance
+
+These are the figures and swaps of run slice-6eb1727's ECO stage followed
+by the skew step of run slice-97de6ce, which were made in separate runs.
+
+State
+=====
+
+At the time of this record the slice was in its final stages (fill at
+01:40), to be followed by its three timing views, its sign-off and the
+top from synthesis. Not reached: the slice's sign-off, every top stage,
+and so the top's ECO stage at 61e3fc6, its sign-off and the own checks.

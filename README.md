@@ -24,8 +24,11 @@ The block is **not signed off** and not released. The exit criterion is
 one clean rebuild of both levels from a checkout with `make signoff`, and
 no such rebuild has passed. At commit 0ca4868 it stopped in the top's ECO
 stage, so the top got no sign-off from make (run rebuild-0ca4868, record
-runs/rebuild-0ca4868.rst); commit 61e3fc6 mends the cause found, and the
-clean rebuild at 61e3fc6 (run rebuild-61e3fc6) has not reached the top.
+runs/rebuild-0ca4868.rst); commit 61e3fc6 mends the cause found. The
+clean rebuild at 61e3fc6 (run rebuild-61e3fc6) took the slice through its
+ECO stage with the figures of run slice-97de6ce (setup +13.7 ps, hold
++10.0 ps, skew 64.1 ps at the stage's estimate) and has not reached the
+top; on its build machine the slice's detailed route alone took 2 h 6 min.
 Both levels pass sign-off and the project's own checks on the runs below,
 slice-97de6ce and top-3437e37, which were made stage by stage from the
 databases of earlier runs; runs/signoff.csv records their figures, and no
