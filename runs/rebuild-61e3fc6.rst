@@ -54,10 +54,33 @@ violations, and the hold pass on the rerouted wires found no pin below
 These are the figures and swaps of run slice-6eb1727's ECO stage followed
 by the skew step of run slice-97de6ce, which were made in separate runs.
 
-State
-=====
+Slice sign-off
+==============
 
-At the time of this record the slice was in its final stages (fill at
-01:40), to be followed by its three timing views, its sign-off and the
-top from synthesis. Not reached: the slice's sign-off, every top stage,
-and so the top's ECO stage at 61e3fc6, its sign-off and the own checks.
+The final stages ended at 01:45 and the three timing views, each in a
+session of its own, at 01:48. ``signoff run signoff/wcb_slice.toml`` in
+the clone gave SIGNOFF PASS, 28 passed (lock not applicable in a clone),
+in about 16 min, with the figures of run slice-97de6ce, so the record
+check passed against runs/signoff.csv:
+
+=========================  ==================
+Figure                     rebuild-61e3fc6
+=========================  ==================
+Setup, SS, every mode      +15.5 ps
+Hold, FF                   +10.3 ps
+Clock skew                 60.4 ps
+Clock pin slew, TT         59.66 ps
+Port register skew         32.7 ps
+IR drop, worst rail        0.35%
+Power, virus window        38.53 mW
+Cells, routed              33,813
+Wire length                317,107 um
+DRC violations             0
+=========================  ==================
+
+Not reached
+===========
+
+At the time of this record the top was in synthesis. Not reached: every
+top stage, so the top's ECO stage at 61e3fc6, its sign-off and the own
+checks.

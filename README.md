@@ -25,16 +25,16 @@ one clean rebuild of both levels from a checkout with `make signoff`, and
 no such rebuild has passed. At commit 0ca4868 it stopped in the top's ECO
 stage, so the top got no sign-off from make (run rebuild-0ca4868, record
 runs/rebuild-0ca4868.rst); commit 61e3fc6 mends the cause found. The
-clean rebuild at 61e3fc6 (run rebuild-61e3fc6) took the slice through its
-ECO stage with the figures of run slice-97de6ce (setup +13.7 ps, hold
-+10.0 ps, skew 64.1 ps at the stage's estimate) and has not reached the
-top; on its build machine the slice's detailed route alone took 2 h 6 min.
+clean rebuild at 61e3fc6 (run rebuild-61e3fc6) gave the slice a SIGNOFF
+PASS with the figures of run slice-97de6ce (setup +15.5 ps, hold +10.3 ps,
+skew 60.4 ps) and has not reached the top's sign-off; on its build
+machine the slice's detailed route alone took 2 h 6 min.
 Both levels pass sign-off and the project's own checks on the runs below,
 slice-97de6ce and top-3437e37, which were made stage by stage from the
-databases of earlier runs; runs/signoff.csv records their figures, and no
-clean rebuild has reproduced them. runs/ holds the run table and a record
-of each run that decided something, and signoff/pending lists every known
-miss with its figure.
+databases of earlier runs; runs/signoff.csv records their figures, of
+which the clean rebuild has reproduced the slice's and not yet the top's.
+runs/ holds the run table and a record of each run that decided
+something, and signoff/pending lists every known miss with its figure.
 
 Both levels have been laid out at the current RTL, which carries five
 mends, each with a bench check that fails on the RTL before it. The slice's
@@ -197,7 +197,8 @@ Open:
   pin without a setup path; 61e3fc6 mends it, but no rebuild has yet shown
   the top's ECO stage running to its end at that commit, nor the top
   meeting setup from the -91.4 ps that the stage read before repair. The
-  clean rebuild at 61e3fc6 (run rebuild-61e3fc6) has not reached the top.
+  clean rebuild at 61e3fc6 (run rebuild-61e3fc6) gave the slice a SIGNOFF
+  PASS and has not reached the top's sign-off.
   The signed-off runs were made stage by stage: the top's place, clock
   tree and routes are those of run top-6eb1727, on the slice's views from
   before its ECO reroute, and the slice of run slice-97de6ce is the routed
