@@ -78,9 +78,25 @@ Wire length                317,107 um
 DRC violations             0
 =========================  ==================
 
+Top stages
+==========
+
+The top started from synthesis at 02:04 and finished its clock tree at
+02:59. Its global route had no overflow (595,492 um), and the stage's
+repair read setup +9.1 ps and hold -11.5 ps at the global route's
+estimate, against margins of 40 and 8 ps:
+
+.. code-block:: text
+
+   final |       4 |     867 |        0 |      0 |     0 |    +0.0% |    9.108 |   -36345.2 |        0.0 |   4516 | u_slice_3/store_data[80]
+   [INFO RSZ-0046] Found 1789 endpoints with hold violations.
+   final |       0 |     655 |            0 |    +0.0% | -11.479 | -766.333 | u_release.scope_q[2]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 655 hold buffers.
+
 Not reached
 ===========
 
-At the time of this record the top was in synthesis. Not reached: every
-top stage, so the top's ECO stage at 61e3fc6, its sign-off and the own
-checks.
+At the time of this record the top's global route stage was in its last
+step (03:45). Not reached: the top's detailed route, its ECO stage at
+61e3fc6, its sign-off and the own checks.

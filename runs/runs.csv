@@ -48,4 +48,4 @@ top-6eb1727,6eb1727,wcb_top,GDS and sign-off (OPEN: slack),9.7,0,-15.7,0,0,29677
 slice-97de6ce,97de6ce,wcb_slice,GDS and sign-off (PASS),15.5,0,10.3,0,0,33813,5441.4,"the routed database of slice-6eb1727 with the skew step of the ECO stage (8a0f44c, extraction apart 97de6ce): clkbuf_leaf_8 and clkbuf_4_11_0 to SLVT, late-arrival skew at SS 87.6 to 64.1 ps; final stages, views and sign-off again (8 threads); sign-off clock skew 60.4 ps (82.1 before), port skew 32.7 ps; a first try that extracted in the writing session lost five 3 nm M2 stubs from the GDS and failed LVS; IR 0.35% VDD 0.27% VSS; 38.53 mW; runs/signoff.csv renewed with --record"
 top-3437e37,3437e37,wcb_top,GDS and sign-off (PASS),16.7,0,1.07,0,0,26566,3094.3,"ECO stage of 3437e37 on the routed database of top-6eb1727 with the views of slice-97de6ce, 12 threads, then the capture clock step of 237d2f2 (slice clock taps 0 to 3 to SLVT); hold repair keeping the 25 ps setup margin: 1321 swaps, 1749 hold buffers, 2289 cells changed, whole reroute 47.7 min (hold back to -20.1 ps), hold pass on the rerouted wires 81 delay cells, 267 nets routed again in the same session in 43.7 min (hold -0.1 ps), 319 swaps (setup +20.7 ps), clock step hold +1.2 ps; sign-off 28 passed: setup +16.7 ps SS, hold +1.07 ps FF, shift setup +2.30 ns, 329.3 mW, IR 1.55% VDD 1.36% VSS (both levels 2.38% and 2.04% at 1.25x); own checks: flat setup +1.5 hold +4.7 ps, skew 60.4 ps within a slice and 65.8 ps across at SS; runs/signoff.csv renewed with --record"
 rebuild-0ca4868,0ca4868,both,"top ECO stage (stopped, exit 2)",-91.4,,-22.2,,,,,"make signoff on a clean checkout, on two build machines; the slice stages ran; the top's ECO stage stopped with 'Error: eco.tcl, 47 child process exited abnormally', so wcb_top got no sign-off; setup -91.4 ps at SS (u_counters.merge_event[6]) and hold -22.2 ps at FF (u_slice_3/store_data[469]) are the stage's figures before repair; cause inferred from the scripts, not read in a log: the last hold pass stops on a pin without a setup path (the slice scan inputs); mended in 61e3fc6"
-rebuild-61e3fc6,61e3fc6,both,"slice sign-off (SIGNOFF PASS), top in synthesis",15.5,0,10.3,0,0,33813,5441.4,"make signoff on a clean clone of 0ca4868, moved to 61e3fc6 at 22:44 before the slice's ECO stage (the stages before differ only in hold_cells.tcl, whose change acts on pins without a setup path; none there); 8 threads; slice stages equal those of slice-6eb1727 (global route +26.5 ps); detailed route 0 violations in 2 h 6 min; ECO stage 23:16 to 01:40: 50 swaps, 22 repaired, whole reroute 2 h 0 min to 0 violations, hold +8.3 ps on the rerouted wires (no pin below 5 ps), 6 swaps, clock driver and skew steps as in slice-97de6ce (skew 87.6 to 64.1 ps); slice SIGNOFF PASS 28 passed with the figures of slice-97de6ce (setup +15.5 ps SS, hold +10.3 ps FF, skew 60.4 ps, IR 0.35%, 38.53 mW); every top stage not reached at the time of the record"
+rebuild-61e3fc6,61e3fc6,both,"slice sign-off (SIGNOFF PASS), top global route",15.5,0,10.3,0,0,33813,5441.4,"make signoff on a clean clone of 0ca4868, moved to 61e3fc6 at 22:44 before the slice's ECO stage (the stages before differ only in hold_cells.tcl, whose change acts on pins without a setup path; none there); 8 threads; slice stages equal those of slice-6eb1727 (global route +26.5 ps); detailed route 0 violations in 2 h 6 min; ECO stage 23:16 to 01:40: 50 swaps, 22 repaired, whole reroute 2 h 0 min to 0 violations, hold +8.3 ps on the rerouted wires (no pin below 5 ps), 6 swaps, clock driver and skew steps as in slice-97de6ce (skew 87.6 to 64.1 ps); slice SIGNOFF PASS 28 passed with the figures of slice-97de6ce (setup +15.5 ps SS, hold +10.3 ps FF, skew 60.4 ps, IR 0.35%, 38.53 mW); top from synthesis at 02:04, clock tree done 02:59 (12 threads), global route 0 overflow 595,492 um, setup +9.1 ps and hold -11.5 ps at its estimate after the stage repair (655 hold buffers); top detailed route, ECO and sign-off not reached at the time of the record"
